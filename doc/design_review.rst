@@ -1,0 +1,192 @@
+Design Review
+=============
+
+The plan of Shikra-IQ was reviewed before any design work, independently of
+its writing and from the requirements and the plan alone. Each finding below
+was shown with a concrete failing case, and each was accepted and fixed in
+the *Shikra-IQ Specification*. Rows R1 to R11 come from that review. Rows S1
+to S5 come from a second review of the revised plan, made by reading it
+against the requirements. Nothing was simulated or run in either review. The
+last column names the run that is to cover each case, and none of these runs
+has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Producer selected in cycle 20 broadcasts in 21. Its consumer is
+       presented in 22 as not ready, because rename cannot have seen the
+       write-back, and the dispatch compare covered only 22 and 23. The
+       consumer waits forever. A consumer of a load presented between the
+       speculative wakeup and the hit either hangs or issues on missing
+       data.
+     - high
+     - ``disp_src_ready`` means the value is in the register file as rename
+       sees it. The dispatch stage keeps six cycles of broadcasts with their
+       vectors and compares incoming sources against them.
+     - planned: history, shadow
+   * - R2
+     - A slice's last entry is selected and freed, and in the next cycle its
+       root gate closes on the edge that reads the SRAM word and clears the
+       grant register. The issue register takes a stale payload and a stuck
+       grant broadcasts its tag every cycle. The shared gate likewise stopped
+       with micro-ops in the issue registers, a snapshot pending or BIST
+       running.
+     - high
+     - Each root gate's enable includes the grant, SRAM-read and issue
+       stages, the delay lines, retained entries, a pending snapshot, a BIST
+       run and the core reset.
+     - planned: drain, idle
+   * - R3
+     - An entry selected with an empty vector was freed at the end of the
+       select cycle. It was reallocated in the next cycle, and the SRAM
+       write met the old occupant's read at one edge while the issue stage
+       still needed its tags.
+     - high
+     - Such an entry is freed at the end of the cycle after its select, its
+       tags are registered for the issue pipeline, and no SRAM word is
+       written in the cycle in which it is read. The testbench's SRAM model
+       flags a read and a write of one word at one edge.
+     - planned: workload, random seeds (at 16 entries)
+   * - R4
+     - The freeing rules contradicted each other for a load-op. One reading
+       freed the entry when its load half's vector emptied, before the op
+       half issued, so its result was never produced. The other never freed
+       an entry whose op half issued in its own load's shadow, and a
+       16-entry slice filled in about 32 cycles.
+     - high
+     - A load-op's entry is freed only when its op half has been selected
+       and the op half's vector is empty. The load half never frees it.
+     - planned: shadow, workload
+   * - R5
+     - Load L2 takes its address from L1 and is selected in G+7, and L1's
+       miss is applied in G+8. L2 was still in the grant register, reached
+       its port in G+10 with L1's bit gone, ran at a wrong address, and its
+       delay line woke a dependent.
+     - high
+     - The grant, SRAM-read and issue stages and the delay lines carry
+       vectors, and an applied miss removes every micro-op holding its bit.
+       Only the port copies of the miss cycle and the next remain, for the
+       execution side to discard.
+     - planned: shadow
+   * - R6
+     - The root mux select was ``test_mode & scan_en``. When ``scan_en``
+       fell, the core root switched from ``tck`` to a running ``core_clk``
+       at any phase, giving runt pulses and a varying number of capture
+       edges, so capture could not be repeated.
+     - high
+     - An on-chip clock controller at each root switches only while both
+       clocks are gated off, with synchronized selects, and passes two
+       functional pulses in capture.
+     - planned: scan shift simulation with a capture between two loads, at
+       several phases of ``core_clk``
+   * - R7
+     - A short core reset could be missed by the fabric's toggle
+       synchronizer, leaving the core's enables at their defaults while the
+       registers showed other values. A fabric reset during a snapshot
+       toggle let a read just after the reset return a mix of two snapshots
+       with an OKAY response.
+     - medium
+     - Each enable crosses as a synchronized level, ``disp_ready`` stays low
+       after a core reset until the configuration has settled, and the
+       snapshot uses a four-phase handshake whose sides start nothing until
+       the other side is idle.
+     - planned: reset_core, reset_fabric, ahb
+   * - R8
+     - Slice 3 was full with ``disp_valid[3]`` held high. Software cleared
+       ``slice_en[3]``, ``disp_ready`` was recomputed over slices 0 to 2,
+       and lane 3 transferred into the full slice, so the macro-op was lost
+       or overwrote a live entry.
+     - high
+     - ``disp_ready`` counts all four slices whatever their enables, and a
+       macro-op that transfers is always written into its slice. Rename
+       stops steering into a slice once it sees it disabled.
+     - planned: slices
+   * - R9
+     - A load select that picked each slice's candidate and then compared
+       the two put two 24-input trees in series, about 435 ps against
+       200 ps. With clock-to-output and compare figures below the kit's
+       Liberty, the loop came to about 1,345 ps at LVT against 1,176 ps.
+     - high
+     - A flat 48-input load select, whose blocking term ORs the older
+       requests of both slices, and a budget re-derived from LVT figures,
+       now 1,105 ps.
+     - planned: placed timing of the wakeup loop at SS, in the first layout
+       run record
+   * - R10
+     - At 16 entries the fifth shift group held about 2,288 of 8,496 scan
+       flops (26.9%), because the cross matrices and issue registers belong
+       to no slice. The fabric tree had no root gate, so fabric flops were
+       clocked on every ``tck`` edge.
+     - high
+     - Six groups, with the always-on logic and the fabric tree behind its
+       own root gate as the sixth, each at most 22% of the scan flops, and
+       the TAP off the chains.
+     - planned: scan shift simulation
+   * - R11
+     - Sign-off counted each SRAM at about 5.9 mW. The kit's Liberty gives
+       about 4.7 mW at 850 MHz from clock pin energy and leakage, and
+       sign-off adds 1.2 mW per macro on top.
+     - medium
+     - Sign-off reads a run-time copy of the SRAM Liberty with its power
+       tables removed, so each SRAM counts at 1.2 mW.
+     - planned: sign-off power report
+   * - S1
+     - Load L broadcasts speculatively in B and misses. Its history record
+       kept the tag, and once L's bit had aged out it looked final. A
+       consumer presented in B+5 matched the record and issued without
+       speculation on missing data. A miss applied while a matching consumer
+       was in the capture or allocation stage likewise left it ready.
+     - high
+     - A hit or miss acts on the broadcast history and on macro-ops being
+       captured or allocated. A miss deletes every record holding its bit.
+     - planned: history, shadow
+   * - S2
+     - The queue is empty and the shared root gate closed when a refill
+       arrives. Its broadcast is not recorded, and a consumer presented in
+       the following cycles, which rename still reports not ready, waits
+       forever. A record frozen by the closed gate also outlives its six
+       cycles and can wake a consumer of a later producer with the same
+       tag.
+     - high
+     - The history's clock is open for every captured return and until all
+       records have expired.
+     - planned: history, drain, idle
+   * - S3
+     - After power-up in functional mode ``tck`` is parked. A clock
+       controller whose ``tck``-side select flop comes up set waits for a
+       ``tck`` edge to release the mux, so neither the core nor the fabric
+       tree receives a clock and no reset can take effect.
+     - high
+     - The clock controllers clear their ``tck``-side select state
+       asynchronously while ``test_mode`` is low, so the functional clocks
+       start with ``tck`` parked.
+     - planned: reset_core, reset_fabric (with ``tck`` held low)
+   * - S4
+     - The phase register runs freely on ``tck``. When ``scan_en`` rises it
+       stands at group 3 and the fabric controller has not yet switched.
+       Groups 3 to 5 shift before groups 0 to 2, so at a chain's crossing
+       from group 3 into group 2 a bit is overwritten before it is captured,
+       and the fabric flops miss their first edge. A shift that ends
+       mid-rotation leaves groups shifted unequal numbers of times.
+     - high
+     - The phase register holds all groups closed until both controllers
+       have selected ``tck``, then starts at group 0 after a fixed count of
+       ``tck`` edges. A shift ends only on a complete rotation.
+     - planned: scan shift simulation
+   * - S5
+     - ``fabric_rst_n`` rises, and the slave's internal reset lasts two more
+       fabric cycles with ``ahb_hreadyout`` high. A write to CTRL in the
+       first cycle after the rise completes with OKAY but is dropped, so the
+       slice enables keep their reset values.
+     - medium
+     - The AHB slave captures an address phase during its internal reset,
+       holds ``ahb_hreadyout`` low until the reset has ended, and then
+       completes the access.
+     - planned: reset_fabric, ahb

@@ -1,0 +1,801 @@
+Shikra-IQ Specification
+=======================
+
+Shikra-IQ (top module ``shikra_iq``) is the integer issue queue of one server
+core. Rename dispatches up to four macro-ops per cycle into it, one to each
+slice, and the queue issues up to six micro-ops per cycle on four ALU ports
+and two load ports once their sources are ready. A fused compare-and-branch
+or load-op pair occupies one entry with three 8-bit physical source tags.
+The block is implemented flat, as one sign-off level, in ASAP7 at 850 MHz. It
+contains about 50,000 placed cells and eight two-port payload SRAMs
+(``fakeregfile_32x46``, 32 words of 46 bits, one read and one write port).
+
+Ports, registers and the outcome of events that meet in one cycle are
+defined in *Interface*.
+
+Organization
+------------
+
+The queue is split into four identical slices. Dispatch lane k always writes
+slice k, and slice k owns ALU port k. Slices 0 and 1 share load port 0, and
+slices 2 and 3 share load port 1. Each slice has ``ENTRIES`` entries, 24 by
+default and legal from 16 to 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Instances
+     - Contents
+   * - Slice
+     - 4
+     - allocation, entry state, wakeup compare, local age matrix, ALU select,
+       load request
+   * - Load select
+     - 2
+     - flat oldest-first select over the 2 × ``ENTRIES`` entries of a slice
+       pair, with the pair's cross age matrix
+   * - Wakeup
+     - 1
+     - ALU grant tags, speculative load wakeup delay lines, registered
+       load-pipe returns
+   * - Dispatch
+     - 1
+     - lane input registers, ``disp_ready``, broadcast history and its compare
+       against incoming sources
+   * - Issue
+     - 1
+     - six issue port registers, alignment of tags with SRAM read data
+   * - Payload RAM
+     - 8
+     - SRAM wrapper with memory BIST access, two per slice
+   * - Registers
+     - 1
+     - AHB-Lite slave on the fabric clock
+   * - Counters
+     - 1
+     - six issue counters and a replay counter on the core clock
+   * - Memory BIST
+     - 1
+     - March C- controller for all eight SRAMs
+   * - TAP
+     - 1
+     - IEEE 1149.1 controller
+   * - Clock and reset
+     - several
+     - clock controllers, root clock gates, shift phase register, clock mux,
+       synchronizer and reset synchronizer wrappers
+
+An entry holds three source tags (A, B, C), a destination tag and, for a
+load-op, the load tag that names the loaded value. Each tag slot has a ready
+bit and a load-dependence vector. A source that the kind does not use is
+written ready. The 46-bit payload (operation, immediate, fused second
+operation and branch tag) is held only in the SRAMs. Both SRAMs of a slice
+are written at allocation. Copy 0 is read by the ALU port and serves ALU
+operations, compare-and-branch and op halves. Copy 1 is read by the load port
+and serves loads and load halves.
+
+Slice size
+~~~~~~~~~~
+
+A slice receives at most one macro-op per cycle, so its mean occupancy is its
+mean residence time in cycles. The shortest residences, counted from the
+allocation cycle to the cycle at whose end the entry is freed, follow from the
+pipeline and the freeing rules below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Case
+     - Cycles
+   * - selected at the first opportunity with an empty vector
+     - 3
+   * - selected at the first opportunity inside a load's shadow
+     - 3 to 6
+   * - load-op whose load half is selected at once and hits
+     - 10
+
+A stream of load-ops at the full dispatch rate therefore holds at least ten
+entries of a slice before any wait for operands. At 24 entries, 14 remain for
+operands that are not yet ready, and at the lower bound of 16 only six
+remain. The dispatch-rate goal under Targets allows the slices to stop
+dispatch in at most about 2.5% of cycles.
+
+*A Case Study: Energy Efficient High Throughput Chip Multi-Processor Using
+Reduced-complexity Cores for Transaction Processing Workload* describes
+reservation stations split by execution unit (section 2), with the integer
+station built as two stations of eight entries in its baseline core (Table 1,
+section 4.1). Its section 4.3 sizes each buffer from a simulated occupancy
+histogram, to cover more than 60% of execution time. This queue is sized in
+the same way, from occupancy rather than from the peak, but it needs a far
+higher coverage because a full slice stops all four lanes. *IBM Power5 Chip: A
+Dual-Core Multithreaded Processor*, section Processor core (Figure 3), shows
+the same split of issue by execution pipeline, with issue and register read
+as separate stages ahead of execution.
+
+``ENTRIES`` is fixed once, after the first synthesis, at the value whose
+placed cell count comes nearest 50,000.
+
+Pipeline
+--------
+
+Dispatch to issue takes five cycles without contention, inside the bound of
+six.
+
+========= ================================================================
+Cycle     Action
+========= ================================================================
+D         macro-op presented and captured in the dispatch registers at the
+          north edge
+D+1       entry allocated and written, both SRAM copies written at the end
+          of the cycle, sources compared with the broadcast history
+D+2       earliest select
+D+3       grant register addresses the SRAM of the granted port
+D+4       SRAM read data and the entry's tags aligned into the issue register
+D+5       micro-op on its port
+========= ================================================================
+
+``disp_ready`` is one bit for the whole group and comes from a register. It
+is high only when each of the four slices, enabled or not, can take one more
+macro-op after the group already in the dispatch registers is counted. A
+macro-op that transfers is always written into its slice, whatever the
+slice's enable. The further conditions on ``disp_ready`` are given in
+*Interface*, section Dispatch.
+
+The workload run measures dispatch and issue rates over its steady-state
+window, against the throughput goals under Targets.
+
+Entry states
+------------
+
+Hits and misses are applied at the start of a cycle, before select, and an
+entry is freed at the end of a cycle.
+
+============== ================================================================
+State          Meaning
+============== ================================================================
+FREE           holds no macro-op and can be allocated
+WAIT           allocated, and its next micro-op has not been selected
+LOAD_ISSUED    load-op only: the load half has been selected and the op half
+               waits for source C and the load tag
+SPEC           the last micro-op was selected with a non-empty vector, and the
+               entry is kept for replay
+ISSUED         the last micro-op was selected with an empty vector, and the
+               entry is freed at the end of this cycle
+============== ================================================================
+
+ALU, compare-and-branch and load each have one micro-op.
+
+============== ============================================== ==============
+State          Event                                          Next state
+============== ============================================== ==============
+FREE           allocated                                      WAIT
+WAIT           selected with an empty vector                  ISSUED
+WAIT           selected with a non-empty vector               SPEC
+WAIT           miss on a bit of a ready source                WAIT
+SPEC           hit, vector becomes empty                      FREE
+SPEC           hit, other bits remain                         SPEC
+SPEC           miss on a bit that the micro-op holds          WAIT
+ISSUED         end of cycle                                   FREE
+============== ============================================== ==============
+
+A load-op has a load half and an op half. Its load half never frees the
+entry.
+
+============== ============================================== ==============
+State          Event                                          Next state
+============== ============================================== ==============
+FREE           allocated                                      WAIT
+WAIT           load half selected, with any vector            LOAD_ISSUED
+WAIT           miss on a bit of a ready source                WAIT
+LOAD_ISSUED    miss on a bit held by source A or B            WAIT
+LOAD_ISSUED    any other miss, its own load's included        LOAD_ISSUED
+LOAD_ISSUED    op half selected with an empty vector          ISSUED
+LOAD_ISSUED    op half selected with a non-empty vector       SPEC
+SPEC           hit, vector becomes empty                      FREE
+SPEC           hit, other bits remain                         SPEC
+SPEC           miss on a bit held by source A or B            WAIT
+SPEC           any other miss on a bit that the op half holds LOAD_ISSUED
+ISSUED         end of cycle                                   FREE
+============== ============================================== ==============
+
+A miss of a load-op's own load leaves the load tag not ready until the
+refill, and the load half is not issued again. The load tag's vector
+contains the vector of the load half, so a miss on a bit of source A or B
+also cancels the op half.
+
+An entry in ISSUED is freed one cycle after its select because its tags are
+captured for the issue pipeline and its SRAM word is read in that cycle. An
+entry in SPEC keeps its SRAM word, so a replayed micro-op reads the payload
+again. With these rules the allocator never writes an SRAM word in the cycle
+in which it is read. The SRAM model in the testbench flags a read and a write
+of one word at one edge as an error.
+
+Wakeup and replay
+-----------------
+
+ALU wakeup
+~~~~~~~~~~
+
+An ALU-class micro-op selected in cycle G broadcasts its destination tag from
+the grant register in G+1, and a dependent can be selected in G+1. The loop from
+the grant register through the tag mux, the broadcast to all entries of all
+four slices, the compare, the request and the select back to the grant
+register is the clock-setting path of the block. Eight tag buses are
+broadcast each cycle: four ALU grants, two speculative load wakeups and two
+refills.
+
+Load timing
+~~~~~~~~~~~
+
+========= ==================================================================
+Cycle     Load L selected in G
+========= ==================================================================
+G+1       grant register, load SRAM copy addressed
+G+2       issue register loaded
+G+3       L on its load port
+G+4       delay line broadcasts L's tag speculatively, with L's bit set
+G+5, G+6  dependents may be selected speculatively
+G+7       hit or miss on L's return channel, 650 ps after the edge,
+          registered at the east edge
+G+8       hit or miss applied to all entries and stages before select
+========= ==================================================================
+
+A dependent selected in G+4 reaches its ALU port in G+7, as the load data
+arrives. Micro-ops selected from G+4 to G+7 that depend on L, directly or
+through other speculative micro-ops, form L's shadow.
+
+Load-dependence vectors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A vector has one bit for each return channel and each of the four cycles
+between a speculative broadcast and the application of its hit or miss,
+eight bits in all. A bit is set by the speculative broadcast of a load and
+names that load by channel and age. The vectors shift each cycle. A
+broadcast carries the union of the vectors of the micro-op that it comes
+from, and a source woken by it takes that vector. The grant, SRAM-read and
+issue stages and the delay lines carry the vector of their micro-op, shifted
+in the same way. The issue register keeps a bit for one cycle after its hit
+or miss is applied, which gives the port vector defined in *Interface*,
+section Replay.
+
+Hit, miss and refill
+~~~~~~~~~~~~~~~~~~~~
+
+On a hit the load's bit is dropped from all entries, stages and history
+records. An entry in SPEC whose vector becomes empty is freed at the end of
+that cycle.
+
+On a miss the sources that hold the load's bit become not ready, and the
+entries whose selected micro-op holds it return as the state tables show.
+Micro-ops that hold the bit are removed from the grant and SRAM-read stages
+and from the delay lines, so they do not reach a port and a removed load does
+not broadcast. Only the copies on the ports in the cycle of the miss
+message and the next remain, and the execution side discards those. A load
+that is removed or discarded gets no hit or miss message. A miss in another
+miss's shadow acts only on its bit, and an entry that holds both bits returns
+once.
+
+The refill of a missed load arrives later on either return channel with the
+load's tag. It is broadcast in the next cycle without speculation, and a
+dependent can be selected in that cycle.
+
+The applied hit or miss travels to all entries in parallel with the tag
+buses. Each entry tests one vector bit per channel in place of an 8-bit tag
+compare, so this path fits inside the wakeup loop's budget.
+
+Partial issue
+~~~~~~~~~~~~~
+
+The load half of a load-op requests the pair's load port when sources A and B
+are ready. Its speculative broadcast wakes the load tag in its entry. The
+op half then waits for source C and for the load tag, from the speculative
+wakeup or the refill, and requests the slice's ALU port. When that load
+misses, only the op half replays.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The replay rules are checked in two Murphi models before their RTL is
+written, one of the messages and one of the entry pipeline cycle by cycle.
+Their scope and results are given in *Replay Model*.
+
+Broadcast history
+-----------------
+
+``disp_src_ready`` means that the source's value is in the register file as
+rename sees it from the write-back of the execution side. A tag is broadcast
+inside the queue several cycles before rename sees that write-back, so the
+dispatch stage keeps the recent broadcasts and compares incoming sources
+against them. The queue assumes the following view at rename.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Broadcast in cycle B
+     - Seen by rename for macro-ops presented in
+   * - ALU-class, not cancelled
+     - B+6 and later
+   * - speculative load whose hit is applied in B+4
+     - B+6 and later
+   * - speculative load that missed
+     - never (its refill stands for it)
+   * - refill
+     - B+6 and later
+
+A macro-op presented in P is compared in its allocation cycle, P+1. It can
+miss broadcasts from P-5 to P+1. The live buses of P+1 are compared as the
+entry is written, and the records cover P-5 to P, which gives a history of
+six cycles. With eight buses the history holds 48 records, each with a tag,
+a vector and a valid bit, and it is compared against twelve source tags.
+
+Records age with the entries. A hit or miss acts on the broadcast history and
+on macro-ops being captured or allocated, in the cycle in which it is
+applied. A hit drops its bit from all records and from the sources of those
+macro-ops. A miss deletes every record holding its bit and makes not ready
+the sources of those macro-ops that were woken with that bit.
+
+The history's clock is open for every captured return and until all records
+have expired. Without this, a refill that arrives while the queue is empty
+would not be recorded, and a consumer presented in the next cycles would wait
+forever. A record frozen by a closed gate would also outlive its six cycles
+and could wake a consumer of a later producer with the same tag.
+
+Select and age order
+--------------------
+
+Dispatch order, cycle first and then lane, is the age order for all selects.
+Each slice keeps an age matrix over its entries, and each slice pair a cross
+matrix between its two slices. Both are written at allocation and are not
+changed by replay, so a replayed micro-op keeps its age.
+
+Each ALU select grants the oldest ready ALU-class micro-op of its slice (ALU,
+compare-and-branch, op half). Each load select grants the oldest ready
+load-class micro-op (load, load half) of its two slices. It is flat over the
+2 × ``ENTRIES`` entries of the pair. The blocking term of an entry ORs the
+older requests of its slice, from the local matrix, and of the partner
+slice, from the cross matrix, in one tree, so no second choice is made in
+series.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 12 10 16 18 31
+
+   * - SDC clock
+     - Port
+     - Period
+     - Uncertainty (setup, hold)
+     - Modes
+     - Drives
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.176 ns
+     - 35 ps, 8 ps
+     - func, capture
+     - the queue, counters and BIST
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 2.5 ns
+     - 75 ps, 8 ps
+     - func, capture
+     - the AHB slave
+   * - ``test_clk``
+     - ``tck``
+     - 5.0 ns
+     - 75 ps, 8 ps
+     - func, shift, capture
+     - the TAP and the phase register, and in shift all scan flops
+
+The three clocks are asynchronous to each other.
+
+======= ============= =========== ===================================================
+Mode    ``test_mode`` ``scan_en`` Core and fabric roots
+======= ============= =========== ===================================================
+func    0             0           functional clock, root gates by their enables
+shift   1             1           ``tck``, one group per edge from the phase register
+capture 1             0           two functional pulses per root
+======= ============= =========== ===================================================
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+The core and fabric roots each have an on-chip clock controller. Its
+glitch-free mux selects ``tck`` when ``test_mode`` and ``scan_en`` are both
+high. It changes source only while both inputs are gated off, with the select
+synchronized to each clock. In capture it passes two functional clock pulses
+(launch and capture) once ``scan_en`` has settled low, so capture is at speed
+and repeatable.
+
+The controllers clear their ``tck``-side select state asynchronously while
+``test_mode`` is low, so the functional clocks start with ``tck`` parked.
+Otherwise a select flop that powers up set would wait for a ``tck`` edge
+before releasing the mux, and with the TAP unused neither root would ever
+receive a clock. The controllers' state is not on a scan chain.
+
+Root clock gating
+~~~~~~~~~~~~~~~~~
+
+The core tree is gated at its root, and synthesis infers local gates below
+the roots. When the queue is empty and nothing is dispatched, only the
+always-on group, the fabric domain and the tree above the root gates switch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Root gate
+     - Open in functional mode while
+   * - slice s
+     - the slice holds an entry in any state but FREE, lane s has a valid
+       dispatch or a captured macro-op, a micro-op of the slice is in the
+       grant or SRAM-read stage, a BIST run is active, or the core reset is
+       asserted
+   * - shared datapath
+     - any slice gate is open, a micro-op is in the grant, SRAM-read or issue
+       stage, a speculative wakeup is in a delay line, a return has been
+       captured, a history record is valid, a counter snapshot is pending, a
+       BIST run is active, or the core reset is asserted
+   * - always-on
+     - always
+   * - fabric
+     - always (the gate exists for shift)
+
+The shared datapath holds the dispatch payload registers, issue registers,
+wakeup delay lines, broadcast history, load selects, cross matrices and
+counters. The always-on group holds the dispatch valid capture, the return
+capture, the synchronizers, the gate enables and the clock controllers.
+
+Note that ``disp_valid`` opens the shared and slice gates in the cycle in
+which it is presented, so that the payload is captured at the end of that
+cycle. This path starts at an input with 530 ps of external delay and ends at
+a root gate, whose clock pin sees the edge earlier than the leaves by the
+insertion delay below it. It is one of the tightest dispatch paths.
+
+Shift staggering
+~~~~~~~~~~~~~~~~
+
+In shift the same root gates stagger ``tck``. A one-hot phase register on the
+ungated test clock opens one group on each rising edge of ``tck``, in the
+order below, so a chain shifts one bit for each six edges. Local gates are
+held open in shift by their test enable.
+
+===== ============================================ =============================
+Group Contents                                     Share of scan flops
+===== ============================================ =============================
+0     slice 0                                      to be measured at the first
+                                                   synthesis
+1     slice 1                                      to be measured
+2     slice 2                                      to be measured
+3     slice 3                                      to be measured
+4     shared datapath                              to be measured
+5     always-on group and the fabric tree          to be measured
+===== ============================================ =============================
+
+Each group must hold at most 22% of the scan flops at the chosen ``ENTRIES``.
+The requirement is a quarter per edge, so this keeps a margin for the share
+measured in the shift simulation.
+
+Shift starts at group 0. The phase register holds all groups closed until
+both controllers have selected ``tck``, and then starts at group 0. The start
+comes on a fixed count of eight ``tck`` edges after the edge that samples
+``scan_en`` high, so the lead-in is the same in all patterns. The count
+leaves margin over the handover of either controller, which is a
+synchronizer on each side of the mux. If a controller has not selected
+``tck`` by then, the groups stay closed and the shift simulation fails. A
+shift ends only on a complete rotation, so ``scan_en`` must fall after the
+edge that clocks group 5 and before the next rising edge of ``tck``. All
+groups then shift the same number of times.
+
+A chain that runs from one group into another must run from the group
+clocked later in the rotation into the one clocked earlier, so that each flop
+captures before its scan predecessor changes. Chains therefore cross only from
+a higher-numbered group into a lower-numbered one. If a rotation started at
+another group, the last bit of the later group at such a crossing would be
+overwritten before the earlier group captured it.
+
+Shift timing is analysed with all groups on the same ``tck`` edge. This is
+pessimistic for hold at the group crossings and needs no exception. Hold in
+shift is decided at these crossings and where the fabric tree meets the core
+tree.
+
+Resets
+------
+
+``core_rst_n``, ``fabric_rst_n`` and ``trst_n`` are asynchronous active-low
+inputs. The TAP controller is reset by ``trst_n`` directly, as IEEE 1149.1
+requires. The other two are synchronized, each in its domain, and their
+internal resets are released two clock cycles after the input rises. All
+flops outside the TAP use a synchronous reset, because the ASAP7 scan flops
+have no reset pin. The clocks keep running during reset, because the root
+gates are all open while the core reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Reset alone
+     - Effect in its domain
+     - Seen by the other domains
+   * - ``core_rst_n``
+     - entries FREE, history empty, counters zero, ``disp_ready`` low, issue
+       ports idle, BIST stopped, and ``disp_ready`` kept low after the release
+       until the synchronized configuration has settled
+     - STATUS shows the core in reset, and counter reads and SNAPSHOT writes
+       get an ERROR response until the core is out of reset
+   * - ``fabric_rst_n``
+     - CTRL to its reset value (fusion on, all slices on), read registers
+       zero, a pending snapshot abandoned
+     - the core receives the reset values of CTRL through the synchronizers
+       and keeps running
+   * - ``trst_n``
+     - TAP in Test-Logic-Reset with IDCODE selected, BIST instruction
+       cleared
+     - a BIST run in progress ends and reports not done
+
+No port accepts a transfer while the logic behind it is in reset. Load-pipe
+returns are ignored while the core is in reset. The queue assumes that the
+load pipe is reset with the core, so that no return arrives afterwards for a
+load issued before the reset.
+
+The AHB slave captures an address phase during its internal reset after
+``fabric_rst_n`` rises. It holds ``ahb_hreadyout`` low until the reset has
+ended, then completes the access. A write in the first cycle after
+``fabric_rst_n`` rises therefore takes effect. While ``fabric_rst_n`` is low,
+``ahb_hreadyout`` is high and the master is expected to drive IDLE.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 36 44
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - fabric
+     - core
+     - ``fusion_en`` and each ``slice_en`` bit
+     - two-flop synchronizer per bit (static levels)
+   * - fabric
+     - core
+     - snapshot request
+     - two-flop synchronizer, four-phase handshake
+   * - core
+     - fabric
+     - snapshot acknowledge
+     - two-flop synchronizer, four-phase handshake
+   * - core
+     - fabric
+     - seven counter values
+     - held registers, read after the synchronized acknowledge
+   * - core
+     - fabric
+     - core reset status
+     - two-flop synchronizer
+   * - test
+     - core
+     - BIST start
+     - two-flop synchronizer (level)
+   * - core
+     - test
+     - BIST done
+     - two-flop synchronizer
+   * - core
+     - test
+     - BIST pass and fail bits
+     - held registers, qualified by the synchronized done
+
+A side of the snapshot handshake that leaves reset starts no transfer until
+the other side's handshake signal is low. Rename stops steering into a slice
+once it sees the slice disabled. A macro-op that still arrives is accepted,
+the slice drains its live entries normally, and its root gate closes when it
+is empty.
+
+Test
+----
+
+All flops are scan flops except the TAP with its registers, the phase
+register and the clock controllers' state. The scan flops form sixteen
+chains (``scan_in[15:0]`` to ``scan_out[15:0]``), balanced within 2% in
+length and stitched by location after global placement. ``scan_en`` is
+buffered as a tree.
+
+The memory BIST runs March C- on all eight SRAMs in parallel on the core
+clock, through muxes in the SRAM wrappers. The TAP starts it with a private
+instruction. The core stops dispatch, waits for the queue to drain, runs the
+test and sets done, and a data register returns done, pass and fail for each
+SRAM. The instructions, codes and the BIST data register are defined in
+*Interface*, section Test. Scan, BIST and the TAP must pass in simulation of
+the final netlist.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a rectangle whose width is 1.2 times its height. Its area is
+fixed at RTL freeze from 48% utilization of standard cells, tap cells and
+macros over the core, because the tag broadcast is wire-bound and needs the
+routing room. The core area A and its sides follow from the cell and macro
+areas, and the die adds the core margin of the floorplan settings.
+
+.. math::
+
+   A = \frac{A_\mathrm{cells} + A_\mathrm{taps} + A_\mathrm{macros}}{0.48},
+   \qquad H = \sqrt{A / 1.2}, \qquad W = 1.2\,H
+
+The first estimate takes 50,000 cells at an assumed mean of 0.15 um² and
+eight SRAMs of 6.08 by 16.8 um (817 um² together), and neglects the tap
+cells. This gives A of about 17,300 um², H of about 120 um and W of about
+144 um. The outline is therefore about 145 by 120 um. These figures are an
+estimate until the first synthesis, and the outline joins the sign-off limits
+at RTL freeze.
+
+Placement
+~~~~~~~~~
+
+Data flows from north to south. The slices are four columns, slice 0 on the
+west and slice 3 on the east. A horizontal wakeup spine at mid-height holds
+each slice's select, grant registers and tag mux, the two load selects at the
+slice 0/1 and 2/3 boundaries, and the broadcast buses. Each slice's entries
+sit above and below the spine. Its dispatch registers are at the north edge,
+and its two SRAMs and issue registers are near the south edge. The two SRAMs
+of a slice are placed side by side with their pin edges facing a channel
+between them, where the issue registers sit. The return registers are at the
+east edge, level with the spine. The AHB slave, TAP, BIST controller and the
+crossings form a strip along the west edge. The clock roots (controllers and
+root gates) are near the centre of the die.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 63 10 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch
+   * - North
+     - ``disp_*`` lane k above slice k, with ``disp_ready``,
+       ``disp_fusion_en``, ``disp_slice_en``, ``core_clk`` and
+       ``core_rst_n`` near the middle
+     - 376
+     - 0.39 um
+   * - South
+     - ``iss_alu_*`` port k below slice k, ``iss_ld_*`` port 0 below the
+       slice 0/1 boundary and port 1 below the 2/3 boundary
+     - 530
+     - 0.27 um
+   * - East
+     - ``lret_*`` level with the spine
+     - 20
+     - 6 um
+   * - West
+     - ``ahb_*``, ``fabric_clk`` and ``fabric_rst_n`` in the upper half,
+       ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in`` and ``scan_out`` in the lower half
+     - 127
+     - 0.94 um
+
+Pins on the north and south edges are on M5 and those on the east and west
+edges on M4. The south edge is the densest, with between five and six M5
+tracks (48 nm pitch) per pin.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry power only. Straps on M8 and M9 run
+over the M1 and M2 rails of the standard-cell rows and are joined to them by
+via stacks. VDD and VSS bumps lie in a checkerboard on a 50 um grid over the
+block. M9 straps run in VDD and VSS pairs under each bump column, so each
+bump lands on a strap of its net. The SRAMs have their supply pins on M4, and
+a macro grid over each SRAM joins those pins to the core grid through via
+stacks.
+
+Budgets
+-------
+
+Wakeup loop
+~~~~~~~~~~~
+
+The loop at SS, 0.63 V, 100 °C with 5% OCV, from the kit's LVT figures:
+
+============================================================== =========
+Step                                                           ps (LVT)
+============================================================== =========
+grant register clock to output (scan flop)                     85
+granted tag mux                                                110
+broadcast to all entries (up to 190 um, repeated)              300
+8-bit compare and source ready                                 180
+entry ready, request and wire to the select                    120
+oldest-first select (flat, 48 inputs for a load pair)          200
+setup, uncertainty and OCV                                     110
+total, against a period of 1,176                               1,105
+============================================================== =========
+
+The margin is thin, so the loop's critical cells may use SLVT within the
+share allowed under Targets. Placed timing of the loop is judged from the first layout.
+
+Interfaces
+~~~~~~~~~~
+
+==================== ====================================== ===============
+Interface            Budget                                 Registered at
+==================== ====================================== ===============
+dispatch inputs      530 ps input delay                     north edge
+issue outputs        470 ps output delay                    south edge
+load-pipe returns    650 ps input delay                     east edge
+AHB                  1,000 ps each way                      west edge
+other ports          40% of their clock's period each way   their edge
+==================== ====================================== ===============
+
+IR drop
+~~~~~~~
+
+Static IR drop must stay at or below 3% per rail at 1.25 times the power of
+the functional peak (all six ports issuing dependent chains) and of scan
+shift. Static drop is proportional to current, so at each workload's
+power the limit is
+
+.. math::
+
+   \frac{\Delta V}{V_\mathrm{DD}} \le \frac{3\%}{1.25} = 2.4\%
+
+The block is one sign-off level, so the whole limit applies to it. The
+functional peak is the activity of the workload run. The scan-shift drop is
+measured by the project's own script from the shift simulation.
+
+Each SRAM is counted at 1.2 mW. The kit's SRAM Liberty gives 1.345 pJ for
+each edge of its two clock pins and 129 uW of leakage. At 850 MHz this is
+about 4.7 mW per SRAM (2 pins × 2 edges × 1.345 pJ × 850 MHz, plus the
+leakage). Sign-off adds its 1.2 mW per macro on top of the Liberty power,
+which would count each SRAM at about 5.9 mW. Sign-off therefore reads a
+run-time copy of that Liberty with its power tables removed and its timing
+unchanged, so each SRAM counts at 1.2 mW and the SRAMs at 9.6 mW together.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Target
+     - Limit
+   * - setup
+     - met at SS, 0.63 V, 100 °C with 5% OCV, in all modes
+   * - hold
+     - met at SS and at FF (0.77 V, 0 °C), in all modes, shift included
+   * - SLVT share
+     - at most 35% of cells
+   * - idle power
+     - at most 15% of full-load standard-cell power (queue empty, no
+       dispatch, against the workload run)
+   * - static IR drop
+     - at most 3% per rail at 1.25 times the power of the functional peak
+       and of scan shift, derived under IR drop
+   * - scan chains
+     - sixteen, balanced within 2% in length, at most 25% of scan flops
+       clocked on any ``tck`` edge in the shift simulation
+   * - memory BIST
+     - March C- on all eight SRAMs, passing in simulation of the final
+       netlist
+   * - TAP
+     - IEEE 1149.1, passing in simulation of the final netlist
+   * - throughput
+     - at least 3.9 macro-ops dispatched and 5.8 micro-ops issued per cycle
+       in the workload run
+
+The sign-off level is ``shikra_iq`` with the modes func, shift and capture,
+with one SDC per mode, at the kit's SS, TT and FF corners.
