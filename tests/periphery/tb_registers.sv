@@ -1,0 +1,498 @@
+`timescale 1ps/1ps
+
+module tb_registers;
+
+  localparam int CORE_HALF   = 588;
+  localparam int FABRIC_HALF = 1250;
+
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  always #(CORE_HALF) core_clk = ~core_clk;
+  always #(FABRIC_HALF) fabric_clk = ~fabric_clk;
+
+  // bus
+  logic         hsel = 1'b0;
+  logic [11:0]  haddr = '0;
+  logic [1:0]   htrans = 2'b00;
+  logic         hwrite = 1'b0;
+  logic [31:0]  hwdata = '0;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+
+  // core side stimulus
+  logic [3:0] alu_valid = '0;
+  logic [1:0] load_valid = '0;
+  logic [1:0] miss_applied = '0;
+
+  logic         core_rst;
+  logic         fabric_rst;
+  logic         fusion_en;
+  logic [3:0]   slice_en;
+  logic         disp_fusion_en;
+  logic [3:0]   disp_slice_en;
+  logic         cfg_ready;
+  logic         snapshot_request;
+  logic         snapshot_ack;
+  logic         snapshot_pending;
+  logic [223:0] snapshot_held;
+
+  iq_reset_sync u_core_reset_sync (.clk(core_clk), .rst_n(core_rst_n), .rst(core_rst));
+  iq_reset_sync u_fabric_reset_sync (.clk(fabric_clk), .rst_n(fabric_rst_n), .rst(fabric_rst));
+
+  iq_ahb_slave u_ahb_slave (
+    .clk              (fabric_clk),
+    .rst              (fabric_rst),
+    .bus_rst_n        (fabric_rst_n),
+    .ahb_hsel         (hsel),
+    .ahb_haddr        (haddr),
+    .ahb_htrans       (htrans),
+    .ahb_hwrite       (hwrite),
+    .ahb_hwdata       (hwdata),
+    .ahb_hready       (hreadyout),
+    .ahb_hrdata       (hrdata),
+    .ahb_hreadyout    (hreadyout),
+    .ahb_hresp        (hresp),
+    .core_ready       (cfg_ready),
+    .fusion_en        (fusion_en),
+    .slice_en         (slice_en),
+    .snapshot_request (snapshot_request),
+    .snapshot_ack     (snapshot_ack),
+    .snapshot_held    (snapshot_held)
+  );
+
+  iq_config_sync u_config_sync (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .fusion_en      (fusion_en),
+    .slice_en       (slice_en),
+    .disp_fusion_en (disp_fusion_en),
+    .disp_slice_en  (disp_slice_en),
+    .cfg_ready      (cfg_ready)
+  );
+
+  iq_counters u_counters (
+    .aon_clk          (core_clk),
+    .shared_clk       (core_clk),
+    .rst              (core_rst),
+    .alu_valid        (alu_valid),
+    .load_valid       (load_valid),
+    .miss_applied     (miss_applied),
+    .snapshot_request (snapshot_request),
+    .snapshot_ack     (snapshot_ack),
+    .snapshot_pending (snapshot_pending),
+    .snapshot_held    (snapshot_held)
+  );
+
+  // checks
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+      $display("PASS %s", name);
+    end else begin
+      failed++;
+      $display("FAIL %s", name);
+    end
+  endtask
+
+  // four-phase rule: after its reset the core answers only a request that it
+  // has seen low first
+  bit request_low_since_reset = 1'b0;
+  int handshake_violations = 0;
+  logic ack_previous = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      request_low_since_reset <= 1'b0;
+    end else if (!snapshot_request) begin
+      request_low_since_reset <= 1'b1;
+    end
+    if (snapshot_ack && !ack_previous && !request_low_since_reset) begin
+      handshake_violations++;
+      $display("  acknowledge of a request raised before the core reset at %0t", $time);
+    end
+    ack_previous <= snapshot_ack;
+  end
+
+  // one AHB transfer, driven and sampled at falling edges
+  typedef struct {
+    logic [31:0] rdata;
+    int          waits;
+    bit          error_wait;
+    bit          error_end;
+  } result_t;
+
+  task automatic transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                          output result_t result);
+    @(negedge fabric_clk);
+    while (!hreadyout) @(negedge fabric_clk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = addr;
+    hwrite = write;
+    @(negedge fabric_clk);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwdata = wdata;
+    result.waits      = 0;
+    result.error_wait = 1'b0;
+    while (!hreadyout) begin
+      result.waits++;
+      result.error_wait = result.error_wait | hresp;
+      @(negedge fabric_clk);
+    end
+    result.error_end = hresp;
+    result.rdata     = hrdata;
+  endtask
+
+  task automatic write_word(input logic [11:0] addr, input logic [31:0] wdata, output result_t result);
+    transfer(1'b1, addr, wdata, result);
+  endtask
+
+  task automatic read_word(input logic [11:0] addr, output result_t result);
+    transfer(1'b0, addr, '0, result);
+  endtask
+
+  function automatic bit okay_zero_wait(input result_t result);
+    return result.waits == 0 && !result.error_end;
+  endfunction
+
+  function automatic bit two_cycle_error(input result_t result);
+    return result.waits == 1 && result.error_wait && result.error_end;
+  endfunction
+
+  // counter stimulus in the core domain
+  int expected [7];
+  int snapshot_expected [7];
+
+  task automatic note_snapshot();
+    for (int i = 0; i < 7; i++) snapshot_expected[i] = expected[i];
+  endtask
+
+  task automatic run_traffic(input int cycles);
+    for (int c = 0; c < cycles; c++) begin
+      @(negedge core_clk);
+      alu_valid    = 4'($urandom());
+      load_valid   = 2'($urandom());
+      miss_applied = 2'($urandom());
+      for (int k = 0; k < 4; k++) expected[k] += int'(alu_valid[k]);
+      for (int j = 0; j < 2; j++) expected[4 + j] += int'(load_valid[j]);
+      expected[6] += int'(miss_applied[0]) + int'(miss_applied[1]);
+    end
+    @(negedge core_clk);
+    alu_valid    = '0;
+    load_valid   = '0;
+    miss_applied = '0;
+  endtask
+
+  task automatic clear_expected();
+    for (int i = 0; i < 7; i++) expected[i] = 0;
+  endtask
+
+  task automatic check_counters(input string name);
+    result_t result;
+    bit      all_match = 1'b1;
+    for (int i = 0; i < 7; i++) begin
+      read_word(12'h010 + 12'(4 * i), result);
+      if (result.rdata != 32'(snapshot_expected[i]) || !okay_zero_wait(result)) begin
+        all_match = 1'b0;
+        $display("  counter %0d read %0d expected %0d waits %0d error %0b", i, result.rdata,
+                 snapshot_expected[i], result.waits, result.error_end);
+      end
+    end
+    check(all_match, name);
+  endtask
+
+  task automatic take_snapshot(output result_t result);
+    write_word(12'h008, 32'h0, result);
+    if (!result.error_end) note_snapshot();
+  endtask
+
+  task automatic wait_core_ready();
+    while (!u_ahb_slave.core_ready_sync) @(posedge fabric_clk);
+  endtask
+
+  result_t result;
+  int      core_edges;
+  int      snapshot_waits;
+
+  initial begin
+    clear_expected();
+
+    // both domains in reset
+    repeat (4) @(posedge fabric_clk);
+    #100;
+    check(hreadyout === 1'b1 && hresp === 1'b0, "reset: ready and OKAY while fabric_rst_n is low");
+    core_rst_n = 1'b1;
+
+    // first-cycle write after fabric reset
+    @(negedge fabric_clk);
+    #300;
+    fabric_rst_n = 1'b1;
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = 12'h000;
+    hwrite = 1'b1;
+    @(negedge fabric_clk);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h0000_0050;
+    result.waits = 0;
+    while (!hreadyout) begin
+      result.waits++;
+      @(negedge fabric_clk);
+    end
+    check(!hresp && result.waits >= 1, $sformatf("fabric reset: first-cycle write held %0d cycles, OKAY", result.waits));
+    read_word(12'h000, result);
+    check(result.rdata == 32'h0000_0050 && okay_zero_wait(result), "fabric reset: first-cycle write took effect");
+
+    // control register access
+    write_word(12'h000, 32'hFFFF_FFA1, result);
+    check(okay_zero_wait(result), "CTRL write: OKAY, zero wait");
+    @(posedge fabric_clk);
+    core_edges = 0;
+    while (!(disp_fusion_en == 1'b1 && disp_slice_en == 4'hA) && core_edges < 20) begin
+      @(posedge core_clk);
+      core_edges++;
+    end
+    check(core_edges >= 2 && core_edges <= 4,
+          $sformatf("CTRL reaches disp_slice_en %0d core edges after the write", core_edges));
+    read_word(12'h000, result);
+    check(result.rdata == 32'h0000_00A1 && okay_zero_wait(result), "CTRL read: reserved bits zero");
+
+    // status before and after core readiness
+    wait_core_ready();
+    read_word(12'h004, result);
+    check(result.rdata == 32'h1 && okay_zero_wait(result), "STATUS read: core_ready");
+    write_word(12'h004, 32'h0, result);
+    read_word(12'h004, result);
+    check(result.rdata == 32'h1 && okay_zero_wait(result), "STATUS write ignored, OKAY");
+
+    // unlisted offsets
+    write_word(12'h030, 32'hDEAD_BEEF, result);
+    check(okay_zero_wait(result), "unlisted write: OKAY, zero wait");
+    read_word(12'h030, result);
+    check(result.rdata == 32'h0 && okay_zero_wait(result), "unlisted read: zero, OKAY");
+    read_word(12'hFFC, result);
+    check(result.rdata == 32'h0 && okay_zero_wait(result), "last word of window: zero, OKAY");
+    read_word(12'h008, result);
+    check(result.rdata == 32'h0 && okay_zero_wait(result), "SNAPSHOT read: zero, OKAY");
+
+    // counters before any snapshot
+    read_word(12'h010, result);
+    check(result.rdata == 32'h0 && okay_zero_wait(result), "counter read before snapshot: zero, OKAY");
+    write_word(12'h010, 32'h1234, result);
+    read_word(12'h010, result);
+    check(result.rdata == 32'h0 && okay_zero_wait(result), "counter write ignored, OKAY");
+
+    // snapshot with the core running
+    run_traffic(200);
+    take_snapshot(result);
+    snapshot_waits = result.waits;
+    check(!result.error_end && result.waits > 0, $sformatf("SNAPSHOT write: OKAY after %0d wait states", result.waits));
+    check_counters("snapshot: seven counters match");
+    run_traffic(50);
+    check_counters("snapshot: read registers hold the last snapshot");
+    take_snapshot(result);
+    check(!result.error_end, $sformatf("second SNAPSHOT write: OKAY after %0d wait states", result.waits));
+    check_counters("second snapshot: counters match");
+
+    // back-to-back snapshots
+    for (int n = 0; n < 4; n++) begin
+      run_traffic(7);
+      take_snapshot(result);
+    end
+    check_counters("four back-to-back snapshots: counters match");
+
+    // core in reset
+    core_rst_n = 1'b0;
+    repeat (6) @(posedge fabric_clk);
+    read_word(12'h004, result);
+    check(result.rdata == 32'h0 && okay_zero_wait(result), "STATUS read in core reset: core_ready 0");
+    read_word(12'h014, result);
+    check(two_cycle_error(result), "counter read in core reset: two-cycle ERROR");
+    take_snapshot(result);
+    check(two_cycle_error(result), "SNAPSHOT write in core reset: two-cycle ERROR");
+    read_word(12'h000, result);
+    check(result.rdata == 32'h0000_00A1 && okay_zero_wait(result), "CTRL read in core reset: OKAY");
+    check(disp_fusion_en == 1'b1 && disp_slice_en == 4'hF && !cfg_ready, "core reset: enables at defaults, cfg_ready low");
+
+    // core leaves reset
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_edges = 0;
+    while (!cfg_ready) begin
+      @(posedge core_clk);
+      core_edges++;
+    end
+    check(core_edges >= 4, $sformatf("cfg_ready rises %0d core edges after core_rst_n", core_edges));
+    check(disp_fusion_en == 1'b1 && disp_slice_en == 4'hA, "after core reset: enables follow CTRL");
+    clear_expected();
+    wait_core_ready();
+    run_traffic(30);
+    take_snapshot(result);
+    check(!result.error_end, "SNAPSHOT after core reset: OKAY");
+    check_counters("after core reset: counters restart from zero");
+
+    // core reset while a snapshot waits
+    run_traffic(20);
+    fork
+      write_word(12'h008, 32'h0, result);
+      begin
+        @(posedge hsel);
+        #10;
+        core_rst_n = 1'b0;
+        repeat (3) @(posedge core_clk);
+        #10;
+        core_rst_n = 1'b1;
+      end
+    join
+    check(two_cycle_error(result) || (result.error_end && result.error_wait),
+          $sformatf("core reset during SNAPSHOT wait: ERROR (waits %0d)", result.waits));
+    begin : check_counters_kept
+      automatic bit kept = 1'b1;
+      automatic result_t r;
+      wait_core_ready();
+      for (int i = 0; i < 7; i++) begin
+        read_word(12'h010 + 12'(4 * i), r);
+        if (r.rdata != 32'(snapshot_expected[i])) kept = 1'b0;
+      end
+      check(kept, "core reset during SNAPSHOT wait: read registers keep previous values");
+    end
+    clear_expected();
+    run_traffic(25);
+    take_snapshot(result);
+    check(!result.error_end, "SNAPSHOT after core reset in mid-snapshot: OKAY");
+    check_counters("after core reset in mid-snapshot: counters match");
+
+    // short core reset pulse while a snapshot waits
+    run_traffic(10);
+    fork
+      write_word(12'h008, 32'h0, result);
+      begin
+        @(posedge hsel);
+        #10;
+        core_rst_n = 1'b0;
+        @(posedge core_clk);
+        #10;
+        core_rst_n = 1'b1;
+      end
+    join
+    check(result.error_end, $sformatf("one-cycle core reset during SNAPSHOT wait: ERROR (waits %0d)", result.waits));
+    clear_expected();
+    wait_core_ready();
+    run_traffic(12);
+    take_snapshot(result);
+    check(!result.error_end, "SNAPSHOT after short core reset: OKAY");
+    check_counters("after short core reset: counters match");
+
+    // short core reset just after the request rises
+    run_traffic(10);
+    fork
+      write_word(12'h008, 32'h0, result);
+      begin
+        @(posedge snapshot_request);
+        #300;
+        core_rst_n = 1'b0;
+        @(posedge core_clk);
+        #10;
+        core_rst_n = 1'b1;
+      end
+    join
+    // an acknowledge already launched when the reset arrives completes the
+    // snapshot with the values from before the reset
+    if (result.error_end) begin
+      check(1'b1, $sformatf("core reset after the request rose: ERROR (waits %0d)", result.waits));
+    end else begin
+      note_snapshot();
+      repeat (40) @(posedge fabric_clk);
+      wait_core_ready();
+      check_counters("core reset after the request rose: OKAY with the values from before the reset");
+    end
+    clear_expected();
+    wait_core_ready();
+    run_traffic(14);
+    take_snapshot(result);
+    check(!result.error_end, "SNAPSHOT after a reset that raced the request: OKAY");
+    check_counters("after a reset that raced the request: counters match");
+
+    // fabric reset while a snapshot waits
+    run_traffic(15);
+    fork
+      write_word(12'h008, 32'h0, result);
+      begin
+        @(posedge hsel);
+        repeat (3) @(posedge fabric_clk);
+        #200;
+        fabric_rst_n = 1'b0;
+        #50;
+        check(hreadyout === 1'b1 && hresp === 1'b0, "fabric reset during SNAPSHOT wait: ready, OKAY");
+        repeat (3) @(posedge fabric_clk);
+        #200;
+        fabric_rst_n = 1'b1;
+      end
+    join
+    repeat (3) @(posedge fabric_clk);
+    read_word(12'h000, result);
+    check(result.rdata == 32'h0000_00F1 && okay_zero_wait(result), "after fabric reset: CTRL at reset value");
+    begin : check_fabric_read_zero
+      automatic bit zero = 1'b1;
+      automatic result_t r;
+      for (int i = 0; i < 7; i++) begin
+        read_word(12'h010 + 12'(4 * i), r);
+        if (r.rdata != 32'h0) zero = 1'b0;
+      end
+      check(zero, "after fabric reset: read registers zero");
+    end
+    run_traffic(9);
+    take_snapshot(result);
+    check(!result.error_end, "SNAPSHOT after fabric reset in mid-snapshot: OKAY");
+    check_counters("after fabric reset in mid-snapshot: counters match");
+    core_edges = 0;
+    while (!(disp_fusion_en == 1'b1 && disp_slice_en == 4'hF) && core_edges < 20) begin
+      @(posedge core_clk);
+      core_edges++;
+    end
+    check(core_edges < 20, "after fabric reset: core receives the CTRL reset value");
+
+    // fabric reset released with an access in the first cycle, read
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b0;
+    repeat (3) @(negedge fabric_clk);
+    #300;
+    fabric_rst_n = 1'b1;
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = 12'h004;
+    hwrite = 1'b0;
+    @(negedge fabric_clk);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    result.waits = 0;
+    while (!hreadyout) begin
+      result.waits++;
+      @(negedge fabric_clk);
+    end
+    check(!hresp && result.waits >= 1, $sformatf("fabric reset: first-cycle read held %0d cycles, OKAY", result.waits));
+
+    check(handshake_violations == 0, "no acknowledge of a request from before a core reset");
+    $display("snapshot wait states (first run): %0d", snapshot_waits);
+    $display("registers: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "register tests failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $fatal(1, "time-out");
+  end
+
+endmodule
