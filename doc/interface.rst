@@ -31,7 +31,7 @@ tck            in    1      IEEE 1149.1 test clock, at most 200 MHz; also the sh
 trst_n         in    1      TAP reset, asynchronous, active low
 tms            in    1      TAP mode select
 tdi            in    1      TAP data in
-tdo            out   1      TAP data out, changes on the falling edge of tck
+tdo            out   1      TAP data out, changes on the falling edge of tck; 0 outside Shift-IR and Shift-DR
 test_mode      in    1      0 in functional mode, 1 in scan shift and capture
 scan_en        in    1      1 in scan shift
 scan_in        in    16     scan chain inputs
@@ -114,7 +114,7 @@ ahb_hsel        in    1      slave select
 ahb_haddr       in    12     byte address inside the block's 4 KiB window
 ahb_htrans      in    2      IDLE, BUSY, NONSEQ, SEQ
 ahb_hwrite      in    1      write
-ahb_hsize       in    3      only word (2) accesses are defined
+ahb_hsize       in    3      not decoded; every access is taken as a word
 ahb_hwdata      in    32     write data
 ahb_hready      in    1      the bus's HREADY
 ahb_hrdata      out   32     read data
@@ -286,20 +286,20 @@ The AHB-Lite slave has a 32-bit data bus and decodes ``ahb_haddr[11:2]``. It
 accepts word accesses. Addresses that are not listed read as zero and ignore
 writes, with an OKAY response. Writes to read-only registers are ignored.
 
-=========== ======= ==== ========= ==============================================================
-Name        Offset  Acc  Reset     Fields
-=========== ======= ==== ========= ==============================================================
+=========== ======= ==== ========== =============================================================
+Name        Offset  Acc  Reset      Fields
+=========== ======= ==== ========== =============================================================
 CTRL        0x000   RW   0x000000F1 bit 0 ``fusion_en``, bits 7:4 ``slice_en[3:0]``
-STATUS      0x004   RO   0         bit 0 ``core_ready``: the core domain is out of reset
-SNAPSHOT    0x008   WO   --        a write of any value takes a counter snapshot
-ISSUE_ALU0  0x010   RO   0         micro-ops issued on ALU port 0, at the last snapshot
-ISSUE_ALU1  0x014   RO   0         ALU port 1
-ISSUE_ALU2  0x018   RO   0         ALU port 2
-ISSUE_ALU3  0x01C   RO   0         ALU port 3
-ISSUE_LD0   0x020   RO   0         load port 0
-ISSUE_LD1   0x024   RO   0         load port 1
-REPLAY      0x028   RO   0         miss messages applied, at the last snapshot
-=========== ======= ==== ========= ==============================================================
+STATUS      0x004   RO   0          bit 0 ``core_ready``: the core domain is out of reset
+SNAPSHOT    0x008   WO   --         a write of any value takes a counter snapshot
+ISSUE_ALU0  0x010   RO   0          micro-ops issued on ALU port 0, at the last snapshot
+ISSUE_ALU1  0x014   RO   0          ALU port 1
+ISSUE_ALU2  0x018   RO   0          ALU port 2
+ISSUE_ALU3  0x01C   RO   0          ALU port 3
+ISSUE_LD0   0x020   RO   0          load port 0
+ISSUE_LD1   0x024   RO   0          load port 1
+REPLAY      0x028   RO   0          miss messages applied, at the last snapshot
+=========== ======= ==== ========== =============================================================
 
 ``fusion_en`` and ``slice_en`` cross to the core through a synchronizer for
 each bit and drive ``disp_fusion_en`` and ``disp_slice_en`` from the core
@@ -316,7 +316,7 @@ Snapshot. A write to SNAPSHOT raises a request that crosses to the core, which
 copies all seven counters into held registers and acknowledges. The slave
 copies the held values into its read registers once the acknowledge arrives,
 and only then completes the write (``ahb_hreadyout`` is low in the data phase
-meanwhile, typically 6 to 12 fabric cycles). Reads of the counter registers
+meanwhile, typically 4 to 5 fabric cycles). Reads of the counter registers
 return the values of the last completed snapshot. Handshake signals return to
 low in four-phase order, and a new snapshot waits until both are low.
 
@@ -328,9 +328,12 @@ Access                                            Response
 read or write of CTRL, STATUS, unlisted offsets   OKAY, zero wait states
 counter read or SNAPSHOT write, core out of reset OKAY (SNAPSHOT with wait states)
 counter read or SNAPSHOT write, core in reset     two-cycle ERROR
-core reset asserted while a SNAPSHOT waits         two-cycle ERROR; the read registers keep
+core reset asserted while a SNAPSHOT waits        two-cycle ERROR; the read registers keep
                                                   their previous values
 ================================================= ==========================================
+
+A core reset that is asserted in the cycle in which the acknowledge is seen
+completes the write with OKAY and the counts taken before the reset.
 
 Resets
 ------
@@ -390,8 +393,10 @@ Bits Field
 A run starts when BIST becomes the current instruction (Update-IR). The start
 crosses to the core, which stops dispatch (``disp_ready`` low), waits for the
 queue to drain, runs March C- on all eight SRAMs in parallel, and sets done.
-Dispatch resumes after done. A run takes about 400 core cycles. Leaving the
-BIST instruction, or ``trst_n``, ends a run in progress and clears done. SRAM
+Dispatch resumes after done. A run owns the SRAMs for 321 core cycles, after up to 8 cycles of drain. Leaving the
+BIST instruction, or ``trst_n``, ends a run in progress and clears done. A core reset
+also ends a run, and the run starts again after the reset if BIST is still the
+current instruction. SRAM
 copy 0 of slice s is the ALU copy, copy 1 the load copy.
 
 Scan
@@ -402,6 +407,9 @@ clock controllers' own state is on one of sixteen scan chains. With
 ``test_mode`` and ``scan_en`` high, the core and fabric roots switch to
 ``tck``, and one of six clock groups is clocked on each rising edge of
 ``tck``, in the order slice 0, slice 1, slice 2, slice 3, shared datapath,
-always-on and fabric. A chain shifts one bit for each six ``tck`` edges. With
+always-on and fabric. The first three rising edges of ``tck`` after
+``scan_en`` rises clock no group, and the fourth clocks slice 0. A chain of N
+bits therefore takes 3 + 6N rising edges, and ``scan_en`` must fall with
+``tck`` low after edge 3 + 6N, so that shift ends on a complete rotation. With
 ``test_mode`` high and ``scan_en`` low (capture), each root passes exactly two
 pulses of its functional clock. In functional mode ``scan_out`` is zero.
