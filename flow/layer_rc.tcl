@@ -1,0 +1,3 @@
+# the kit gives the supply layers no resistance, and the grid analysis stops without it
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,365 @@
+source flow/settings.tcl
+source scripts/clock_groups.tcl
+
+# targets of the specification
+set target_utilization 0.48
+set target_aspect 1.2
+set target_chains 16
+set target_balance 0.02
+set target_signal_top M7
+set target_supply_layers {M8 M9}
+
+read_lef $tech_lef
+foreach tag $vt_tags {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $macro_lef
+read_def $::env(PLACED_DEF)
+if {[info exists ::env(CASE_EDIT)]} {
+  source $::env(CASE_EDIT)
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {passed item detail} {
+  if {$passed} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set column [expr {($core_x1 - $core_x0) / 4.0}]
+set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+
+# utilization of the floorplan, read from its DEF
+set text [read [open $::env(FLOORPLAN_DEF)]]
+set area 0.0
+foreach {- master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)\s*[;+]} [lindex [regexp -inline {COMPONENTS.*END COMPONENTS} $text] 0]] {
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} {
+    verdict 0 utilization "unknown master $master in the floorplan"
+    continue
+  }
+  set area [expr {$area + [microns [$cell getWidth]] * [microns [$cell getHeight]]}]
+}
+set floorplan_core [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {$area / $floorplan_core}]
+verdict [expr {abs($utilization - $target_utilization) <= 0.005 && $core_utilization == $target_utilization}] utilization \
+  [format "%.2f%% of the core at the floorplan, setting %.2f, target %.0f%%" [expr {100 * $utilization}] $core_utilization [expr {100 * $target_utilization}]]
+
+# outline
+set aspect [expr {$die_width / $die_height}]
+verdict [expr {abs($aspect / $target_aspect - 1.0) <= 0.005 && $die_aspect == $target_aspect}] aspect \
+  [format "die %.3f x %.3f um, aspect %.4f, target %.1f" $die_width $die_height $aspect $target_aspect]
+
+# keep-outs: no cell inside a macro halo
+set halo [expr {round($macro_halo * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keepout [$macro getBBox]
+    if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo
+        && [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
+      lappend intruders "[$inst getName] by [$macro getName]"
+    }
+  }
+}
+verdict [expr {[llength $macros] == 8 && [llength $intruders] == 0}] keep-outs \
+  "[llength $macros] macros with a halo of $macro_halo um, [llength $intruders] cells inside it [lrange $intruders 0 2]"
+
+# pin sides
+foreach bterm [$block getBTerms] {
+  regexp {^([^\[]+)} [$bterm getName] -> base
+  incr width($base)
+}
+proc lane {name lanes} {
+  if {![regexp {^([^\[]+)\[([0-9]+)\]$} $name -> base bit]} {
+    return 0
+  }
+  return [expr {$bit * $lanes / $::width($base)}]
+}
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set edge [lindex [lsort -real -index 1 [list [list left $x] [list right [expr {$die_width - $x}]] [list bottom $y] [list top [expr {$die_height - $y}]]]] 0 0]
+  set along [expr {$edge in {top bottom} ? $x : $y}]
+  if {[matches_any $name {disp_ready disp_fusion_en disp_slice_en* core_clk core_rst_n}]} {
+    set want top
+    set low [expr {$middle_x - $pin_middle_width / 2.0 - 0.5}]
+    set high [expr {$middle_x + $pin_middle_width / 2.0 + 0.5}]
+  } elseif {[string match disp_* $name]} {
+    set want top
+    set low [expr {$core_x0 + [lane $name 4] * $column}]
+    set high [expr {$low + $column}]
+  } elseif {[string match iss_alu_* $name]} {
+    set want bottom
+    set low [expr {$core_x0 + [lane $name 4] * $column}]
+    set high [expr {$low + $column}]
+  } elseif {[string match iss_ld_* $name]} {
+    set want bottom
+    set boundary [expr {$core_x0 + (2 * [lane $name 2] + 1) * $column}]
+    set low [expr {$boundary - $load_channel / 2.0}]
+    set high [expr {$boundary + $load_channel / 2.0}]
+  } elseif {[string match lret_* $name]} {
+    set want right
+    set low [expr {$middle_y - $spine_pin_height / 2.0 - 0.5}]
+    set high [expr {$middle_y + $spine_pin_height / 2.0 + 0.5}]
+  } elseif {[matches_any $name {ahb_* fabric_clk fabric_rst_n}]} {
+    set want left
+    set low $middle_y
+    set high $die_height
+  } elseif {[matches_any $name {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}]} {
+    set want left
+    set low 0.0
+    set high $middle_y
+  } else {
+    lappend misplaced "$name has no side"
+    continue
+  }
+  incr counted
+  if {$edge ne $want || $along < $low || $along > $high} {
+    lappend misplaced [format "%s on the %s edge at %.2f, wanted %s %.2f to %.2f" $name $edge $along $want $low $high]
+  }
+}
+verdict [expr {[llength $misplaced] == 0}] "pin sides" "$counted ports checked, [llength $misplaced] misplaced [lrange $misplaced 0 2]"
+
+# srams face the cells that they connect to
+set wrong {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set pin_x 0.0
+  set pin_y 0.0
+  set cell_x 0.0
+  set cell_y 0.0
+  set pins 0
+  set cells 0
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {rclk wclk}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+    set pin_x [expr {$pin_x + $x}]
+    set pin_y [expr {$pin_y + $y}]
+    incr pins
+    foreach other [[$iterm getNet] getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $macro || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set cell_x [expr {$cell_x + $x}]
+      set cell_y [expr {$cell_y + $y}]
+      incr cells
+    }
+  }
+  if {$pins == 0 || $cells == 0} {
+    lappend wrong "[$macro getName] has no connected pins"
+    continue
+  }
+  set facing [expr {($pin_x / $pins - $centre_x) * ($cell_x / $cells - $centre_x) + ($pin_y / $pins - $centre_y) * ($cell_y / $cells - $centre_y)}]
+  if {$facing <= 0} {
+    lappend wrong "[$macro getName] ([$macro getOrient]) turns its pins away from its logic"
+  }
+}
+verdict [expr {[llength $wrong] == 0}] "macro orientation" "[llength $macros] srams, [llength $wrong] facing away [lrange $wrong 0 1]"
+
+# scan chains, traced through buffers and inverters from scan_in to scan_out
+proc net_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend sinks [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI"} {
+        lappend sinks [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set lengths {}
+set chain_faults {}
+set seen 0
+for {set chain 0} {$chain < $target_chains} {incr chain} {
+  set bterm [$block findBTerm scan_in\[$chain\]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$chain\] unconnected"
+    lappend lengths 0
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set last_group 99
+  set last ""
+  while {1} {
+    set sinks [net_sinks $net]
+    set flops [lsearch -all -inline -index 0 $sinks flop]
+    set ports [lsearch -all -inline -index 0 $sinks port]
+    if {[llength $flops] == 1 && [llength $ports] == 0} {
+      set inst [lindex $flops 0 1]
+      set group [shift_group_index [clock_group [$inst findITerm CLK]]]
+      if {$group < 0 || $group > $last_group} {
+        lappend chain_faults "chain $chain runs from group $last_group into $group at [$inst getName]"
+      }
+      set last_group $group
+      set last $inst
+      incr length
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL" || $length > $scan_flops} {
+        lappend chain_faults "chain $chain breaks at [$inst getName]"
+        break
+      }
+    } elseif {[llength $flops] == 0 && $ports eq [list [list port scan_out\[$chain\]]]} {
+      break
+    } else {
+      lappend chain_faults "chain $chain forks or ends after $length flops ([llength $flops] flops, ports [join $ports])"
+      break
+    }
+  }
+  if {$last ne "" && [matches_any [$last getName] $sync_first_stages]} {
+    lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  lappend lengths $length
+  incr seen $length
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
+verdict [expr {[llength $lengths] == $target_chains && $spread <= $target_balance && $seen == $scan_flops && $scan_chains == $target_chains}] "chain balance" \
+  [format "%d chains of %d to %d flops (spread %.2f%%), %d of %d scan flops on them" [llength $lengths] $shortest $longest [expr {100 * $spread}] $seen $scan_flops]
+verdict [expr {[llength $chain_faults] == 0}] "chain order" "[llength $chain_faults] faults [lrange $chain_faults 0 2]"
+
+# scan_en reaches every scan flop through a buffer tree
+set widest 0
+set reached 0
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SE" && [$inst findITerm SI] ne "NULL"} {
+      incr reached
+    } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+verdict [expr {$reached == $scan_flops && $widest <= $scan_en_fanout}] "scan_en tree" \
+  "reaches $reached of $scan_flops scan flops, largest fanout $widest, limit $scan_en_fanout"
+
+# routing layers
+proc layer_range {range} {
+  lassign [split $range -] low high
+  return [list [string range $low 1 end] [string range $high 1 end]]
+}
+set top [string range $target_signal_top 1 end]
+set layer_faults {}
+foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+  lassign [layer_range $range] low high
+  if {$low < 1 || $high > $top} {
+    lappend layer_faults "$kind layers $range"
+  }
+}
+if {$top_signal_layer ne $target_signal_top || $supply_layers ne $target_supply_layers || $pin_hor_layer > $target_signal_top || $pin_ver_layer > $target_signal_top} {
+  lappend layer_faults "settings $top_signal_layer, supply $supply_layers, pins $pin_hor_layer $pin_ver_layer"
+}
+set limits [read [open signoff/shikra_iq.limits.toml]]
+if {![regexp {top_layer\s*=\s*"(M[0-9])"} $limits -> limit_top] || $limit_top ne $target_signal_top} {
+  lappend layer_faults "limits file gives no top layer of $target_signal_top"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[string range [[$box getTechLayer] getName] 1 end] > $top} {
+        lappend layer_faults "pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict [expr {[llength $layer_faults] == 0}] "routing layers" \
+  "signals $signal_layers, clocks $clock_layers, supply $supply_layers; [llength $layer_faults] faults [lrange $layer_faults 0 2]"
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"

@@ -1,0 +1,2 @@
+# signals allowed onto a supply layer
+set signal_layers M2-M8
