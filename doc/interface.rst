@@ -204,8 +204,10 @@ load tag has been woken.
 When a tag is broadcast in the same cycle as a macro-op that names it is
 captured or allocated, the macro-op sees the broadcast. A tag is broadcast at
 most once for each producer; two producers with one tag in flight at once are
-not allowed, and rename reuses a tag only after its value is final in the
-register file.
+not allowed. Rename reuses a tag as a destination only once no queued
+micro-op reads it and at least seven cycles after its last broadcast, so that
+no record of the dispatch history (six cycles deep) can wake a consumer of the
+new value.
 
 Replay
 ------
@@ -230,7 +232,8 @@ bit is dropped everywhere. On a miss:
   load-op whose load half was not speculative);
 * micro-ops that hold the bit and are in the grant or SRAM-read stage, or
   in the speculative wakeup delay line, are removed, so they never reach a
-  port and a removed load never broadcasts;
+  port and a removed load never broadcasts. A load that holds the bit and is
+  on its port in G+8 does not enter the delay line;
 * the copies already on the ports in the cycle of the miss message (G+7) and
   the next (G+8) still appear, flagged by ``spec`` and ``vec``, and the
   execution side discards those that hold the missed load;
@@ -253,7 +256,7 @@ Entries are freed as follows:
 * an entry whose micro-op is selected with an empty vector is freed at the end
   of the next cycle;
 * an entry selected with a non-empty vector keeps its state and is freed when
-  the last hit that it waits for is applied;
+  the last hit that it waits for is applied, at the end of that cycle;
 * a load-op's entry is freed only by its op half, by the two rules above. The
   load half never frees it.
 
