@@ -1,0 +1,130 @@
+CHECKS_DIR := build/checks
+CHECK_THREADS ?= 2
+
+# the placed netlist and layout until the final ones exist
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_DEF ?= $(PLACED_DEF)
+CHECK_SPEF ?=
+CHECK_FLOORPLAN_DEF ?= $(RESULTS_DIR)/floorplan.def
+CHECK_SOURCES ?= $(RESULTS_DIR)/power_sources.toml
+CHECK_SRAM_LIBERTY ?= build/synth/kit/fakeregfile_32x46.lib
+CHECK_SIGNOFF_REPORT ?= build/signoff/shikra_iq/report.json
+CHECK_BENCH_PLUSARGS ?=
+
+CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
+CHECK_SIM_DIR = $(CHECKS_DIR)/$(CHECK_NAME)
+CASES_DIR := $(CHECKS_DIR)/cases
+CHECK_SCRIPTS := scripts/checks
+
+include tools/checks.mk
+
+.PHONY: own-checks own-checks-fail check-scan check-capture check-bist check-slvt check-outline \
+  check-idle-power check-shift-ir check-scan-fail check-capture-fail check-bist-fail check-slvt-fail \
+  check-outline-fail check-idle-power-fail check-shift-ir-fail
+
+OWN_CHECKS := check-scan check-capture check-xprop check-slvt check-idle-power check-shift-ir check-bist check-outline
+
+# every check runs, and the target fails if any of them failed
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+own-checks-fail:
+	@failed=""; for check in $(addsuffix -fail,$(OWN_CHECKS)); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad inputs accepted or misjudged:$$failed"; exit 1; fi; echo "every bad input was rejected"
+
+# scan shift through every chain
+check-scan:
+	python3 $(CHECK_SCRIPTS)/scan_shift.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)"
+
+# capture repeatability at several clock phases
+check-capture:
+	python3 $(CHECK_SCRIPTS)/capture.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)"
+
+# memory bist and tap
+check-bist:
+	python3 $(CHECK_SCRIPTS)/bist_tap.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)"
+
+# slvt share
+check-slvt:
+	python3 $(CHECK_SCRIPTS)/slvt_share.py $(CHECK_NETLIST)
+	python3 $(CHECK_SCRIPTS)/slvt_share.py $(CHECK_DEF)
+
+# utilization, outline and aspect
+check-outline:
+	python3 $(CHECK_SCRIPTS)/outline.py $(CHECK_FLOORPLAN_DEF) $(CHECK_DEF)
+
+# idle power against full load, from the bench's idle and workload runs on the netlist
+check-idle-power:
+	python3 $(CHECK_SCRIPTS)/bench_activity.py $(CHECK_NETLIST) $(CHECK_SIM_DIR)/bench --simulate "$(BENCH_SIMULATE)" \
+	  --plusargs "$(CHECK_BENCH_PLUSARGS)"
+	python3 $(CHECK_SCRIPTS)/idle_power.py $(CHECK_DEF) $(CHECK_SIM_DIR)/bench --viewer "$(VIEW)" \
+	  --sdc constraints/func.sdc --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" \
+	  --idle-activity $(CHECK_SIM_DIR)/bench/idle.vcd --workload-activity $(CHECK_SIM_DIR)/bench/workload.vcd \
+	  --signoff-report $(CHECK_SIGNOFF_REPORT)
+
+# static drop in scan shift
+check-shift-ir:
+	python3 $(CHECK_SCRIPTS)/shift_ir_drop.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SIM_DIR) --viewer "$(VIEW)" \
+	  --sources $(CHECK_SOURCES) --sdc constraints/shift.sdc --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" \
+	  --simulate "$(CHECK_SIMULATE)"
+
+# bad inputs: each check must fail on its case with the line in expected.txt
+# $(1): case, $(2): command that must fail
+define expect_failure
+	@mkdir -p $(CASES_DIR)/$(1)
+	@if $(2) > $(CASES_DIR)/$(1)/check.log 2>&1; then \
+	  echo "$(1): accepted, expected a failure"; exit 1; fi; \
+	if ! grep -q -F -f tests/cases/$(1)/expected.txt $(CASES_DIR)/$(1)/check.log; then \
+	  echo "$(1): failed without the expected line"; tail -5 $(CASES_DIR)/$(1)/check.log; exit 1; fi; \
+	grep -F -f tests/cases/$(1)/expected.txt $(CASES_DIR)/$(1)/check.log | head -3; \
+	echo "$(1): rejected as expected"
+endef
+
+# $(1): case, $(2): input, $(3): edited copy
+define edit_case
+	@mkdir -p $(dir $(3))
+	python3 tests/cases/$(1)/edit.py $(2) $(3)
+endef
+
+check-scan-fail:
+	$(call edit_case,checks_scan,$(CHECK_NETLIST),$(CASES_DIR)/checks_scan/cut.v)
+	$(call expect_failure,checks_scan,python3 $(CHECK_SCRIPTS)/scan_shift.py $(CASES_DIR)/checks_scan/cut.v \
+	  $(CASES_DIR)/checks_scan/sim --simulate "$(CHECK_SIMULATE)")
+
+	$(call edit_case,checks_scan_enable,$(CHECK_NETLIST),$(CASES_DIR)/checks_scan_enable/held.v)
+	$(call expect_failure,checks_scan_enable,python3 $(CHECK_SCRIPTS)/scan_shift.py $(CASES_DIR)/checks_scan_enable/held.v \
+	  $(CASES_DIR)/checks_scan_enable/sim --simulate "$(CHECK_SIMULATE)")
+
+check-capture-fail:
+	$(call edit_case,checks_capture,$(CHECK_NETLIST),$(CASES_DIR)/checks_capture/free_running.v)
+	$(call expect_failure,checks_capture,python3 $(CHECK_SCRIPTS)/capture.py $(CASES_DIR)/checks_capture/free_running.v \
+	  $(CASES_DIR)/checks_capture/sim --simulate "$(CHECK_SIMULATE)")
+
+check-bist-fail:
+	$(call expect_failure,checks_bist,python3 $(CHECK_SCRIPTS)/bist_tap.py $(CHECK_NETLIST) $(CASES_DIR)/checks_bist/sim \
+	  --simulate "$(CHECK_SIMULATE)" --sram-model tests/cases/checks_bist/fakeregfile_32x46.v)
+
+check-slvt-fail:
+	$(call edit_case,checks_slvt,$(CHECK_NETLIST),$(CASES_DIR)/checks_slvt/slvt.v)
+	$(call expect_failure,checks_slvt,python3 $(CHECK_SCRIPTS)/slvt_share.py $(CASES_DIR)/checks_slvt/slvt.v)
+
+check-outline-fail:
+	$(call edit_case,checks_outline,$(CHECK_DEF),$(CASES_DIR)/checks_outline/wide.def)
+	$(call expect_failure,checks_outline,python3 $(CHECK_SCRIPTS)/outline.py $(CHECK_FLOORPLAN_DEF) $(CASES_DIR)/checks_outline/wide.def)
+
+# the workload's own activity given as the idle run's
+check-idle-power-fail:
+	$(call expect_failure,checks_idle_power,python3 $(CHECK_SCRIPTS)/idle_power.py $(CHECK_DEF) $(CASES_DIR)/checks_idle_power \
+	  --viewer "$(VIEW)" --sdc constraints/func.sdc --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" \
+	  --idle-activity $(CHECK_SIM_DIR)/bench/workload.vcd --workload-activity $(CHECK_SIM_DIR)/bench/workload.vcd)
+
+check-shift-ir-fail:
+	$(call edit_case,checks_shift_ir,$(CHECK_SOURCES),$(CASES_DIR)/checks_shift_ir/power_sources.toml)
+	$(call expect_failure,checks_shift_ir,python3 $(CHECK_SCRIPTS)/shift_ir_drop.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SIM_DIR) \
+	  --viewer "$(VIEW)" --sources $(CASES_DIR)/checks_shift_ir/power_sources.toml --sdc constraints/shift.sdc \
+	  --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" --simulate "$(CHECK_SIMULATE)")

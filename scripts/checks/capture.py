@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Capture repeatability: shift in, capture, shift out, with the functional clocks at several phases to tck."""
+
+import argparse
+import re
+import sys
+
+import netlist_sim
+
+# start offsets of core_clk and fabric_clk against tck, in ps
+PHASES = [(0, 0), (150, 700), (300, 1400), (450, 2100), (600, 350), (800, 1050), (1000, 1750)]
+CAPTURE_PULSES = 2
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("build")
+    parser.add_argument("--simulate", required=True, help="simulator command, completed by a file list and plusargs")
+    parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--seed", type=int, default=3)
+    arguments = parser.parse_args()
+
+    failures = 0
+    responses = {}
+    loaded = None
+    try:
+        files, summary = netlist_sim.prepare(arguments.netlist, arguments.build)
+        for core_phase, fabric_phase in PHASES:
+            name = "capture_%d_%d" % (core_phase, fabric_phase)
+            output, seconds = netlist_sim.run(
+                arguments.simulate, files, ["+mode=capture", "+pattern_seed=%d" % arguments.seed, "+core_phase_ps=%d" % core_phase, "+fabric_phase_ps=%d" % fabric_phase],
+                "%s/%s.log" % (arguments.build, name), arguments.timeout)
+            pulses = re.search(r"^CAPTURE core_pulses=(\d+) fabric_pulses=(\d+)", output, re.M)
+            if not pulses:
+                raise netlist_sim.CheckError("no CAPTURE line in %s.log" % name)
+            core_pulses, fabric_pulses = int(pulses.group(1)), int(pulses.group(2))
+            response = netlist_sim.bit_rows(output, "RESPONSE")
+            this_load = netlist_sim.bit_rows(output, "LOADED")
+            if loaded is None:
+                loaded = this_load
+            elif this_load != loaded:
+                raise netlist_sim.CheckError("the loaded pattern differs between runs")
+            responses[(core_phase, fabric_phase)] = response
+            verdict = "PASS" if core_pulses == CAPTURE_PULSES and fabric_pulses == CAPTURE_PULSES else "FAIL"
+            failures += verdict == "FAIL"
+            unknown = sum(row.count("x") for row in response.values())
+            print("%s capture pulses at core +%d ps, fabric +%d ps: %d core and %d fabric pulses, expected %d each; %d unknown bits (%.0f s)" % (
+                verdict, core_phase, fabric_phase, core_pulses, fabric_pulses, CAPTURE_PULSES, unknown, seconds))
+    except netlist_sim.CheckError as error:
+        print("FAIL capture: %s" % error)
+        return 1
+
+    # every phase must give the first phase's response
+    reference_key = PHASES[0]
+    reference = responses[reference_key]
+    total_bits = sum(len(row) for row in reference.values())
+    differing = 0
+    for key, response in responses.items():
+        mismatches = sum(a != b for chain in range(len(reference)) for a, b in zip(reference[chain], response[chain]))
+        if mismatches:
+            differing += 1
+            print("FAIL capture response at core +%d ps, fabric +%d ps: %d of %d bits differ from the response at +%d/+%d ps" % (
+                key[0], key[1], mismatches, total_bits, reference_key[0], reference_key[1]))
+    failures += differing
+
+    # without a capture the response would continue the loaded stream, so the differences count the captured bits
+    changed = 0
+    for chain in summary["chains"]:
+        length = chain["length"]
+        stream = loaded[chain["chain"]]
+        response = reference[chain["chain"]]
+        flip = chain["inversions"] % 2
+        for position in range(min(length, len(response))):
+            source = len(stream) + position - length
+            if source < 0:
+                continue
+            expected = stream[source] if not flip else "10"[int(stream[source])]
+            changed += response[position] != expected
+    if changed == 0:
+        print("FAIL capture effect: the response equals the loaded pattern, so nothing was captured")
+        failures += 1
+
+    if not differing:
+        print("PASS capture repeatability: %d phases give the same %d-bit response; %d bits changed by the capture" % (
+            len(PHASES), total_bits, changed))
+    print("FIGURE capture_phases_differing %d" % differing)
+    print("capture: %s" % ("FAIL, %d failed" % failures if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Idle power against full-load standard-cell power."""
+
+import argparse
+import json
+import os
+import sys
+
+import netlist_sim
+import power_run
+
+IDLE_LIMIT = 0.15
+SCOPE = "check_activity/bench/dut"
+
+
+def signoff_full_load(path):
+    """Standard-cell power of the workload from the sign-off report, or None with the reason."""
+    if not path or not os.path.exists(path):
+        return None, "no sign-off report at %s" % path
+    try:
+        with open(path) as handle:
+            figures = json.load(handle)["checks"]["power"]["figures"]
+    except (OSError, ValueError, KeyError, TypeError):
+        return None, "the sign-off report %s has no power figures" % path
+    for key in ("cell_power_mw", "cells_power_mw", "standard_cell_power_mw"):
+        if key in figures:
+            return float(figures[key]), "sign-off report %s (%s)" % (path, key)
+    if "power_mw" in figures and "macro_power_mw" in figures:
+        return float(figures["power_mw"]) - float(figures["macro_power_mw"]), \
+            "sign-off report %s (power_mw less macro_power_mw)" % path
+    return None, "the sign-off report %s gives no standard-cell power" % path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("layout", help="DEF of the simulated netlist")
+    parser.add_argument("build")
+    parser.add_argument("--viewer", required=True, help="command of the layout viewer")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sram-liberty", required=True)
+    parser.add_argument("--idle-activity", required=True)
+    parser.add_argument("--workload-activity", required=True)
+    parser.add_argument("--spef", default="")
+    parser.add_argument("--signoff-report", default="")
+    parser.add_argument("--timeout", type=int, default=1800)
+    arguments = parser.parse_args()
+
+    try:
+        report, _, _ = power_run.analyse(arguments.viewer, arguments.build, "idle", arguments.layout, arguments.sdc,
+                                         arguments.idle_activity, SCOPE, arguments.sram_liberty, arguments.spef,
+                                         timeout=arguments.timeout)
+        groups = power_run.power_groups(report)
+        idle_mw = 1e3 * (groups["Total"] - groups.get("Macro", 0.0))
+        parasitics = next(l for l in report.splitlines() if l.startswith("parasitics"))
+
+        full_mw, source = signoff_full_load(arguments.signoff_report)
+        if full_mw is None:
+            reason = source
+            report, _, _ = power_run.analyse(arguments.viewer, arguments.build, "workload", arguments.layout, arguments.sdc,
+                                             arguments.workload_activity, SCOPE, arguments.sram_liberty, arguments.spef,
+                                             timeout=arguments.timeout)
+            workload = power_run.power_groups(report)
+            full_mw = 1e3 * (workload["Total"] - workload.get("Macro", 0.0))
+            source = "own analysis of the workload run's activity (%s)" % reason
+        if full_mw <= 0:
+            raise netlist_sim.CheckError("full-load power of %.4f mW cannot be a reference" % full_mw)
+    except netlist_sim.CheckError as error:
+        print("FAIL idle power: %s" % error)
+        return 1
+
+    share = idle_mw / full_mw
+    verdict = "PASS" if share <= IDLE_LIMIT else "FAIL"
+    print("%s idle power: %.3f mW idle against %.3f mW at full load, standard cells only, %.1f%%, limit %.0f%%" % (
+        verdict, idle_mw, full_mw, 100 * share, 100 * IDLE_LIMIT))
+    print("  idle: bench idle run, typical corner, %s; full load: %s" % (parasitics, source))
+    print("FIGURE idle_power_pct %.2f" % (100 * share))
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
