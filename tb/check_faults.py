@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+
+import os
+import shutil
+import subprocess
+import sys
+
+import run_bench
+
+ROOT = run_bench.ROOT
+
+# name, file, text, replacement, run
+FAULTS = [
+    ("payload", "model/iq_model_pkg.sv",
+     "if (payload !== op.payload || src_a != op.tag[0] || src_b != op.tag[1] ||",
+     "if (payload !== (op.payload ^ 46'(op.id % 7 == 3)) || src_a != op.tag[0] || src_b != op.tag[1] ||",
+     "+test=random +seed=1"),
+    ("alu_wakeup_one_cycle_later", "model/iq_model_pkg.sv",
+     "record.cycle = select + 1;", "record.cycle = select + 2;", "+test=workload"),
+    ("alu_wakeup_one_cycle_later_random", "model/iq_model_pkg.sv",
+     "record.cycle = select + 1;", "record.cycle = select + 2;", "+test=random +seed=1"),
+    ("load_wakeup_one_cycle_later", "model/iq_model_pkg.sv",
+     "record.cycle = select + 4;", "record.cycle = select + 5;", "+test=workload"),
+    ("refill_wakeup_one_cycle_later", "model/iq_model_pkg.sv",
+     "record.cycle = cycle + 1;\n      if (op.kind", "record.cycle = cycle + 2;\n      if (op.kind",
+     "+test=idle_wake +seed=10"),
+    ("no_discard", "tb/iq_stim_pkg.sv",
+     "        if (vec[2*j] && kind_now[j] == RETURN_MISS && applied < now + 1) applied = now + 1;\n",
+     "", "+test=replay +seed=9"),
+    ("miss_not_cancelling", "model/iq_model_pkg.sv",
+     "if (load.result == RETURN_MISS && applied <= select) valid = 0;",
+     "if (load.result == RETURN_MISS && applied <= select - 1) valid = 0;", "+test=replay +seed=9"),
+    ("vec_channel_swapped", "model/iq_model_pkg.sv",
+     "if (message == cycle) expected |= 1 << (2 * load.channel);",
+     "if (message == cycle) expected |= 1 << (2 * (1 - load.channel));", "+test=random +seed=1"),
+    ("select_order_reversed", "model/iq_model_pkg.sv",
+     "if (granted >= 0 && oldest[p] >= 0 && oldest[p] < granted)",
+     "if (granted >= 0 && oldest[p] >= 0 && oldest[p] > granted)", "+test=random +seed=1"),
+    ("latency_bound_four", "model/iq_model_pkg.sv",
+     "if (op.first_select[0] < 0 || op.first_select[0] > op.cycle + 3)",
+     "if (op.first_select[0] < 0 || op.first_select[0] > op.cycle + 1)", "+test=workload"),
+    ("lost_observation", "tb/shikra_iq_tb.sv",
+     "      if (iss_alu_valid[k] !== 1'b1) continue;",
+     "      if (iss_alu_valid[k] !== 1'b1 || cycle == 700) continue;", "+test=random +seed=1"),
+    ("ready_rule_too_strict", "model/iq_model_pkg.sv",
+     "if (live_entries(s, now - 1, now - 3) > entries - 3) room = 0;",
+     "if (live_entries(s, now - 1, now - 3) > entries + 1) room = 0;", "+test=random +seed=1"),
+    ("slice_smaller", "tb/shikra_iq_tb.sv",
+     "void'($value$plusargs(\"entries=%d\", model.entries));",
+     "model.entries = 20;", "+test=random +seed=1"),
+    ("counter_miscount", "tb/shikra_iq_tb.sv",
+     "for (int j = 0; j < 2; j++) if (pipe.kind_now[j] == RETURN_MISS) miss_count++;",
+     "for (int j = 0; j < 2; j++) if (pipe.kind_now[j] != RETURN_NONE) miss_count++;", "+test=counters +seed=7"),
+    ("bist_expects_fail", "tb/shikra_iq_tb.sv",
+     "if (status[8:1] !== 8'hFF || status[16:9] !== 8'h00)",
+     "if (status[8:1] !== 8'hFE || status[16:9] !== 8'h00)", "+test=bist +seed=8"),
+    ("wrong_idcode", "tb/shikra_iq_tb.sv",
+     "localparam bit [31:0] IDCODE_VALUE = 32'h10A5_1001;",
+     "localparam bit [31:0] IDCODE_VALUE = 32'h10A5_1003;", "+test=tap_reset +seed=5"),
+]
+
+
+def main():
+    only = sys.argv[1] if len(sys.argv) > 1 else None
+    files, includes, _ = run_bench.design_files()
+    files = [os.path.join(ROOT, f) for f in files]
+    reference = os.path.join(ROOT, "build", "bench", "default", "obj")
+    caught = missed = 0
+    for name, path, text, replacement, plusargs in FAULTS:
+        if only and only != name:
+            continue
+        folder = os.path.join(ROOT, "build", "bench", "faults", name)
+        source = os.path.join(folder, "source")
+        os.makedirs(source, exist_ok=True)
+        copies = []
+        for bench_file in run_bench.BENCH_FILES:
+            with open(os.path.join(ROOT, bench_file)) as handle:
+                content = handle.read()
+            if bench_file == path:
+                if content.count(text) != 1:
+                    sys.exit("%s: text to edit found %d times" % (name, content.count(text)))
+                content = content.replace(text, replacement)
+            target = os.path.join(source, os.path.basename(bench_file))
+            with open(target, "w") as handle:
+                handle.write(content)
+            copies.append(target)
+        if os.path.isdir(reference) and not os.path.isdir(os.path.join(folder, "obj")):
+            shutil.copytree(reference, os.path.join(folder, "obj"))
+        saved = run_bench.BENCH_FILES
+        run_bench.BENCH_FILES = copies
+        binary = run_bench.build(files, includes, folder, 4)
+        run_bench.BENCH_FILES = saved
+        _, passed, _, _, first_error = run_bench.run(binary, plusargs, folder, 120)
+        print("%-32s %s  %s" % (name, "missed" if passed else "caught", first_error))
+        caught += not passed
+        missed += passed
+    print("%d caught, %d missed" % (caught, missed))
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

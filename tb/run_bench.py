@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+
+import argparse
+import glob
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+BENCH_FILES = ["model/iq_model_pkg.sv", "tb/iq_stim_pkg.sv", "tb/shikra_iq_tb.sv"]
+
+RUNS = [
+    "+test=workload",
+    "+test=idle",
+    "+test=random +seed=1",
+    "+test=random +seed=2",
+    "+test=core_reset +seed=3",
+    "+test=fabric_reset +seed=4",
+    "+test=tap_reset +seed=5",
+    "+test=slices +seed=6",
+    "+test=counters +seed=7",
+    "+test=bist +seed=8",
+    "+test=replay +seed=9",
+    "+test=idle_wake +seed=10",
+]
+
+FAILURE = re.compile(r"BENCH FAIL|%Error|Assertion failed|\$error|Segmentation|core dumped")
+
+
+def design_files():
+    path = os.path.join(ROOT, "design.json")
+    if os.path.exists(path):
+        with open(path) as handle:
+            design = json.load(handle)
+        files = list(design["files"])
+        for macro in design.get("macros") or []:
+            model = os.path.join("sim", macro + ".v")
+            if os.path.exists(os.path.join(ROOT, model)):
+                files.append(model)
+        return files, design.get("inc") or [], design.get("bench", {}).get("plusargs")
+    files = sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
+    files = [os.path.relpath(f, ROOT) for f in files]
+    files += ["sim/fakeregfile_32x46.v"]
+    return files, [], None
+
+
+def cell_libraries():
+    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
+    return sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*.v")))
+
+
+def with_entries(files, entries, build):
+    """Copy the top with a changed ENTRIES default, since the bench may not override it."""
+    copied = []
+    for name in files:
+        if os.path.basename(name) == "shikra_iq.sv":
+            with open(os.path.join(ROOT, name)) as handle:
+                text = handle.read()
+            text, count = re.subn(r"(parameter\s+int\s+ENTRIES\s*=\s*)\d+", r"\g<1>%d" % entries, text)
+            if count != 1:
+                sys.exit("ENTRIES default not found in %s" % name)
+            target = os.path.join(build, "shikra_iq.sv")
+            with open(target, "w") as handle:
+                handle.write(text)
+            copied.append(target)
+        else:
+            copied.append(os.path.join(ROOT, name))
+    return copied
+
+
+def build(files, includes, folder, jobs):
+    os.makedirs(folder, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "shikra_iq_tb", "-j", str(jobs), "--build-jobs", str(jobs),
+               "--Mdir", os.path.join(folder, "obj"), "-o", "bench"]
+    command += ["-I" + os.path.join(ROOT, d) for d in includes]
+    for library in cell_libraries():
+        command += ["-v", library]
+    command += files + [os.path.join(ROOT, f) for f in BENCH_FILES]
+    with open(os.path.join(folder, "build.log"), "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        sys.exit("build failed, see %s" % os.path.join(folder, "build.log"))
+    return os.path.join(folder, "obj", "bench")
+
+
+def run(binary, plusargs, folder, timeout):
+    name = plusargs.replace("+", "").replace(" ", ",")
+    arguments = plusargs.split() + ["+period_ns=1.176"]
+    start = time.time()
+    try:
+        result = subprocess.run([binary] + arguments, cwd=ROOT, capture_output=True, text=True,
+                                timeout=timeout)
+        output = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode(errors="replace") + "\ntime-out\n"
+        code = -1
+    seconds = time.time() - start
+    with open(os.path.join(folder, name + ".log"), "w") as log:
+        log.write(output)
+    lines = [line for line in output.splitlines() if line.strip()]
+    bench_lines = [line for line in lines if not line.startswith("- ")]
+    passed = (code == 0 and bench_lines and bench_lines[-1].strip() == "BENCH PASS"
+              and not FAILURE.search(output))
+    figures = [line for line in lines if line.startswith("FIGURE")]
+    first_error = next((line for line in lines if line.startswith("ERROR")), "")
+    return name, passed, seconds, figures, first_error
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--entries", type=int, help="build with this ENTRIES default")
+    parser.add_argument("--only", help="run only plusargs entries that contain this text")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=120)
+    arguments = parser.parse_args()
+
+    files, includes, listed = design_files()
+    runs = listed or RUNS
+    variant = "entries%d" % arguments.entries if arguments.entries else "default"
+    folder = os.path.join(ROOT, "build", "bench", variant)
+    os.makedirs(folder, exist_ok=True)
+    if arguments.entries:
+        files = with_entries(files, arguments.entries, folder)
+        runs = [r + " +entries=%d" % arguments.entries for r in runs]
+    else:
+        files = [os.path.join(ROOT, f) for f in files]
+    binary = build(files, includes, folder, arguments.jobs)
+
+    passed = failed = 0
+    total = 0.0
+    for plusargs in runs:
+        if arguments.only and arguments.only not in plusargs:
+            continue
+        name, ok, seconds, figures, first_error = run(binary, plusargs, folder, arguments.timeout)
+        total += seconds
+        print("%-32s %s %6.1f s %s" % (name, "pass" if ok else "FAIL", seconds, " ".join(figures)))
+        if not ok and first_error:
+            print("    " + first_error)
+        passed += ok
+        failed += not ok
+    print("run time %.1f s" % total)
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

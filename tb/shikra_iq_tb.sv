@@ -1,0 +1,1224 @@
+module shikra_iq_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import iq_model_pkg::*;
+  import iq_stim_pkg::*;
+
+  localparam bit [31:0] IDCODE_VALUE = 32'h10A5_1001;
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_BIST = 4'b1000;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+
+  localparam bit [11:0] CTRL = 12'h000;
+  localparam bit [11:0] STATUS = 12'h004;
+  localparam bit [11:0] SNAPSHOT = 12'h008;
+  localparam bit [11:0] ISSUE_BASE = 12'h010;
+  localparam bit [11:0] REPLAY = 12'h028;
+
+  // clocks
+
+  real core_period = 1.176;
+  real fabric_period = 2.5;
+  real test_period = 5.0;
+  bit test_clock_on = 0;
+
+  logic core_clk = 0;
+  logic fabric_clk = 0;
+  logic tck = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.31;
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #0.77;
+    forever #(fabric_period / 2) fabric_clk = ~fabric_clk;
+  end
+
+  initial begin
+    #1.13;
+    forever begin
+      #(test_period / 2);
+      tck = test_clock_on ? ~tck : 1'b0;
+    end
+  end
+
+  // design
+
+  logic core_rst_n = 0;
+  logic fabric_rst_n = 0;
+  logic trst_n = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  logic tdo;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic [3:0] disp_valid = '0;
+  logic disp_ready;
+  logic [7:0] disp_kind = '0;
+  logic [31:0] disp_src_a = '0;
+  logic [31:0] disp_src_b = '0;
+  logic [31:0] disp_src_c = '0;
+  logic [11:0] disp_src_ready = '0;
+  logic [31:0] disp_dest = '0;
+  logic [31:0] disp_ltag = '0;
+  logic [183:0] disp_payload = '0;
+  logic disp_fusion_en;
+  logic [3:0] disp_slice_en;
+
+  logic [3:0] iss_alu_valid;
+  logic [7:0] iss_alu_kind;
+  logic [183:0] iss_alu_payload;
+  logic [31:0] iss_alu_dest;
+  logic [31:0] iss_alu_src_a;
+  logic [31:0] iss_alu_src_b;
+  logic [31:0] iss_alu_src_c;
+  logic [31:0] iss_alu_ltag;
+  logic [3:0] iss_alu_spec;
+  logic [15:0] iss_alu_vec;
+
+  logic [1:0] iss_ld_valid;
+  logic [1:0] iss_ld_half;
+  logic [91:0] iss_ld_payload;
+  logic [15:0] iss_ld_tag;
+  logic [15:0] iss_ld_src_a;
+  logic [15:0] iss_ld_src_b;
+  logic [1:0] iss_ld_spec;
+  logic [7:0] iss_ld_vec;
+
+  logic [3:0] lret_kind = '0;
+  logic [15:0] lret_tag = '0;
+
+  logic ahb_hsel = 0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+
+  shikra_iq dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .disp_valid(disp_valid),
+    .disp_ready(disp_ready),
+    .disp_kind(disp_kind),
+    .disp_src_a(disp_src_a),
+    .disp_src_b(disp_src_b),
+    .disp_src_c(disp_src_c),
+    .disp_src_ready(disp_src_ready),
+    .disp_dest(disp_dest),
+    .disp_ltag(disp_ltag),
+    .disp_payload(disp_payload),
+    .disp_fusion_en(disp_fusion_en),
+    .disp_slice_en(disp_slice_en),
+    .iss_alu_valid(iss_alu_valid),
+    .iss_alu_kind(iss_alu_kind),
+    .iss_alu_payload(iss_alu_payload),
+    .iss_alu_dest(iss_alu_dest),
+    .iss_alu_src_a(iss_alu_src_a),
+    .iss_alu_src_b(iss_alu_src_b),
+    .iss_alu_src_c(iss_alu_src_c),
+    .iss_alu_ltag(iss_alu_ltag),
+    .iss_alu_spec(iss_alu_spec),
+    .iss_alu_vec(iss_alu_vec),
+    .iss_ld_valid(iss_ld_valid),
+    .iss_ld_half(iss_ld_half),
+    .iss_ld_payload(iss_ld_payload),
+    .iss_ld_tag(iss_ld_tag),
+    .iss_ld_src_a(iss_ld_src_a),
+    .iss_ld_src_b(iss_ld_src_b),
+    .iss_ld_spec(iss_ld_spec),
+    .iss_ld_vec(iss_ld_vec),
+    .lret_kind(lret_kind),
+    .lret_tag(lret_tag),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  // bench state
+
+  iq_model model;
+  prng rng;
+  rename_model rename;
+  load_pipe pipe;
+
+  string test_name = "workload";
+  bit trace = 0;
+  int seed = 1;
+  int cycle_limit = 30000;
+
+  int cycle = 0;
+  bit in_reset = 0;
+  int reset_age = 0;
+  int release_age = 0;
+  int unsigned port_count[PORTS];
+  int unsigned miss_count = 0;
+
+  bit measuring = 0;
+  int window_cycles = 0;
+  int window_transfers = 0;
+  int window_issues = 0;
+
+  bit bist_exempt = 0;
+  bit ready_watch = 0;
+  int ready_high[$];
+
+  int fabric_reset_age = 0;
+  int tap_update_cycle = 0;
+  int tap_capture_cycle = 0;
+
+  initial begin
+    foreach (port_count[p]) port_count[p] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    model = new();
+    void'($value$plusargs("entries=%d", model.entries));
+    rng = new(seed);
+    rename = new(model, rng);
+    pipe = new(model, rng);
+  end
+
+  // core side: rename, load pipe and checks, once per core cycle at the falling edge
+
+  always @(negedge core_clk) core_step();
+
+  task automatic core_step();
+    int applied;
+    int load_id;
+    bit [11:0] ready_bits;
+    bit [3:0] valid_bits;
+    cycle++;
+    model.begin_cycle(cycle);
+    if (cycle > cycle_limit) begin
+      $display("ERROR cycle %0d: watchdog", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (model.errors > 40) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    if (trace) $display("cycle %0d core_rst_n %b ready %b alu %b ld %b", cycle, core_rst_n, disp_ready,
+                        iss_alu_valid, iss_ld_valid);
+    if (core_rst_n !== 1'b1) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_age = 0;
+        model.reset();
+        rename.reset();
+        pipe.reset();
+      end else begin
+        reset_age++;
+      end
+      foreach (port_count[p]) port_count[p] = 0;
+      miss_count = 0;
+      lret_kind <= '0;
+      lret_tag <= '0;
+      disp_valid <= (reset_age >= 4) ? 4'hF : 4'h0;
+      disp_dest <= {rng.next()};
+      disp_src_ready <= '1;
+      if (reset_age >= 4) begin
+        if (disp_ready !== 1'b0) model.fail("disp_ready not low while the core is in reset");
+        if (iss_alu_valid !== '0 || iss_ld_valid !== '0) model.fail("issue port valid while the core is in reset");
+      end
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 0;
+      release_age = 0;
+    end else begin
+      release_age++;
+    end
+
+    if ($isunknown(disp_ready) || $isunknown(iss_alu_valid) || $isunknown(iss_ld_valid) ||
+        $isunknown(disp_fusion_en) || $isunknown(disp_slice_en))
+      model.fail("unknown value on disp_ready, a port valid or a configuration output");
+    if (release_age < 4 && disp_ready !== 1'b0)
+      model.fail($sformatf("disp_ready high %0d cycles after core reset release", release_age));
+    if (scan_out !== '0) model.fail("scan_out not zero in functional mode");
+    if (disp_ready === 1'b1 && ready_watch) ready_high.push_back(cycle);
+
+    // load returns
+    pipe.drive(cycle);
+    lret_kind <= {2'(pipe.kind_now[1]), 2'(pipe.kind_now[0])};
+    lret_tag <= {8'(pipe.tag_now[1]), 8'(pipe.tag_now[0])};
+    for (int j = 0; j < 2; j++) if (pipe.kind_now[j] == RETURN_MISS) miss_count++;
+
+    // issue ports
+    for (int k = 0; k < 4; k++) begin
+      if (iss_alu_valid[k] !== 1'b1) continue;
+      port_count[k]++;
+      if (measuring) window_issues++;
+      applied = pipe.discard(iss_alu_vec[4*k +: 4], cycle);
+      void'(model.observe_alu(k, iss_alu_kind[2*k +: 2], iss_alu_payload[46*k +: 46],
+                              iss_alu_dest[8*k +: 8], iss_alu_src_a[8*k +: 8], iss_alu_src_b[8*k +: 8],
+                              iss_alu_src_c[8*k +: 8], iss_alu_ltag[8*k +: 8], iss_alu_spec[k],
+                              iss_alu_vec[4*k +: 4], applied));
+    end
+    for (int j = 0; j < 2; j++) begin
+      if (iss_ld_valid[j] !== 1'b1) continue;
+      port_count[4 + j]++;
+      if (measuring) window_issues++;
+      applied = pipe.discard(iss_ld_vec[4*j +: 4], cycle);
+      load_id = model.observe_load(j, iss_ld_half[j], iss_ld_payload[46*j +: 46], iss_ld_tag[8*j +: 8],
+                                   iss_ld_src_a[8*j +: 8], iss_ld_src_b[8*j +: 8], iss_ld_spec[j],
+                                   iss_ld_vec[4*j +: 4], applied);
+      if (load_id >= 0) pipe.load_left(cycle, j, load_id, iss_ld_tag[8*j +: 8]);
+    end
+
+    model.check_selects();
+    model.check_dispatch();
+    model.note_ready(disp_ready === 1'b1, release_age < 24 || bist_exempt);
+
+    // dispatch
+    rename.prepare(cycle, disp_fusion_en === 1'b1, disp_slice_en);
+    valid_bits = '0;
+    ready_bits = '0;
+    for (int l = 0; l < 4; l++) begin
+      stim_op op = rename.group[l];
+      if (op == null) continue;
+      valid_bits[l] = 1'b1;
+      ready_bits[3*l +: 3] = rename.ready_bits(op, cycle);
+      disp_kind[2*l +: 2] <= 2'(op.kind);
+      disp_src_a[8*l +: 8] <= 8'(op.tag[0]);
+      disp_src_b[8*l +: 8] <= 8'(op.tag[1]);
+      disp_src_c[8*l +: 8] <= 8'(op.tag[2]);
+      disp_dest[8*l +: 8] <= 8'(op.dest);
+      disp_ltag[8*l +: 8] <= 8'(op.load_tag);
+      disp_payload[46*l +: 46] <= op.payload;
+    end
+    disp_valid <= valid_bits;
+    disp_src_ready <= ready_bits;
+    if (disp_ready === 1'b1 && valid_bits != 0) begin
+      if (measuring) window_transfers += $countones(valid_bits);
+      rename.transferred(cycle, ready_bits);
+    end
+    if (measuring) window_cycles++;
+    if (trace)
+      $display("cycle %0d ready %b valid %b alu %b ld %b lret %h free tags %0d pending %0d", cycle, disp_ready,
+               valid_bits, iss_alu_valid, iss_ld_valid, lret_kind, rename.free_tags.size(), model.pending.size());
+  endtask
+
+  // fabric side: reset behaviour of the slave
+
+  always @(negedge fabric_clk) begin
+    if (fabric_rst_n !== 1'b1) begin
+      fabric_reset_age++;
+      if (fabric_reset_age >= 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        model.fail("ahb_hreadyout not high with OKAY while fabric_rst_n is low");
+    end else begin
+      fabric_reset_age = 0;
+    end
+  end
+
+  // common steps
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic drain(int limit = 3000);
+    int start = cycle;
+    rename.mode = MODE_OFF;
+    while (!(rename.idle() && model.drained() && pipe.idle())) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("queue not drained after %0d cycles (%0d macro-ops pending)", limit,
+                             model.pending.size()));
+        model.report_pending();
+        break;
+      end
+    end
+    cycles(8);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int start = cycle;
+    while (disp_ready !== 1'b1) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("disp_ready not high within %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_core_reset(int length);
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 0;
+    repeat (length) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1;
+  endtask
+
+  task automatic power_on(bit with_tap);
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    trst_n = 0;
+    test_clock_on = with_tap;
+    cycles(16);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1;
+    release_core_reset();
+    if (with_tap) begin
+      @(negedge tck);
+      trst_n = 1;
+      tap_to_idle();
+    end
+    wait_ready(40);
+  endtask
+
+  task automatic finish_test();
+    drain();
+    if (test_clock_on) begin
+      repeat (2) @(posedge tck);
+      test_clock_on = 0;
+    end
+    $display("checked %0d port observations, %0d macro-ops transferred, %0d loads, %0d misses, %0d refills",
+             model.checks, rename.transfers, model.loads.size(), pipe.misses, pipe.refills);
+    $display("%0d discarded copies, %0d speculative issues, %0d decidable select checks, %0d late first micro-ops checked",
+             model.discarded, model.speculative, model.select_checks, model.latency_checked);
+    if (model.errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // AHB master, one transfer at a time
+
+  task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              output bit [31:0] read_data, output bit error, input bit release_reset = 0);
+    int waited = 0;
+    @(negedge fabric_clk);
+    if (release_reset) fabric_rst_n = 1;
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_haddr = address;
+    ahb_hsize = 3'd2;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge fabric_clk);
+      if (++waited > 100) begin
+        model.fail("AHB address phase never accepted");
+        break;
+      end
+    end
+    @(negedge fabric_clk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    ahb_hwdata = data;
+    error = 0;
+    waited = 0;
+    forever begin
+      if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))
+        model.fail("unknown ahb_hreadyout or ahb_hresp in a data phase");
+      if (ahb_hreadyout === 1'b1) begin
+        if (ahb_hresp === 1'b1 && !error) model.fail("ERROR response without its first cycle");
+        if (ahb_hresp !== 1'b1 && error) model.fail("ERROR response not held for its second cycle");
+        error = (ahb_hresp === 1'b1);
+        read_data = ahb_hrdata;
+        break;
+      end
+      if (ahb_hresp === 1'b1) error = 1;
+      else if (error) model.fail("ERROR response dropped before ahb_hreadyout rose");
+      if (++waited > 200) begin
+        model.fail($sformatf("AHB data phase at %h not finished after 200 cycles", address));
+        break;
+      end
+      @(negedge fabric_clk);
+    end
+  endtask
+
+  task automatic ahb_write(bit [11:0] address, bit [31:0] data, bit expect_error = 0);
+    bit [31:0] unused;
+    bit error;
+    ahb_transfer(1, address, data, unused, error);
+    if (error != expect_error)
+      model.fail($sformatf("AHB write %h: response %s, expected %s", address, error ? "ERROR" : "OKAY",
+                           expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
+    bit error;
+    ahb_transfer(0, address, 0, data, error);
+    if (error != expect_error)
+      model.fail($sformatf("AHB read %h: response %s, expected %s", address, error ? "ERROR" : "OKAY",
+                           expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_expect(bit [11:0] address, bit [31:0] expected);
+    bit [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected)
+      model.fail($sformatf("AHB read %h gave %h, expected %h", address, value, expected));
+  endtask
+
+  // configuration reaches rename about three core cycles after the write
+  task automatic configure(bit [31:0] value);
+    ahb_write(CTRL, value);
+    cycles(12);
+    if (disp_fusion_en !== value[0] || disp_slice_en !== value[7:4])
+      model.fail($sformatf("disp_fusion_en %b disp_slice_en %b do not follow CTRL %h", disp_fusion_en,
+                           disp_slice_en, value));
+  endtask
+
+  task automatic snapshot();
+    ahb_write(SNAPSHOT, 0);
+  endtask
+
+  task automatic read_counters(output bit [31:0] values[7], input bit expect_error = 0);
+    for (int p = 0; p < 7; p++) ahb_read(ISSUE_BASE + 12'(4 * p), values[p], expect_error);
+  endtask
+
+  task automatic expect_counters(string when);
+    bit [31:0] values[7];
+    snapshot();
+    read_counters(values);
+    for (int p = 0; p < 6; p++)
+      if (values[p] != port_count[p])
+        model.fail($sformatf("%s: ISSUE counter of %s is %0d, the bench counted %0d", when, port_name(p),
+                             values[p], port_count[p]));
+    if (values[6] != miss_count)
+      model.fail($sformatf("%s: REPLAY is %0d, the bench counted %0d misses", when, values[6], miss_count));
+  endtask
+
+  // TAP
+
+  task automatic tap_clock(bit mode, bit data, output logic out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  // tdo is low outside Shift-IR and Shift-DR
+  task automatic tap_move(bit mode);
+    logic out;
+    tap_clock(mode, 0, out);
+    if (out !== 1'b0) model.fail($sformatf("tdo %b outside a shift state", out));
+  endtask
+
+  task automatic tap_to_idle();
+    repeat (5) tap_move(1);
+    tap_move(0);
+  endtask
+
+  task automatic ir_scan(bit [3:0] code, output logic [3:0] captured);
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+    tap_move(0);
+    for (int i = 0; i < 4; i++) tap_clock(i == 3, code[i], captured[i]);
+    tap_move(1);
+    tap_update_cycle = cycle;
+    tap_move(0);
+  endtask
+
+  task automatic dr_scan(int length, bit [31:0] data, output logic [31:0] captured);
+    captured = '0;
+    tap_move(1);
+    tap_move(0);
+    tap_move(0);
+    tap_capture_cycle = cycle;
+    for (int i = 0; i < length; i++) tap_clock(i == length - 1, data[i], captured[i]);
+    tap_move(1);
+    tap_move(0);
+  endtask
+
+  task automatic select_instruction(bit [3:0] code);
+    logic [3:0] captured;
+    ir_scan(code, captured);
+    if (captured !== 4'b0001) model.fail($sformatf("IR captured %b, expected 0001", captured));
+  endtask
+
+  task automatic expect_idcode(string when);
+    logic [31:0] value;
+    dr_scan(32, 32'h0, value);
+    if (value !== IDCODE_VALUE) model.fail($sformatf("%s: IDCODE %h, expected %h", when, value, IDCODE_VALUE));
+  endtask
+
+  task automatic expect_bypass();
+    logic [31:0] value;
+    select_instruction(IR_BYPASS);
+    dr_scan(9, 32'h0AD, value);
+    if (value[8:0] !== {8'hAD, 1'b0}) model.fail($sformatf("BYPASS shifted %b", value[8:0]));
+  endtask
+
+  // starts a run with the BIST instruction and polls BIST_STATUS until done
+  task automatic bist_run(string when);
+    bist_exempt = 1;
+    select_instruction(IR_BIST);
+    bist_poll(when, tap_update_cycle);
+  endtask
+
+  task automatic bist_poll(string when, int request, int limit = 4000);
+    logic [31:0] status;
+    int running_capture = request;
+    bit first = 1;
+    ready_high.delete();
+    ready_watch = 1;
+    forever begin
+      dr_scan(17, 32'h0, status);
+      if ($isunknown(status[16:0])) model.fail($sformatf("%s: BIST_STATUS %b has unknown bits", when, status[16:0]));
+      if (first && status[0] === 1'b1) model.fail($sformatf("%s: done set in the first capture after the start", when));
+      first = 0;
+      if (status[0] === 1'b1) break;
+      running_capture = tap_capture_cycle;
+      if (cycle - request > limit) begin
+        model.fail($sformatf("%s: BIST not done after %0d core cycles", when, limit));
+        break;
+      end
+    end
+    ready_watch = 0;
+    if (status[8:1] !== 8'hFF || status[16:9] !== 8'h00)
+      model.fail($sformatf("%s: BIST pass %b fail %b", when, status[8:1], status[16:9]));
+    foreach (ready_high[i])
+      if (ready_high[i] > request + 12 && ready_high[i] < running_capture) begin
+        model.fail($sformatf("%s: disp_ready high in %0d while BIST was running", when, ready_high[i]));
+        break;
+      end
+    wait_ready(60);
+    select_instruction(IR_IDCODE);
+    cycles(8);
+    bist_exempt = 0;
+  endtask
+
+  // directed macro-ops
+
+  function automatic stim_group new_group(int not_before = 0);
+    stim_group group = new();
+    group.not_before = not_before;
+    return group;
+  endfunction
+
+  function automatic stim_op add(stim_group group, int lane, int kind, stim_op a = null, stim_op b = null,
+                                 stim_op c = null, int wanted_dest = -1);
+    stim_op op = rename.make(lane, kind, a, b, c, wanted_dest);
+    group.ops[lane] = op;
+    return op;
+  endfunction
+
+  function automatic void send(stim_group group);
+    rename.directed.push_back(group);
+  endfunction
+
+  task automatic wait_transfer(stim_op op, int limit = 200);
+    int start = cycle;
+    while (op.transfer_cycle < 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fail("directed macro-op never transferred");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_issued(stim_op op, int limit = 400);
+    int start = cycle;
+    wait_transfer(op);
+    while (!model.is_done(op.model_id)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("directed macro-op %0d never issued", op.model_id));
+        break;
+      end
+    end
+  endtask
+
+  function automatic void random_traffic(int valid_rate, int miss_rate, int lag_min = 3);
+    rename.mode = MODE_RANDOM;
+    rename.valid_rate = valid_rate;
+    rename.lag_min = lag_min;
+    rename.lag_max = 6;
+    pipe.miss_rate = miss_rate;
+  endfunction
+
+  // runs
+
+  task automatic test_workload();
+    power_on(0);
+    rename.mode = MODE_WORKLOAD;
+    rename.live_window = 48;
+    pipe.miss_rate = 0;
+    cycles(400);
+    measuring = 1;
+    cycles(2500);
+    measuring = 0;
+    $display("FIGURE dispatch_per_cycle %0.3f", real'(window_transfers) / window_cycles);
+    $display("FIGURE issue_per_cycle %0.3f", real'(window_issues) / window_cycles);
+    drain();
+    expect_counters("after the workload");
+  endtask
+
+  task automatic test_idle();
+    power_on(0);
+    cycles(3000);
+    ahb_expect(STATUS, 32'h1);
+  endtask
+
+  task automatic test_random();
+    random_traffic(600, 150);
+    pipe.refill_max = 40;
+    power_on(0);
+    cycles(1200);
+    rename.valid_rate = 1000;
+    cycles(400);
+    rename.lane_enable = 4'b0001;
+    cycles(200);
+    drain();
+    cycles(150);
+    expect_counters("from idle");
+    rename.lane_enable = 4'hF;
+    rename.weight = '{150, 100, 250, 500};
+    random_traffic(800, 300);
+    pipe.refill_max = 8;
+    cycles(800);
+    drain();
+    expect_counters("after dense refills");
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] kept[7];
+    bit [31:0] values[7];
+    bit [31:0] status;
+    int start;
+    power_on(0);
+    random_traffic(700, 150);
+    cycles(400);
+    drain();
+    expect_counters("before core reset");
+    read_counters(kept);
+    random_traffic(700, 150);
+    cycles(200);
+
+    // core reset while a snapshot waits
+    fork
+      ahb_write(SNAPSHOT, 0, 1);
+      begin
+        @(negedge fabric_clk);
+        @(negedge fabric_clk);
+        #0.2;
+        core_rst_n = 0;
+      end
+    join
+    repeat (6) @(negedge fabric_clk);
+    ahb_expect(STATUS, 32'h0);
+    ahb_read(ISSUE_BASE, status, 1);
+    ahb_read(REPLAY, status, 1);
+    ahb_write(SNAPSHOT, 0, 1);
+    ahb_expect(CTRL, 32'hF1);
+    cycles(20);
+
+    // dispatch is presented from the first cycle after release
+    release_core_reset();
+    start = cycle;
+    while (1) begin
+      ahb_read(STATUS, status);
+      if (status[0] === 1'b1 || cycle - start > 100) break;
+    end
+    if (status !== 32'h1) model.fail("STATUS.core_ready not set after core reset release");
+    read_counters(values);
+    foreach (values[p])
+      if (values[p] !== kept[p])
+        model.fail($sformatf("counter register %0d changed to %0d by a snapshot that core reset cut off", p, values[p]));
+    cycles(300);
+    drain();
+    expect_counters("after core reset");
+
+    // a pulse shorter than a fabric cycle must not leave the configuration out of step
+    random_traffic(700, 150);
+    configure(32'h70);
+    cycles(50);
+    pulse_core_reset(3);
+    cycles(40);
+    if (disp_fusion_en !== 1'b0 || disp_slice_en !== 4'b0111)
+      model.fail($sformatf("after a short core reset disp_fusion_en %b disp_slice_en %b, CTRL is 70",
+                           disp_fusion_en, disp_slice_en));
+    ahb_expect(CTRL, 32'h70);
+    ahb_expect(STATUS, 32'h1);
+    cycles(200);
+    configure(32'hF1);
+    cycles(100);
+    drain();
+    expect_counters("after a short core reset");
+
+    // a pulse of one core cycle while every port issues
+    rename.mode = MODE_WORKLOAD;
+    rename.live_window = 48;
+    pipe.miss_rate = 0;
+    cycles(100);
+    pulse_core_reset(1);
+    random_traffic(700, 150);
+    cycles(200);
+    drain();
+    expect_counters("after a one-cycle core reset");
+  endtask
+
+  task automatic test_fabric_reset();
+    bit [31:0] low[7];
+    bit [31:0] high[7];
+    bit [31:0] values[7];
+    power_on(0);
+    random_traffic(700, 150);
+    configure(32'hF0);
+    cycles(100);
+    drain();
+    expect_counters("before fabric reset");
+    random_traffic(700, 150);
+    cycles(100);
+
+    // fabric reset while a snapshot waits
+    @(negedge fabric_clk);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1;
+    ahb_haddr = SNAPSHOT;
+    @(negedge fabric_clk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    @(negedge fabric_clk);
+    fabric_rst_n = 0;
+    repeat (8) @(negedge fabric_clk);
+    if (disp_fusion_en !== 1'b1 || disp_slice_en !== 4'hF)
+      model.fail("core did not receive the CTRL defaults during fabric reset");
+
+    // a write in the first cycle after release must take effect
+    begin
+      bit [31:0] unused;
+      bit error;
+      ahb_transfer(1, CTRL, 32'h71, unused, error, 1);
+      if (error) model.fail("write in the first cycle after fabric reset got ERROR");
+    end
+    ahb_expect(CTRL, 32'h71);
+    cycles(12);
+    if (disp_slice_en !== 4'b0111 || disp_fusion_en !== 1'b1)
+      model.fail($sformatf("first write after fabric reset not seen by the core: slice_en %b", disp_slice_en));
+    read_counters(values);
+    foreach (values[p]) if (values[p] !== 0) model.fail($sformatf("counter register %0d not zero after fabric reset", p));
+
+    // the snapshot handshake must recover
+    low = '{port_count[0], port_count[1], port_count[2], port_count[3], port_count[4], port_count[5], miss_count};
+    snapshot();
+    high = '{port_count[0], port_count[1], port_count[2], port_count[3], port_count[4], port_count[5], miss_count};
+    read_counters(values);
+    foreach (values[p])
+      if (values[p] < low[p] || values[p] > high[p])
+        model.fail($sformatf("counter %0d snapshot %0d outside %0d to %0d", p, values[p], low[p], high[p]));
+    configure(32'hF1);
+    cycles(200);
+    drain();
+    expect_counters("after fabric reset");
+  endtask
+
+  task automatic test_tap_reset();
+    logic [31:0] value;
+    power_on(1);
+    random_traffic(700, 150);
+    expect_idcode("after power-on");
+    expect_bypass();
+    cycles(100);
+
+    // reset in the middle of a shift
+    tap_clock(1, 0, value[0]);
+    tap_clock(0, 0, value[0]);
+    tap_clock(0, 0, value[0]);
+    repeat (3) tap_clock(0, 1, value[0]);
+    @(negedge tck);
+    trst_n = 0;
+    repeat (3) @(negedge tck);
+    trst_n = 1;
+    tap_clock(0, 0, value[0]);
+    expect_idcode("in the first cycle after trst_n");
+    select_instruction(IR_IDCODE);
+    expect_idcode("after IR scan");
+    cycles(300);
+    drain();
+    expect_counters("after TAP reset");
+  endtask
+
+  task automatic test_slices();
+    stim_op load;
+    stim_group group;
+    int start;
+    power_on(0);
+
+    // slice 3 full under a held lane, then disabled
+    load = null;
+    group = new_group();
+    load = add(group, 3, KIND_LOAD);
+    pipe.force_miss(load.dest, 250);
+    send(group);
+    for (int n = 0; n < model.entries + 8; n++) begin
+      group = new_group();
+      void'(add(group, 3, KIND_ALU, load));
+      for (int l = 0; l < 3; l++) void'(add(group, l, (n % 2) ? KIND_ALU : KIND_LOAD_OP));
+      send(group);
+    end
+    start = cycle;
+    while (model.live_entries(3, cycle, cycle) < model.entries - 2) begin
+      @(posedge core_clk);
+      if (cycle - start > 300) begin
+        model.fail("bench: slice 3 did not fill");
+        break;
+      end
+    end
+    cycles(20);
+    if (disp_ready !== 1'b0) model.fail("disp_ready high with slice 3 full");
+    configure(32'h71);
+    cycles(40);
+    if (disp_ready !== 1'b0) model.fail("disp_ready high with slice 3 full and disabled");
+    start = cycle;
+    while (pipe.refill_cycle_of(load.dest) >= 0 && cycle - start < 600) @(posedge core_clk);
+    cycles(100);
+    if (rename.withdrawn == 0) model.fail("bench: no macro-op was held back from the disabled slice");
+    random_traffic(700, 150);
+    cycles(300);
+    configure(32'hF1);
+    cycles(300);
+
+    // slice 1 disabled with live entries
+    random_traffic(1000, 100);
+    cycles(100);
+    configure(32'hD1);
+    cycles(200);
+    configure(32'hF1);
+    cycles(100);
+
+    // fusion switched under fused traffic
+    rename.weight = '{100, 300, 100, 500};
+    cycles(100);
+    configure(32'hF0);
+    cycles(100);
+    rename.fused_forced = 1;
+    cycles(60);
+    rename.fused_forced = 0;
+    cycles(200);
+    configure(32'hF1);
+    cycles(200);
+    drain();
+    expect_counters("after slice and fusion changes");
+  endtask
+
+  task automatic test_counters();
+    bit [31:0] first[7];
+    bit [31:0] second[7];
+    bit [31:0] low[7];
+    bit [31:0] high[7];
+    power_on(0);
+    ahb_expect(CTRL, 32'hF1);
+    ahb_expect(STATUS, 32'h1);
+    ahb_expect(12'h100, 32'h0);
+    ahb_write(12'h100, 32'hFFFF_FFFF);
+    ahb_expect(12'h100, 32'h0);
+    ahb_write(STATUS, 32'h0);
+    ahb_expect(STATUS, 32'h1);
+    expect_counters("after reset");
+    ahb_write(ISSUE_BASE, 32'h1234);
+    ahb_expect(ISSUE_BASE, 32'h0);
+
+    random_traffic(800, 200);
+    cycles(500);
+    low = '{port_count[0], port_count[1], port_count[2], port_count[3], port_count[4], port_count[5], miss_count};
+    snapshot();
+    high = '{port_count[0], port_count[1], port_count[2], port_count[3], port_count[4], port_count[5], miss_count};
+    read_counters(first);
+    foreach (first[p])
+      if (first[p] < low[p] || first[p] > high[p])
+        model.fail($sformatf("counter %0d snapshot %0d outside %0d to %0d", p, first[p], low[p], high[p]));
+    cycles(200);
+    read_counters(second);
+    foreach (first[p])
+      if (first[p] !== second[p]) model.fail($sformatf("counter register %0d changed without a snapshot", p));
+    drain();
+    expect_counters("at rest");
+    random_traffic(600, 300);
+    cycles(400);
+    drain();
+    expect_counters("second at rest");
+    expect_counters("back to back");
+  endtask
+
+  task automatic test_bist();
+    stim_op load;
+    stim_group group;
+    int start;
+    power_on(1);
+    expect_idcode("after power-on");
+    expect_bypass();
+    select_instruction(IR_IDCODE);
+    expect_idcode("after IR scan");
+    cycles(20);
+    bist_run("from idle");
+
+    random_traffic(700, 150);
+    cycles(200);
+    drain();
+
+    // requested while entries wait for a refill
+    group = new_group();
+    load = add(group, 0, KIND_LOAD);
+    pipe.force_miss(load.dest, 150);
+    send(group);
+    group = new_group();
+    void'(add(group, 0, KIND_ALU, load));
+    void'(add(group, 1, KIND_ALU, load));
+    void'(add(group, 2, KIND_LOAD_OP, load));
+    void'(add(group, 3, KIND_BRANCH, load, load));
+    send(group);
+    group = new_group();
+    void'(add(group, 1, KIND_LOAD, load));
+    send(group);
+    wait_issued(load);
+    cycles(6);
+    if (model.drained()) model.fail("bench: queue empty before the BIST request");
+    bist_run("with a non-empty queue");
+    if (!model.drained()) model.fail("BIST finished with micro-ops still in the queue");
+
+    // trst_n in the middle of a run
+    bist_exempt = 1;
+    select_instruction(IR_BIST);
+    repeat (30) @(negedge tck);
+    trst_n = 0;
+    start = cycle;
+    repeat (2) @(negedge tck);
+    trst_n = 1;
+    begin
+      logic unused;
+      tap_clock(0, 0, unused);
+    end
+    expect_idcode("in the first cycle after trst_n");
+    wait_ready(60);
+    bist_exempt = 0;
+    bist_run("after trst_n");
+
+    // core reset in the middle of a run, which then starts again
+    bist_exempt = 1;
+    select_instruction(IR_BIST);
+    cycles(150);
+    pulse_core_reset(20);
+    bist_poll("after core reset", cycle);
+
+    random_traffic(800, 150);
+    cycles(300);
+    drain();
+    expect_counters("after BIST");
+  endtask
+
+  // producer X, consumers presented d cycles after X's expected select
+  task automatic dispatch_sweep(int kind, int result);
+    for (int d = 0; d <= 10; d++) begin
+      stim_group group;
+      stim_op producer;
+      int select;
+      group = new_group();
+      producer = add(group, 0, kind);
+      if (kind == KIND_LOAD && result == RETURN_MISS) pipe.force_miss(producer.dest, 12);
+      if (kind == KIND_LOAD && result == RETURN_HIT) pipe.force_hit(producer.dest);
+      send(group);
+      wait_transfer(producer);
+      select = producer.transfer_cycle + 2;
+      group = new_group(select + d);
+      void'(add(group, 1, KIND_ALU, producer));
+      void'(add(group, 2, KIND_LOAD, producer));
+      void'(add(group, 3, KIND_LOAD_OP, null, null, producer));
+      send(group);
+      drain(400);
+    end
+  endtask
+
+  // loads and ALU chains selected in every cycle of a load's shadow
+  task automatic shadow(int result, bit second_miss);
+    stim_group group;
+    stim_op first;
+    stim_op other;
+    stim_op chain;
+    stim_op dependent_load;
+    group = new_group();
+    first = add(group, 0, KIND_LOAD);
+    other = add(group, 2, KIND_LOAD);
+    if (result == RETURN_MISS) pipe.force_miss(first.dest, 20);
+    else pipe.force_hit(first.dest);
+    if (second_miss) pipe.force_miss(other.dest, 9);
+    else pipe.force_hit(other.dest);
+    send(group);
+    group = new_group();
+    dependent_load = add(group, 0, KIND_LOAD, first);
+    void'(add(group, 1, KIND_LOAD, first));
+    chain = add(group, 2, KIND_ALU, first);
+    void'(add(group, 3, KIND_LOAD_OP, first, other));
+    send(group);
+    if (second_miss) pipe.force_miss(dependent_load.dest, 6);
+    group = new_group();
+    void'(add(group, 0, KIND_LOAD, first, other));
+    void'(add(group, 1, KIND_LOAD, dependent_load));
+    chain = add(group, 2, KIND_ALU, chain);
+    void'(add(group, 3, KIND_ALU, first, other));
+    send(group);
+    group = new_group();
+    void'(add(group, 0, KIND_LOAD, first));
+    void'(add(group, 1, KIND_BRANCH, first, other, dependent_load));
+    chain = add(group, 2, KIND_ALU, chain);
+    void'(add(group, 3, KIND_LOAD, other));
+    send(group);
+    group = new_group();
+    void'(add(group, 2, KIND_ALU, chain));
+    send(group);
+    drain(400);
+  endtask
+
+  task automatic test_replay();
+    power_on(0);
+    dispatch_sweep(KIND_ALU, RETURN_NONE);
+    dispatch_sweep(KIND_LOAD, RETURN_HIT);
+    dispatch_sweep(KIND_LOAD, RETURN_MISS);
+    shadow(RETURN_MISS, 0);
+    shadow(RETURN_HIT, 0);
+    shadow(RETURN_MISS, 1);
+    shadow(RETURN_HIT, 1);
+
+    // pointer-chasing load-ops
+    rename.weight = '{0, 0, 0, 1000};
+    rename.dependent_rate = 900;
+    random_traffic(900, 250);
+    cycles(600);
+    drain();
+    rename.mode = MODE_WORKLOAD;
+    rename.live_window = 48;
+    rename.lag_min = 6;
+    pipe.miss_rate = 100;
+    cycles(800);
+    drain();
+    expect_counters("after replay cases");
+  endtask
+
+  task automatic test_idle_wake();
+    int offsets[5] = '{0, 1, 2, 3, 5};
+    power_on(0);
+
+    // a refill into an empty, idle queue wakes a consumer presented around it
+    foreach (offsets[i]) begin
+      stim_group group;
+      stim_op load;
+      int refill;
+      group = new_group();
+      load = add(group, 2, KIND_LOAD);
+      pipe.force_miss(load.dest, 60);
+      send(group);
+      wait_issued(load);
+      cycles(6);
+      refill = pipe.refill_cycle_of(load.dest);
+      if (refill < cycle + 20) model.fail("bench: refill too early for the idle case");
+      group = new_group(refill + offsets[i]);
+      void'(add(group, 3, KIND_ALU, load));
+      void'(add(group, 0, KIND_LOAD, load));
+      void'(add(group, 1, KIND_LOAD_OP, null, null, load));
+      send(group);
+      drain(400);
+    end
+
+    // a reused tag after a long idle period must wait for its new producer
+    for (int n = 0; n < 3; n++) begin
+      stim_group group;
+      stim_op old;
+      stim_op load;
+      stim_op reused;
+      int tag;
+      group = new_group();
+      old = add(group, n == 1 ? 2 : 0, n == 1 ? KIND_LOAD : KIND_ALU);
+      tag = old.dest;
+      send(group);
+      wait_issued(old);
+      cycles(n == 2 ? 600 : 200);
+      group = new_group();
+      load = add(group, 1, KIND_LOAD);
+      pipe.force_miss(load.dest, 40);
+      reused = add(group, 2, KIND_ALU, load, null, null, tag);
+      void'(add(group, 3, KIND_ALU, reused));
+      send(group);
+      group = new_group();
+      void'(add(group, 0, KIND_LOAD, reused));
+      send(group);
+      drain(400);
+    end
+
+    // one slice drained, then the whole queue
+    random_traffic(700, 150);
+    rename.lane_enable = 4'b0100;
+    cycles(300);
+    rename.lane_enable = 4'hF;
+    cycles(300);
+    drain();
+    cycles(100);
+    expect_counters("after idle cases");
+  endtask
+
+  initial begin
+    #0.01;
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "random": test_random();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "tap_reset": test_tap_reset();
+      "slices": test_slices();
+      "counters": test_counters();
+      "bist": test_bist();
+      "replay": test_replay();
+      "idle_wake": test_idle_wake();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  initial begin
+    #200us;
+    $display("ERROR: simulation time limit");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
