@@ -18,14 +18,16 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/ma
   flow/bumps.tcl scripts/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl scripts/scan_stitch.tcl
 
-# run a layout stage; $(1): stage name
+# run a layout stage, with its wall time and peak memory; $(1): stage name
 define layout_stage
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
-	$(FLOW_ENV) $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	$(FLOW_ENV) /usr/bin/time -f '$(1): %e s, %M kB' -o $(LOG_DIR)/$(1).time \
+	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|Error' $(LOG_DIR)/$(1).log | tail -5; exit 1; }
+	@cat $(LOG_DIR)/$(1).time
 endef
 
-.PHONY: floorplan place early check-floorplan check-floorplan-fail picture ci
+.PHONY: floorplan place cts route final gds views eco layout layout-picture early check-floorplan check-floorplan-fail picture ci
 
 # floorplan: outline, srams, taps, pins, grid and scan flops
 floorplan: $(RESULTS_DIR)/floorplan.odb
@@ -47,6 +49,126 @@ $(RESULTS_DIR)/place.odb: $(FLOW_DIR)/place.sha256
 	@grep -E 'FLW-0(054|100)|worst slack|^tns' $(LOG_DIR)/place.log
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(RESULTS_DIR)/place.odb
+
+# stages after placement, each restarted when its own inputs or the stage before it change
+BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl flow/corners.tcl flow/layer_rc.tcl \
+  scripts/clock_groups.tcl scripts/stage_checks.tcl scripts/stage_report.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS := $(RESULTS_DIR)/place.odb $(BACKEND_COMMON) flow/cts.tcl
+ROUTE_INPUTS := $(RESULTS_DIR)/cts.odb $(BACKEND_COMMON) flow/route.tcl
+FINAL_INPUTS := $(RESULTS_DIR)/route.odb $(BACKEND_COMMON) flow/final.tcl
+FINAL_DEF := $(RESULTS_DIR)/final.def
+GDS := $(RESULTS_DIR)/shikra_iq.gds
+GDS_INPUTS := $(FINAL_DEF) scripts/gds_merge.py
+
+# clock tree: sram clocks, tree, constraints again, setup and hold repair
+cts: $(RESULTS_DIR)/cts.odb
+
+$(FLOW_DIR)/cts.sha256: FORCE | $(RESULTS_DIR)/place.odb
+	$(call stamp,$@,$(PNR) -version,$(CTS_INPUTS))
+
+$(RESULTS_DIR)/cts.odb: $(FLOW_DIR)/cts.sha256
+	$(call layout_stage,cts)
+	@cat $(REPORTS_DIR)/cts_summary.txt
+
+# routing: global route, repair on its wires, detailed route, antennas
+route: $(RESULTS_DIR)/route.odb
+
+$(FLOW_DIR)/route.sha256: FORCE | $(RESULTS_DIR)/cts.odb
+	$(call stamp,$@,$(PNR) -version,$(ROUTE_INPUTS))
+
+$(RESULTS_DIR)/route.odb: $(FLOW_DIR)/route.sha256
+	$(call layout_stage,route)
+	@cat $(REPORTS_DIR)/global_route_summary.txt $(REPORTS_DIR)/route_summary.txt
+
+# final: fill, database, DEF, netlist, extraction and reports
+final: $(FINAL_DEF)
+
+$(FLOW_DIR)/final.sha256: FORCE | $(RESULTS_DIR)/route.odb
+	$(call stamp,$@,$(PNR) -version,$(FINAL_INPUTS))
+
+$(RESULTS_DIR)/final.odb: $(FLOW_DIR)/final.sha256
+	$(call layout_stage,final)
+	@cat $(REPORTS_DIR)/final_summary.txt
+
+$(FINAL_DEF) $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb
+
+# gds: routing merged with the kit's cell layouts, the srams left empty
+gds: $(GDS)
+
+$(FLOW_DIR)/gds.sha256: FORCE | $(FINAL_DEF)
+	$(call stamp,$@,klayout -v,$(GDS_INPUTS))
+
+$(GDS): $(FLOW_DIR)/gds.sha256
+	@mkdir -p $(LOG_DIR)
+	DEF=$(FINAL_DEF) GDS=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 /usr/bin/time -f 'gds: %e s, %M kB' -o $(LOG_DIR)/gds.time \
+	  klayout -zz -r scripts/gds_merge.py > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log
+	@cat $(LOG_DIR)/gds.time
+
+# hand-off views: LEF, Liberty for each corner, netlist, SPEF, SDC and GDS
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_FILES := $(VIEWS_DIR)/shikra_iq.lef $(VIEWS_DIR)/shikra_iq_ss.lib $(VIEWS_DIR)/shikra_iq_ff.lib \
+  $(VIEWS_DIR)/shikra_iq.v $(VIEWS_DIR)/shikra_iq.spef $(VIEWS_DIR)/shikra_iq.sdc $(VIEWS_DIR)/shikra_iq.gds
+VIEWS_ENV := RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) VIEWS_DIR=$(VIEWS_DIR)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/shikra_iq.lef $(VIEWS_DIR)/shikra_iq.sdc &: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/views.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(VIEWS_ENV) $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/views.log flow/views.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(LOG_DIR)/views.log | tail -5; exit 1; }
+
+# each corner's timing model in a session of its own, so that no other corner's delays leak into it
+$(VIEWS_DIR)/shikra_iq_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/timing_model.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(VIEWS_ENV) VIEW_CORNER=$* $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/timing_model_$*.log flow/timing_model.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(LOG_DIR)/timing_model_$*.log | tail -5; exit 1; }
+
+$(VIEWS_DIR)/shikra_iq.v: $(RESULTS_DIR)/final.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/shikra_iq.spef: $(RESULTS_DIR)/final.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/shikra_iq.gds: $(GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# everything to GDS
+layout: $(GDS)
+
+# engineering change on the routed database: repair, incremental routing, fill
+ECO_INPUTS := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(BACKEND_COMMON) flow/eco.tcl
+ECO_GDS := $(RESULTS_DIR)/shikra_iq_eco.gds
+
+eco: $(ECO_GDS)
+
+$(FLOW_DIR)/eco.sha256: FORCE | $(RESULTS_DIR)/final.odb
+	$(call stamp,$@,$(PNR) -version,$(ECO_INPUTS))
+
+$(RESULTS_DIR)/eco.odb: $(FLOW_DIR)/eco.sha256
+	$(call layout_stage,eco)
+	@cat $(REPORTS_DIR)/eco_summary.txt
+
+$(RESULTS_DIR)/eco.def: $(RESULTS_DIR)/eco.odb
+
+$(ECO_GDS): $(RESULTS_DIR)/eco.def scripts/gds_merge.py
+	DEF=$< GDS=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  klayout -zz -r scripts/gds_merge.py > $(LOG_DIR)/eco_gds.log 2>&1 || { tail -5 $(LOG_DIR)/eco_gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/eco_gds.log
+
+# picture of the final layout for the README
+layout-picture: runs/layout.png
+
+runs/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
+	@mkdir -p runs $(LOG_DIR) $(REPORTS_DIR)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=$(abspath $(REPORTS_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEW) -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/layout_picture.log; exit 1; }
+	convert $(REPORTS_DIR)/layout_full.png -resize 720x -colors 64 $@
+	@test -s $@
 
 # constraints and taps on the placed layout
 early: $(PLACED_DEF)

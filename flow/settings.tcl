@@ -58,7 +58,7 @@ set scan_twins {
   DFFLQNx2 SDFLx2
   DFFLQNx3 SDFLx3
 }
-set scan_exclude {u_tap.* u_shift_phase.* u_core_clock_control.* u_fabric_clock_control.*}
+set scan_exclude {u_tap.* u_shift_phase.* u_core_clock_control.* u_fabric_clock_control.* u_core_reset_sync.* u_fabric_reset_sync.*}
 set sync_first_stages {*.meta*}
 set scan_en_fanout 32
 
