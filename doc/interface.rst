@@ -142,7 +142,7 @@ following hold at the end of P-1:
 * no memory BIST run is requested or running.
 
 It may be low at other times as well, for example while an entry freed in P-1
-is not yet counted. A slice has ``ENTRIES`` entries (24). The bench may rely on
+is not yet counted. A slice has ``ENTRIES`` entries (16). The bench may rely on
 this: with every slice holding at most ``ENTRIES - 3`` live entries, and no
 reset or BIST, ``disp_ready`` is high.
 

@@ -1,5 +1,5 @@
 module iq_core #(
-  parameter int ENTRIES = 24
+  parameter int ENTRIES = 16
 ) (
   input  logic [3:0]    slice_clk,
   input  logic          shared_clk,
@@ -75,7 +75,7 @@ module iq_core #(
   logic [4*ENTRIES-1:0]   alloc_onehot;
   logic [19:0]            alloc_index;
   logic [4*ENTRIES-1:0]   occupied;
-  logic                   transfer;
+  logic [3:0]             accept;
   logic                   history_live;
 
   logic [4*ENTRIES-1:0]          alu_grant;
@@ -113,6 +113,7 @@ module iq_core #(
 
   // dispatch stage and broadcast history
   iq_dispatch #(.ENTRIES(ENTRIES)) u_dispatch (
+    .lane_clk         (slice_clk),
     .shared_clk       (shared_clk),
     .aon_clk          (aon_clk),
     .rst              (rst),
@@ -141,7 +142,7 @@ module iq_core #(
     .alloc_src_ready  (alloc_src_ready),
     .alloc_src_vector (alloc_src_vector),
     .alloc_payload    (alloc_payload),
-    .transfer         (transfer),
+    .accept           (accept),
     .history_live     (history_live)
   );
 
@@ -236,7 +237,7 @@ module iq_core #(
 
   // grant, SRAM-read and issue stages
   iq_issue #(.ENTRIES(ENTRIES)) u_issue (
-    .clk             (shared_clk),
+    .slice_clk       (slice_clk),
     .rst             (rst),
     .miss            (miss),
     .alu_grant       (alu_grant),
@@ -308,12 +309,12 @@ module iq_core #(
   assign miss_applied = miss;
 
   // root gate enables
+  // a slice gate opens on its lane's live handshake, because the lane registers take a transfer at the edge that ends its cycle
   for (genvar k = 0; k < 4; k++) begin : g_busy
-    assign slice_busy[k] = |occupied[ENTRIES*k +: ENTRIES] | alloc_valid[k] | slice_active[k] | bist_active;
+    assign slice_busy[k] = |occupied[ENTRIES*k +: ENTRIES] | accept[k] | alloc_valid[k] | slice_active[k] | bist_active;
   end
 
-  // open the shared gate on the live handshake, because the lane registers take a transfer at the edge that ends its cycle
-  assign shared_busy = |slice_busy | transfer | pipeline_live | delay_live | returns_live | history_live;
+  assign shared_busy = |slice_busy | pipeline_live | delay_live | returns_live | history_live;
 
   assign queue_empty = ~|occupied & ~|alloc_valid & ~pipeline_live & ~delay_live & ~returns_live & ~history_live;
 

@@ -1,6 +1,7 @@
 module iq_dispatch #(
-  parameter int ENTRIES = 24
+  parameter int ENTRIES = 16
 ) (
+  input  logic [3:0]                lane_clk,
   input  logic                      shared_clk,
   input  logic                      aon_clk,
   input  logic                      rst,
@@ -34,21 +35,19 @@ module iq_dispatch #(
   output logic [95:0]               alloc_src_vector,
   output logic [183:0]              alloc_payload,
 
-  output logic                      transfer,
+  output logic [3:0]                accept,
   output logic                      history_live
 );
 
-  logic [3:0]   accept;
   logic [3:0]   captured_q;
-  logic [7:0]   kind_q;
-  logic [95:0]  src_tag_q;
-  logic [11:0]  src_ready_q;
-  logic [31:0]  dest_q;
-  logic [31:0]  ltag_q;
-  logic [183:0] payload_q;
+  logic [7:0]   kind;
+  logic [95:0]  src_tag;
+  logic [11:0]  src_ready;
+  logic [31:0]  dest;
+  logic [31:0]  ltag;
+  logic [183:0] payload;
 
   assign accept = disp_valid & {4{disp_ready}};
-  assign transfer = |accept;
 
   // valid capture
   always_ff @(posedge aon_clk) begin
@@ -61,16 +60,30 @@ module iq_dispatch #(
 
   // lane input registers
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    always_ff @(posedge shared_clk) begin
+    logic [1:0]  lane_kind_q;
+    logic [23:0] lane_src_tag_q;
+    logic [2:0]  lane_src_ready_q;
+    logic [7:0]  lane_dest_q;
+    logic [7:0]  lane_ltag_q;
+    logic [45:0] lane_payload_q;
+
+    always_ff @(posedge lane_clk[k]) begin
       if (accept[k]) begin
-        kind_q[2*k +: 2] <= disp_kind[2*k +: 2];
-        src_tag_q[24*k +: 24] <= {disp_src_c[8*k +: 8], disp_src_b[8*k +: 8], disp_src_a[8*k +: 8]};
-        src_ready_q[3*k +: 3] <= disp_src_ready[3*k +: 3];
-        dest_q[8*k +: 8] <= disp_dest[8*k +: 8];
-        ltag_q[8*k +: 8] <= disp_ltag[8*k +: 8];
-        payload_q[46*k +: 46] <= disp_payload[46*k +: 46];
+        lane_kind_q <= disp_kind[2*k +: 2];
+        lane_src_tag_q <= {disp_src_c[8*k +: 8], disp_src_b[8*k +: 8], disp_src_a[8*k +: 8]};
+        lane_src_ready_q <= disp_src_ready[3*k +: 3];
+        lane_dest_q <= disp_dest[8*k +: 8];
+        lane_ltag_q <= disp_ltag[8*k +: 8];
+        lane_payload_q <= disp_payload[46*k +: 46];
       end
     end
+
+    assign kind[2*k +: 2] = lane_kind_q;
+    assign src_tag[24*k +: 24] = lane_src_tag_q;
+    assign src_ready[3*k +: 3] = lane_src_ready_q;
+    assign dest[8*k +: 8] = lane_dest_q;
+    assign ltag[8*k +: 8] = lane_ltag_q;
+    assign payload[46*k +: 46] = lane_payload_q;
   end
 
   // broadcast history and the sources it wakes
@@ -84,7 +97,7 @@ module iq_dispatch #(
     .bus_tag       (bus_tag),
     .bus_vector    (bus_vector),
     .miss          (miss),
-    .lookup_tag    (src_tag_q),
+    .lookup_tag    (src_tag),
     .lookup_hit    (history_hit),
     .lookup_vector (history_vector),
     .live          (history_live)
@@ -97,9 +110,9 @@ module iq_dispatch #(
 
       // source C is read only by compare-and-branch and load-op
       if (s == 2) begin : g_source_c
-        assign settled = ~kind_q[2*k] | src_ready_q[N];
+        assign settled = ~kind[2*k] | src_ready[N];
       end else begin : g_source_ab
-        assign settled = src_ready_q[N];
+        assign settled = src_ready[N];
       end
 
       assign alloc_src_ready[N] = settled | history_hit[N];
@@ -108,11 +121,11 @@ module iq_dispatch #(
   end
 
   assign alloc_valid = captured_q;
-  assign alloc_kind = kind_q;
-  assign alloc_dest = dest_q;
-  assign alloc_ltag = ltag_q;
-  assign alloc_src_tag = src_tag_q;
-  assign alloc_payload = payload_q;
+  assign alloc_kind = kind;
+  assign alloc_dest = dest;
+  assign alloc_ltag = ltag;
+  assign alloc_src_tag = src_tag;
+  assign alloc_payload = payload;
 
   // every slice keeps one entry beyond the captured group and the next transfer
   logic [3:0] room;

@@ -1,5 +1,5 @@
 module iq_load_select #(
-  parameter int ENTRIES = 24
+  parameter int ENTRIES = 16
 ) (
   input  logic                         clk,
 

@@ -1,5 +1,5 @@
 module iq_slice #(
-  parameter int ENTRIES = 24,
+  parameter int ENTRIES = 16,
   parameter int PAIR = 0
 ) (
   input  logic                         clk,

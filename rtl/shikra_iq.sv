@@ -1,5 +1,5 @@
 module shikra_iq #(
-  parameter int ENTRIES = 24
+  parameter int ENTRIES = 16
 ) (
   // clocks and resets
   input  logic         core_clk,

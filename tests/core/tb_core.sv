@@ -2,7 +2,7 @@
 
 module tb_core;
 
-  parameter int ENTRIES = 24;
+  parameter int ENTRIES = 16;
   localparam int LAST_CYCLE = 8000;
 
   localparam logic [1:0] ALU = 2'd0;
