@@ -1,0 +1,17 @@
+set constraints [file dirname [info script]]
+
+source $constraints/clocks.sdc
+
+set_case_analysis 1 [get_ports test_mode] ;# scan capture pin
+set_case_analysis 0 [get_ports scan_en] ;# scan capture pin
+
+# In capture the controllers pass two functional pulses and keep tck off the roots, from state
+# that case analysis can't pass, so the tck side of each mux is held off here.
+set_case_analysis 0 [get_pins u_core_clock_control.u_tck_and/B]
+set_case_analysis 0 [get_pins u_fabric_clock_control.u_tck_and/B] ;# tck side of the fabric mux
+
+source $constraints/boundary.sdc
+source $constraints/functional_ports.sdc
+source $constraints/test_ports.sdc
+source $constraints/crossings.sdc
+source $constraints/resets.sdc

@@ -1,0 +1,105 @@
+include = ["signoff/shikra_iq.limits.toml", "signoff/shikra_iq.power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/shikra_iq.synth.v"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/shikra_iq.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# payload SRAM, with a copy of the kit's view without its power tables, so that power counts
+# each instance at the specification's figure alone
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { slow = "build/synth/kit/fakeregfile_32x46.lib", typical = "build/synth/kit/fakeregfile_32x46.lib", fast = "build/synth/kit/fakeregfile_32x46.lib" }
+model = ["sim/fakeregfile_32x46.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after global placement"
+
+# reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the core reset input reaches only its two-flop synchronizer on the always-on clock"
+
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+reason = "the fabric reset reaches its two-flop synchronizer, the bus responses that it forces while low, and the AHB address-phase flag, whose input the bus holds low while the pin is low"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 clears the TAP asynchronously, and the pin reaches only the asynchronous clears of the TAP controller, its instruction register and the tdo flop"
+
+# fabric to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.fusion_en", "u_ahb_slave.slice_en"]
+reason = "static enables, one synchronizer for each bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.snapshot_request"]
+reason = "four-phase snapshot request"
+
+# core to fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.snapshot_ack"]
+reason = "four-phase snapshot acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.settle_count"]
+reason = "core reset status, a level that changes once for each core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot_held"]
+reason = "counter snapshot, held until the request falls and copied once the synchronized acknowledge is seen"
+
+# test to core and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.u_ir.*"]
+reason = "BIST start, high while the BIST instruction is current"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.state"]
+reason = "BIST done, a level that stays high until the instruction changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail"]
+reason = "BIST results, steady while done is high and captured by the TAP once the synchronized done is seen"
+
+# clock controllers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_clock_control.u_tck_enable.*", "u_fabric_clock_control.u_tck_enable.*"]
+reason = "the tck side's enable, synchronized to the functional clock before that side may run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_clock_control.u_func_state.g_bit[3].g_set.u_flop", "u_fabric_clock_control.u_func_state.g_bit[3].g_set.u_flop"]
+reason = "the functional side's enable, synchronized to tck before the tck side may run"
