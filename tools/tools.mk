@@ -1,0 +1,68 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+VIEW := openroad
+TOOL_THREADS ?= 8
+
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE AO OA INVBUF,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SS_LIBERTY += $(KIT_LIB_DIR)/fakeregfile_32x46.lib
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/shikra_iq.synth.v
+SYNTH_SDC := constraints/func.sdc
+SCAN_OUTPUTS := scan_out
+
+# content stamps: a stage is redone when the digest of its inputs changes
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ $(2); sha256sum $(3); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: synth equiv equiv-synth FORCE
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(SYNTH) --version,tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(SS_LIBERTY))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	@SYNTH_LIBERTY="$(SS_LIBERTY)" SYNTH_THREADS=$(TOOL_THREADS) \
+	  $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/reports/summary.txt
+
+# equivalence of a netlist with the RTL, in functional mode, without the scan outputs
+# $(1): folder under build/synth, $(2): variable that names the netlist
+define equivalence
+$(SYNTH_DIR)/$(1)/inputs.sha256: $(SYNTH_NETLIST) $($(2)) FORCE
+	@test -n "$$($(2))" || { echo "$(2) must name the netlist to prove" >&2; exit 1; }
+	$$(call stamp,$$@,$(EQUIV) --version,tools/equiv_job.tcl tools/equiv_job.yaml $$($(2)) $(SYNTH_NETLIST) $(RTL_FILES))
+
+$(SYNTH_DIR)/$(1)/passed: $(SYNTH_DIR)/$(1)/inputs.sha256
+	@echo "equivalence of $$($(2)) with the RTL: $(SYNTH_DIR)/$(1)/run.log"
+	@rm -rf $(SYNTH_DIR)/$(1)/in $(SYNTH_DIR)/$(1)/job.yaml $$@
+	@mkdir -p $(SYNTH_DIR)/$(1)/in
+	@$(SYNTH) ref --top shikra_iq $(addprefix --lib ,$(SS_LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	  --findings $(SYNTH_DIR)/$(1)/in/findings.txt -o $(SYNTH_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(SYNTH_DIR)/$(1)/ref.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/$(1)/ref.log; exit 1; }
+	@cp -r $(SYNTH_DIR)/hints $(SYNTH_DIR)/$(1)/in/hints
+	@tclsh tools/equiv_job.tcl $(SYNTH_DIR)/$(1) $$($(2)) "$(SCAN_OUTPUTS)" $(TOOL_THREADS) $(SS_LIBERTY)
+	@cd $$$$(realpath $(SYNTH_DIR)/$(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	  tail -2 run.log; test $$$$status -eq 0 || { echo "$(1): $(EQUIV) exit $$$$status" >&2; exit 1; }
+	@touch $$@
+endef
+
+# the scan-stitched netlist of the placement stage, set by the flow
+$(eval $(call equivalence,equiv,PLACED_NETLIST))
+equiv: $(SYNTH_DIR)/equiv/passed
+
+# the synthesized netlist
+$(eval $(call equivalence,equiv_synth,SYNTH_NETLIST))
+equiv-synth: $(SYNTH_DIR)/equiv_synth/passed
