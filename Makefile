@@ -27,7 +27,7 @@ define layout_stage
 	@cat $(LOG_DIR)/$(1).time
 endef
 
-.PHONY: floorplan place cts route final gds views eco layout layout-picture early check-floorplan check-floorplan-fail picture ci
+.PHONY: floorplan place cts route final gds views eco layout layout-picture early check-floorplan check-floorplan-fail picture
 
 # floorplan: outline, srams, taps, pins, grid and scan flops
 floorplan: $(RESULTS_DIR)/floorplan.odb
@@ -200,12 +200,6 @@ $(PICTURE): $(PLACED_DEF) scripts/picture.tcl
 	  || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
 	@test -s $@
 
-ci:
-	$(MAKE) synth
-	$(MAKE) floorplan
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-fail
-	$(MAKE) early
-	$(MAKE) equiv
-	$(MAKE) picture
+include mk/checks.mk
+include model/model.mk
+include mk/ci.mk
