@@ -15,3 +15,9 @@ source $constraints/resets.sdc
 # domains are bounded by one test clock period here and have no hold check.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks {core_clk fabric_clk}]
 set_false_path -hold -from [get_ports {test_mode scan_en}] -to [get_clocks {core_clk fabric_clk}]
+
+# Scan data moves only in shift mode, where every scan flop is clocked by test_clk. The chain
+# ends are therefore not timed against the functional clocks here, and the scan outputs are
+# gated to zero outside shift mode.
+set_false_path -from [get_ports scan_in*] -to [get_clocks {core_clk fabric_clk}]
+set_false_path -from [get_clocks {core_clk fabric_clk}] -to [get_ports scan_out*]
