@@ -190,3 +190,17 @@ has been made yet.
        holds ``ahb_hreadyout`` low until the reset has ended, and then
        completes the access.
      - planned: reset_fabric, ahb
+   * - C1
+     - Measured on the first placed netlist, the shared group held 3,786 of
+       14,097 scan flops at 24 entries, so 26.9% of them were clocked on
+       one ``tck`` edge against the limit of 25% (32.3% at 16 entries).
+       The plan's grouping put every dispatch and issue register there.
+     - high
+     - Each lane's dispatch registers and each ALU port's pipeline move to
+       the owning slice's gate, and load port p's pipeline to slice 2p. The
+       slice gates open for these stages and for a transfer on their lane.
+       A review of this change, by reading the diff and running the
+       testbench, found no fault in the gating, shift grouping, capture or
+       reset, and found the specification text still on the old grouping,
+       since corrected. Largest group now 20.0% at 16 entries.
+     - scan shift check; testbench at 16, 24 and 32 entries

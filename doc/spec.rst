@@ -18,7 +18,7 @@ Organization
 
 The queue is split into four identical slices. Dispatch lane k always writes
 slice k, and slice k owns ALU port k. Slices 0 and 1 share load port 0, and
-slices 2 and 3 share load port 1. Each slice has ``ENTRIES`` entries, 24 by
+slices 2 and 3 share load port 1. Each slice has ``ENTRIES`` entries, 16 by
 default and legal from 16 to 32.
 
 .. list-table::
@@ -98,9 +98,10 @@ pipeline and the freeing rules below.
      - 10
 
 A stream of load-ops at the full dispatch rate therefore holds at least ten
-entries of a slice before any wait for operands. At 24 entries, 14 remain for
-operands that are not yet ready, and at the lower bound of 16 only six
-remain. The dispatch-rate goal under Targets allows the slices to stop
+entries of a slice before any wait for operands. At the chosen 16 entries
+only six remain for operands that are not yet ready (14 at 24 entries). The
+workload run reaches the full dispatch rate at 16 entries, so the smaller
+slice is enough for the stated throughput. The dispatch-rate goal under Targets allows the slices to stop
 dispatch in at most about 2.5% of cycles.
 
 *A Case Study: Energy Efficient High Throughput Chip Multi-Processor Using
@@ -432,26 +433,31 @@ always-on group, the fabric domain and the tree above the root gates switch.
    * - Root gate
      - Open in functional mode while
    * - slice s
-     - the slice holds an entry in any state but FREE, lane s has a valid
-       dispatch or a captured macro-op, a micro-op of the slice is in the
-       grant or SRAM-read stage, a BIST run is active, or the core reset is
-       asserted
+     - the slice holds an entry in any state but FREE, lane s transfers a
+       macro-op or holds a captured one, ALU port s has a micro-op in its
+       grant, SRAM-read or issue stage, the load port that slice s hosts (s
+       = 0 or 2) has a micro-op of either slice of its pair in those stages,
+       a BIST run is active, or the core reset is asserted
    * - shared datapath
-     - any slice gate is open, a micro-op is in the grant, SRAM-read or issue
-       stage, a speculative wakeup is in a delay line, a return has been
-       captured, a history record is valid, a counter snapshot is pending, a
-       BIST run is active, or the core reset is asserted
+     - any slice gate is open, a speculative wakeup is in a delay line, a
+       miss or refill has been captured, a history record is valid, a counter
+       snapshot is pending, a BIST run is active, or the core reset is
+       asserted
    * - always-on
      - always
    * - fabric
      - always (the gate exists for shift)
 
-The shared datapath holds the dispatch payload registers, issue registers,
-wakeup delay lines, broadcast history, load selects, cross matrices and
-counters. The always-on group holds the dispatch valid capture, the return
+Each slice group holds its entries, its age matrix, its lane's dispatch
+registers and its ALU port's grant, SRAM-read and issue stages. Slices 0 and 2
+also hold the pipeline of load port 0 and 1. The shared datapath holds the
+wakeup delay lines, the broadcast history, the load selects, the cross
+matrices and the counters. The plan put the dispatch and issue registers in
+the shared group, which then held 26.9% of the scan flops at 24 entries and
+32.3% at 16, so they were moved to the slice that owns them. The always-on group holds the dispatch valid capture, the return
 capture, the synchronizers, the gate enables and the clock controllers.
 
-Note that ``disp_valid`` opens the shared and slice gates in the cycle in
+Note that ``disp_valid`` opens its slice's gate in the cycle in
 which it is presented, so that the payload is captured at the end of that
 cycle. This path starts at an input with 530 ps of external delay and ends at
 a root gate, whose clock pin sees the edge earlier than the leaves by the
@@ -465,31 +471,30 @@ ungated test clock opens one group on each rising edge of ``tck``, in the
 order below, so a chain shifts one bit for each six edges. Local gates are
 held open in shift by their test enable.
 
-===== ============================================ =============================
-Group Contents                                     Share of scan flops
-===== ============================================ =============================
-0     slice 0                                      to be measured at the first
-                                                   synthesis
-1     slice 1                                      to be measured
-2     slice 2                                      to be measured
-3     slice 3                                      to be measured
-4     shared datapath                              to be measured
-5     always-on group and the fabric tree          to be measured
-===== ============================================ =============================
+===== ============================================ =====================
+Group Contents                                     Scan flops at 16 entries
+===== ============================================ =====================
+0     slice 0, with load port 0                    1,912 (20.0%)
+1     slice 1                                      1,802 (18.9%)
+2     slice 2, with load port 1                    1,912 (20.0%)
+3     slice 3                                      1,802 (18.9%)
+4     shared datapath                              1,798 (18.8%)
+5     always-on group and the fabric tree          323 (3.4%)
+===== ============================================ =====================
+
+The counts are of the synthesized 16-entry netlist, by tracing each flop's
+clock to its root gate, out of 9,549 scan flops.
 
 Each group must hold at most 22% of the scan flops at the chosen ``ENTRIES``.
 The requirement is a quarter per edge, so this keeps a margin for the share
 measured in the shift simulation.
 
 Shift starts at group 0. The phase register holds all groups closed until
-both controllers have selected ``tck``, and then starts at group 0. The start
-comes on a fixed count of eight ``tck`` edges after the edge that samples
-``scan_en`` high, so the lead-in is the same in all patterns. The count
-leaves margin over the handover of either controller, which is a
-synchronizer on each side of the mux. If a controller has not selected
-``tck`` by then, the groups stay closed and the shift simulation fails. A
-shift ends only on a complete rotation, so ``scan_en`` must fall after the
-edge that clocks group 5 and before the next rising edge of ``tck``. All
+both controllers have selected ``tck``, and then starts at group 0. The first
+three rising edges of ``tck`` after ``scan_en`` rises clock no group, and the
+fourth clocks slice 0, so the lead-in is the same in all patterns. A chain of
+N bits takes 3 + 6N rising edges. A shift ends only on a complete rotation, so
+``scan_en`` must fall with ``tck`` low after edge 3 + 6N. All
 groups then shift the same number of times.
 
 A chain that runs from one group into another must run from the group
