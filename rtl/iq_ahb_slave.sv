@@ -73,15 +73,13 @@ module iq_ahb_slave (
   end
 
   // data phase decode
-  logic       counter_access;
-  logic       snapshot_write;
-  logic       needs_core;
-  logic [2:0] counter_index;
+  logic counter_access;
+  logic snapshot_write;
+  logic needs_core;
 
   assign counter_access = (data_word >= FIRST_COUNTER) && (data_word <= LAST_COUNTER);
   assign snapshot_write = (data_word == SNAPSHOT_WORD) && data_write;
   assign needs_core     = (counter_access && !data_write) || snapshot_write;
-  assign counter_index  = 3'(data_word - FIRST_COUNTER);
 
   // response
   state_t state;
@@ -179,8 +177,12 @@ module iq_ahb_slave (
       ahb_hrdata[7:4] = slice_en;
     end else if (data_word == STATUS_WORD) begin
       ahb_hrdata[0] = core_ready_sync;
-    end else if (counter_access) begin
-      ahb_hrdata = read_count[counter_index];
+    end else begin
+      for (int k = 0; k < 7; k++) begin
+        if (data_word == FIRST_COUNTER + 10'(k)) begin
+          ahb_hrdata = read_count[k];
+        end
+      end
     end
   end
 

@@ -63,7 +63,6 @@ module iq_bist (
   assign ren    = do_read;
   assign addr   = address;
   assign wdata  = {46{write_value}};
-  assign done   = (state == COMPLETE);
 
   // sequence
   always_ff @(posedge clk) begin
@@ -129,18 +128,37 @@ module iq_bist (
     end
   end
 
+  logic [7:0] mismatch;
+
   always_ff @(posedge clk) begin
     if (rst || state == IDLE) begin
-      fail <= '0;
+      mismatch <= '0;
     end else if (check_valid) begin
       for (int m = 0; m < 8; m++) begin
         if (rdata[46*m +: 46] != {46{check_value}}) begin
-          fail[m] <= 1'b1;
+          mismatch[m] <= 1'b1;
         end
       end
     end
   end
 
-  assign pass = done ? ~fail : '0;
+  // results
+  // done, pass and fail are flops because the test domain samples them. pass and
+  // fail load only at the edge at which done rises and have no reset, so they
+  // hold until the next run ends
+  always_ff @(posedge clk) begin
+    if (rst || !start) begin
+      done <= 1'b0;
+    end else if (state == COMPLETE) begin
+      done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == COMPLETE && !done) begin
+      pass <= ~mismatch;
+      fail <= mismatch;
+    end
+  end
 
 endmodule

@@ -74,20 +74,35 @@ module iq_tap (
   assign state = state_t'(state_q);
 
   // instruction register
+  // no cell here reads an RTL register, because in simulation a cell can sample
+  // such a register after it has changed on the same edge. the data registers
+  // and tdo are RTL for that reason
   logic       tck_n;
   logic [3:0] ir_shift;
+  logic [3:0] ir_shift_next;
   logic [3:0] ir;
   logic [3:0] ir_next;
 
   assign tck_n = ~tck;
 
-  always_ff @(posedge tck) begin
+  always_comb begin
+    ir_shift_next = ir_shift;
     if (state == CAPTURE_IR) begin
-      ir_shift <= 4'b0001;
+      ir_shift_next = 4'b0001;
     end else if (state == SHIFT_IR) begin
-      ir_shift <= {tdi, ir_shift[3:1]};
+      ir_shift_next = {tdi, ir_shift[3:1]};
     end
   end
+
+  iq_async_reset_flop #(
+    .WIDTH       (4),
+    .RESET_VALUE (4'b0001)
+  ) u_ir_shift (
+    .clk     (tck),
+    .clear_n (trst_n),
+    .d       (ir_shift_next),
+    .q       (ir_shift)
+  );
 
   always_comb begin
     ir_next = ir;
@@ -109,12 +124,26 @@ module iq_tap (
     .q       (ir)
   );
 
-  logic select_idcode;
+  // bist start
+  // the decode is registered with the instruction, so the start that crosses to
+  // the core comes straight from a flop and cannot glitch while the IR changes
+  logic select_bist_next;
   logic select_bist;
 
+  assign select_bist_next = (ir_next == BIST);
+
+  iq_async_reset_flop u_bist_select (
+    .clk     (tck_n),
+    .clear_n (trst_n),
+    .d       (select_bist_next),
+    .q       (select_bist)
+  );
+
+  assign bist_start = select_bist;
+
+  logic select_idcode;
+
   assign select_idcode = (ir == IDCODE);
-  assign select_bist   = (ir == BIST);
-  assign bist_start    = select_bist;
 
   // bist status, held in the core and qualified by the synchronized done
   logic done_sync;
@@ -167,11 +196,12 @@ module iq_tap (
     end
   end
 
-  iq_async_reset_flop u_tdo (
-    .clk     (tck_n),
-    .clear_n (trst_n),
-    .d       (tdo_next),
-    .q       (tdo)
-  );
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else begin
+      tdo <= tdo_next;
+    end
+  end
 
 endmodule

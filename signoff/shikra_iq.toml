@@ -6,6 +6,11 @@ synth = "build/synth/shikra_iq.synth.v"
 def = "build/flow/results/final.def"
 gds = "build/flow/results/shikra_iq.gds"
 
+# bump feed points, written by the floorplan stage
+[[rebuilt]]
+committed = "signoff/shikra_iq.power.toml"
+built = "build/flow/results/power_sources.toml"
+
 # modes
 [[mode]]
 name = "func"
@@ -48,7 +53,7 @@ reason = "the fabric reset reaches its two-flop synchronizer, the bus responses 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 clears the TAP asynchronously, and the pin reaches only the asynchronous clears of the TAP controller, its instruction register and the tdo flop"
+reason = "IEEE 1149.1 clears the TAP asynchronously, and the pin reaches only the asynchronous clears of the TAP controller, its instruction register, the BIST select flop and the tdo flop"
 
 # fabric to core
 [[crossing]]
@@ -80,17 +85,17 @@ reason = "counter snapshot, held until the request falls and copied once the syn
 # test to core and back
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.u_ir.*"]
-reason = "BIST start, high while the BIST instruction is current"
+from = ["u_tap.u_bist_select.*"]
+reason = "BIST start, a flop set in Update-IR while the BIST instruction is current"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.state"]
-reason = "BIST done, a level that stays high until the instruction changes"
+from = ["u_bist.done"]
+reason = "BIST done, a core-domain flop that stays high until the run is aborted or restarted"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist.fail"]
+from = ["u_bist.fail", "u_bist.pass"]
 reason = "BIST results, steady while done is high and captured by the TAP once the synchronized done is seen"
 
 # clock controllers

@@ -165,6 +165,49 @@ module tb_bist;
     if (active) active_cycles++;
   end
 
+  // the start crosses from a falling-edge flop, and the held results move only while done is low
+  int start_moves = 0;
+  int result_moves = 0;
+
+  always @(bist_start) begin
+    if (trst_n && tck !== 1'b0) start_moves++;
+  end
+
+  logic       done_before = 1'b0;
+  logic [7:0] pass_before;
+  logic [7:0] fail_before;
+
+  always @(negedge core_clk) begin
+    if (done_before === 1'b1 && (pass !== pass_before || fail !== fail_before)) result_moves++;
+    done_before = done;
+    pass_before = pass;
+    fail_before = fail;
+  end
+
+  // bad inputs for the two monitors
+  logic       start_flipped;
+  logic [7:0] fail_flipped;
+
+  initial begin
+    if ($test$plusargs("disturb_start")) begin
+      wait (done === 1'b1);
+      @(posedge tck);
+      #1;
+      start_flipped = ~bist_start;
+      force u_tap.bist_start = start_flipped;
+      #1;
+      release u_tap.bist_start;
+    end
+    if ($test$plusargs("disturb_results")) begin
+      wait (done === 1'b1);
+      repeat (4) @(negedge core_clk);
+      fail_flipped = ~fail;
+      force u_bist.fail = fail_flipped;
+      @(negedge core_clk);
+      release u_bist.fail;
+    end
+  end
+
   logic [3:0]  ir_captured;
   logic [63:0] data_out;
   logic [16:0] status;
@@ -252,6 +295,9 @@ module tb_bist;
     rst = 1'b0;
     wait_done(status, polls);
     check(status[0] && status[16:9] == expect_fail, "run restarts after core reset and completes");
+
+    check(start_moves == 0, $sformatf("BIST start changes only on falling tck edges (%0d other changes)", start_moves));
+    check(result_moves == 0, $sformatf("held results stay while done is high (%0d changes)", result_moves));
 
     $display("bist: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

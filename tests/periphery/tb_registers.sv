@@ -222,6 +222,9 @@ module tb_registers;
   int      core_edges;
   int      snapshot_waits;
 
+  // next to the counters, and words whose low bits alias a counter
+  localparam logic [11:0] OUTSIDE_COUNTERS [4] = '{12'h00C, 12'h02C, 12'h030, 12'h050};
+
   initial begin
     clear_expected();
 
@@ -297,6 +300,17 @@ module tb_registers;
     snapshot_waits = result.waits;
     check(!result.error_end && result.waits > 0, $sformatf("SNAPSHOT write: OKAY after %0d wait states", result.waits));
     check_counters("snapshot: seven counters match");
+    begin : check_counter_window
+      bit outside_zero = 1'b1;
+      foreach (OUTSIDE_COUNTERS[i]) begin
+        read_word(OUTSIDE_COUNTERS[i], result);
+        if (result.rdata != 32'h0 || !okay_zero_wait(result)) begin
+          outside_zero = 1'b0;
+          $display("  offset %03h read %08h", OUTSIDE_COUNTERS[i], result.rdata);
+        end
+      end
+      check(outside_zero, "offsets around the counters read zero after a snapshot");
+    end
     run_traffic(50);
     check_counters("snapshot: read registers hold the last snapshot");
     take_snapshot(result);
