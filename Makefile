@@ -11,7 +11,8 @@ PLACED_DEF := $(RESULTS_DIR)/place.def
 PICTURE := $(REPORTS_DIR)/place.png
 SIGNOFF_CONFIG := signoff/shikra_iq.toml
 
-FLOW_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR)
+FLOW_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+  PNR_HOOKS=$(PNR_HOOKS)
 LAYOUT_COMMON := flow/settings.tcl flow/read_kit.tcl flow/layer_rc.tcl flow/pins.tcl \
   scripts/clock_groups.tcl scripts/stage_checks.tcl $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
@@ -53,7 +54,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(RESULTS_DIR)/place.odb
 # stages after placement, each restarted when its own inputs or the stage before it change
 BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl flow/corners.tcl flow/layer_rc.tcl \
   scripts/clock_groups.tcl scripts/stage_checks.tcl scripts/stage_report.tcl $(wildcard constraints/*.sdc)
-CTS_INPUTS := $(RESULTS_DIR)/place.odb $(BACKEND_COMMON) flow/cts.tcl
+CTS_INPUTS := $(RESULTS_DIR)/place.odb $(BACKEND_COMMON) flow/cts.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 ROUTE_INPUTS := $(RESULTS_DIR)/cts.odb $(BACKEND_COMMON) flow/route.tcl
 FINAL_INPUTS := $(RESULTS_DIR)/route.odb $(BACKEND_COMMON) flow/final.tcl
 FINAL_DEF := $(RESULTS_DIR)/final.def
@@ -170,9 +171,22 @@ runs/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	convert $(REPORTS_DIR)/layout_full.png -resize 720x -colors 64 $@
 	@test -s $@
 
+# the kit's sram view without its power tables, read by sign-off and the power checks
+SRAM_LIBERTY := build/synth/kit/fakeregfile_32x46.lib
+
+$(SRAM_LIBERTY): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib scripts/liberty_without_power.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/liberty_without_power.tcl $< $@
+
 # constraints and taps on the placed layout
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(SRAM_LIBERTY)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# full sign-off on the final layout, then the project's own checks on the same netlist and DEF
+.PHONY: signoff
+signoff: layout views $(SRAM_LIBERTY)
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks CHECK_NETLIST=$(RESULTS_DIR)/final.v CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(RESULTS_DIR)/final.spef
 
 # floorplan and scan targets
 CHECK_ENV := FLOORPLAN_DEF=$(RESULTS_DIR)/floorplan.def PLACED_DEF=$(PLACED_DEF)

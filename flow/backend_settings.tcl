@@ -5,6 +5,7 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_levels 3
 
 # timing repair, in ps
 # the kit's delay cells fall under the bar on fractional drives and are freed for hold repair

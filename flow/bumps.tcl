@@ -23,7 +23,8 @@ for {set i -$reach_x} {$i <= $reach_x} {incr i} {
   }
 }
 
-# feed points on the top straps under each pad
+# Each bump feeds every strap of its net under its pad, at points along the strap over the
+# pad's height, because a single point per bump overstates the drop on the thin top metal.
 set half [expr {$bump_pad / 2.0}]
 foreach net {VDD VSS} {
   set points($net) {}
@@ -33,21 +34,24 @@ foreach net {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $top_layer} {
         continue
       }
-      lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
     }
   }
+  set straps [lsort -unique $straps]
   foreach bump $bumps {
     lassign $bump bump_net x y
     if {$bump_net ne $net} {
       continue
     }
     set found 0
-    foreach strap [lsort -real -unique $straps] {
-      if {abs($strap - $x) > $half} {
+    foreach strap $straps {
+      lassign $strap x0 x1
+      if {$x0 < $x - $half || $x1 > $x + $half} {
         continue
       }
-      foreach dy [list [expr {-$half / 2.0}] 0.0 [expr {$half / 2.0}]] {
-        lappend points($net) [format {["%s", %.3f, %.3f]} $top_layer $strap [expr {$y + $dy}]]
+      set centre [expr {($x0 + $x1) / 2.0}]
+      for {set dy -$half} {$dy <= $half + 1e-6} {set dy [expr {$dy + $bump_feed_step}]} {
+        lappend points($net) [format {["%s", %.3f, %.3f]} $top_layer $centre [expr {$y + $dy}]]
       }
       incr found
     }
@@ -57,9 +61,13 @@ foreach net {VDD VSS} {
   }
 }
 
+# written in the form of the sign-off power table, which must hold an exact copy
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $sources "# Generated from the floorplan by flow/bumps.tcl (build/flow/results/power_sources.toml)."
+puts $sources "# Copy it again whenever the outline changes."
+puts $sources "\[power\]"
 foreach net {VDD VSS} {
   puts $sources "sources.$net = \[[join $points($net) {, }]\]"
 }
 close $sources
-utl::info FLW 41 "[llength $bumps] bumps, [llength $points(VDD)] VDD and [llength $points(VSS)] VSS feed points"
+utl::info FLW 41 [format "%d bumps with %.0f um pads, %d VDD and %d VSS feed points" [llength $bumps] $bump_pad [llength $points(VDD)] [llength $points(VSS)]]

@@ -33,11 +33,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+set cts_tool_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)/cts_options.tcl
+}
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_tool_options
 
-# Each sram gets a buffer of its own beside its clock pins, fed from the net above the nearest
-# leaf of its gate's tree, because a leaf net would also have to carry the 25 fF pins and a long wire.
+# Each sram gets a buffer of its own beside its clock pins, fed from a net some levels above the
+# nearest leaf of its gate's tree, because a leaf net would also have to carry the 25 fF pins and a
+# long wire, and because the sram's own buffer and wire would otherwise clock it after its flops.
 proc nearest_leaf {root pin_x pin_y} {
   set best $root
   set best_distance inf
@@ -94,10 +99,13 @@ foreach inst_name [lsort -unique [lmap entry $sram_clocks {lindex $entry 0}]] {
   set box [[lindex $pins 0] getBBox]
   set pin_x [$box xCenter]
   set pin_y [$box yCenter]
-  set leaf [nearest_leaf $root $pin_x $pin_y]
-  set feed $root
-  if {$leaf ne $root} {
-    set feed [[[[net_driver $leaf] getInst] findITerm A] getNet]
+  set feed [nearest_leaf $root $pin_x $pin_y]
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    set driver [net_driver $feed]
+    if {$feed eq $root || $driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
   }
   foreach iterm $pins {
     $iterm connect $feed

@@ -39,14 +39,18 @@ set supply_layers {M8 M9}
 
 # power grid
 set rail_width 0.018
+set stack_columns 2
+set m7_strap_width 0.544
+set m7_strap_pitch 10.0
+set m8_strap_width 1.6
+set m8_strap_rows 20
 set strap_width 1.5
 set strap_pitch 5.0
-set rail_strap_width 0.2
-set stack_columns 2
-set sram_strap_width 0.12
-set sram_strap_pitch 1.0
+set sram_strap_width 0.408
+set sram_strap_pitch 1.536
 set bump_pitch 50.0
-set bump_pad 16.0
+set bump_pad 20.0
+set bump_feed_step 2.0
 
 # scan
 set scan_chains 16
@@ -61,6 +65,8 @@ set scan_twins {
 set scan_exclude {u_tap.* u_shift_phase.* u_core_clock_control.* u_fabric_clock_control.* u_core_reset_sync.* u_fabric_reset_sync.*}
 set sync_first_stages {*.meta*}
 set scan_en_fanout 32
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_out_enable scan_out_enable
 
 # shift groups in rotation order, each listed by its root clock gate
 set shift_groups {

@@ -210,8 +210,38 @@ foreach macro $macros {
 }
 verdict [expr {[llength $wrong] == 0}] "macro orientation" "[llength $macros] srams, [llength $wrong] facing away [lrange $wrong 0 1]"
 
-# scan chains, traced through buffers and inverters from scan_in to scan_out
+# scan chains, traced through buffers, inverters and the output gates from scan_in to scan_out
+# the cell reached from a pin's net back through buffers, or the port that drives it
+proc buffered_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set source [$driver getInst]
+    if {![regexp {^BUF} [[$source getMaster] getName]]} {
+      return [$source getName]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+proc enabled_by_shift {inst} {
+  set gate [[ord::get_db_block] findInst ${::scan_out_enable}_gate]
+  if {$gate eq "NULL" || [buffered_source [$inst findITerm B]] ne [$gate getName]} {
+    return 0
+  }
+  set inputs [lsort [list [buffered_source [$gate findITerm A]] [buffered_source [$gate findITerm B]]]]
+  return [expr {$inputs eq {scan_en test_mode}}]
+}
+
 proc net_sinks {net} {
+  global scan_out_gate
   set sinks {}
   set queue [list $net]
   while {[llength $queue] > 0} {
@@ -230,7 +260,7 @@ proc net_sinks {net} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SI"} {
         lappend sinks [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master] || ($master eq $scan_out_gate && $pin eq "A" && [enabled_by_shift $inst])} {
         set out [$inst findITerm Y]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
           lappend queue [$out getNet]

@@ -10,6 +10,9 @@ proc port_net {name} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 55 "a net named $name already exists apart from its port"
+    }
     $bterm connect $net
   }
   return $net
@@ -84,8 +87,25 @@ foreach members $chains {
 }
 set chains $checked
 
-# stitch scan_in, each QN to the next SI, the last QN to scan_out
+# The scan outputs must read 0 outside shift, so each chain end passes an AND2 whose
+# other input is test_mode and scan_en, from one shared gate beside the west edge.
 set scan_enable [port_net scan_en]
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
+set core_x0 [[$block getCoreArea] xMin]
+proc place_by_port {inst port} {
+  global core_x0
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  $inst setLocation $core_x0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+set enable_gate [odb::dbInst_create $block $gate_master ${scan_out_enable}_gate]
+[$enable_gate findITerm A] connect [port_net test_mode]
+[$enable_gate findITerm B] connect $scan_enable
+set enable_net [odb::dbNet_create $block $scan_out_enable]
+[$enable_gate findITerm Y] connect $enable_net
+place_by_port $enable_gate scan_en
+
+# stitch scan_in, each QN to the next SI, the last QN to its output gate
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set previous [port_net scan_in\[$chain\]]
@@ -117,7 +137,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbNet_destroy $old
     }
   }
-  $out connect $previous
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect [port_net scan_out\[$chain\]]
+  place_by_port $gate scan_out\[$chain\]
 }
 close $report
 
