@@ -4,6 +4,7 @@ import re
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rdata_out"}
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+SCAN_OUT_GATE = re.compile(r"^scan_out_gate_\d+$")
 INVERTER = re.compile(r"^(INV|CKINV)")
 IDENTIFIER = r"(?:\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)"
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(.+)$")
@@ -164,6 +165,13 @@ def scan_sinks(netlist, net, flops):
                 queue.append((pin, inversions))
             elif pin == "SI" and instance.name in flops:
                 sinks.append(("flop", instance, inversions))
+            elif pin == "A" and instance.cell.startswith("AND2") and SCAN_OUT_GATE.match(instance.name):
+                # the layout gates each chain end with test_mode and scan_en before its port
+                output = netlist.net(instance, "Y")
+                if output in netlist.ports:
+                    sinks.append(("port", output, inversions))
+                elif output is not None:
+                    queue.append((output, inversions))
             elif pin == "A" and (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)):
                 output = netlist.net(instance, "Y")
                 if output is not None:
