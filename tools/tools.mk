@@ -3,6 +3,7 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 VIEW := openroad
+PNR_HOOKS := tools/hooks
 TOOL_THREADS ?= 8
 
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -55,7 +56,7 @@ $(SYNTH_DIR)/$(1)/passed: $(SYNTH_DIR)/$(1)/inputs.sha256
 	@cp -r $(SYNTH_DIR)/hints $(SYNTH_DIR)/$(1)/in/hints
 	@tclsh tools/equiv_job.tcl $(SYNTH_DIR)/$(1) $$($(2)) "$(SCAN_OUTPUTS)" $(TOOL_THREADS) $(SS_LIBERTY)
 	@cd $$$$(realpath $(SYNTH_DIR)/$(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$$$?; \
-	  tail -2 run.log; test $$$$status -eq 0 || { echo "$(1): $(EQUIV) exit $$$$status" >&2; exit 1; }
+	  tail -2 run.log; test $$$$status -eq 0 || { echo "$(1): $(EQUIV) exit $$$$status, $$$$(grep -o 'Verdict: [^;]*' run.log | tail -1)" >&2; exit 1; }
 	@touch $$@
 endef
 
