@@ -75,10 +75,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=core_reset +seed=3",
-      "+test=fabric_reset +seed=4",
-      "+test=tap_reset +seed=5",
+      "+test=registers +seed=4",
+      "+test=scan_modes +seed=5",
       "+test=slices +seed=6",
-      "+test=counters +seed=7",
+      "+test=age +seed=7",
       "+test=bist +seed=8",
       "+test=replay +seed=9",
       "+test=idle_wake +seed=10"

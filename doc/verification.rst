@@ -31,7 +31,9 @@ Inputs are driven and outputs sampled at the falling edge of their own
 clock, so every value belongs to exactly one cycle. All three clocks run at
 their sign-off periods: ``core_clk`` at the period given by
 ``+period_ns`` (1.176 ns), ``fabric_clk`` at 2.5 ns, and ``tck`` at 5.0 ns in
-the runs that use the TAP. ``tck`` is held low in the other runs.
+the runs that use the TAP or scan. ``tck`` is held low in the other runs. The
+scan run stretches single ``tck`` half-periods to move its phase against the
+functional clocks.
 
 No output is judged before a reset has acted. In the core domain the first
 four cycles of a reset are skipped, and in the fabric domain the first four
@@ -47,9 +49,11 @@ reports the source ready from a lag after that broadcast. The lag is six
 cycles, the latest that the *Interface* allows, in the workload and the
 directed cases, so that the dispatch history is used as much as possible. In
 random traffic it is drawn between three and six cycles for each producer.
-The bench reuses a tag only when its producer has issued, its value has been
-final for eight cycles and no waiting macro-op names it. Tags 0 to 31 stand
-for architectural values and are always ready.
+In traffic the bench reuses a tag only when its producer has issued, its
+value has been final for eight cycles and no waiting macro-op names it. One
+directed case reuses a tag seven cycles after its broadcast, the least that
+the *Interface* allows, and the bench fails any earlier reuse. Tags 0 to 31
+stand for architectural values and are always ready.
 
 Checks
 ------
@@ -111,6 +115,22 @@ Checks
      - IR capture value 0001, IDCODE 0x10A5_1001, BYPASS, ``tdo`` low outside
        the shift states, BIST done with every pass bit set and no fail bit,
        and ``disp_ready`` low while a run is in progress.
+   * - age order
+     - In the age run, the micro-ops that one broadcast wakes together are
+       selected on each port in exactly their dispatch order, one select
+       cycle strictly after the other.
+   * - enables
+     - ``disp_fusion_en`` and each bit of ``disp_slice_en`` equal the CTRL
+       field 12 cycles after every write, for all 32 combinations, and after
+       each reset alone (core reset with a non-default CTRL, fabric reset,
+       ``trst_n``).
+   * - scan modes
+     - With ``core_rst_n`` released in capture, ``disp_ready`` stays low from
+       20 to 40 core cycles into capture, because the core receives only two
+       clock pulses. After ``test_mode`` falls and both domains are reset,
+       ``disp_ready`` rises within 60 cycles, registers and counters read
+       their reset values and traffic passes every check. ``scan_out`` is
+       zero in every functional cycle.
 
 Runs
 ----
@@ -147,63 +167,98 @@ Each run is one plusargs entry. The design review cases are those of the
      - Core reset asserted during a snapshot's data phase under traffic
        (ERROR, registers kept), STATUS, counter reads and SNAPSHOT during
        reset, dispatch presented from the first cycle after release, a
-       three-cycle pulse with non-default CTRL, and a one-cycle pulse while
+       three-cycle pulse with CTRL at 0x60, and a one-cycle pulse while
        every port issues.
      - R7, S3
-   * - ``+test=fabric_reset``
-     - Fabric reset during a snapshot under traffic, CTRL defaults seen by
-       the core, a CTRL write in the first fabric cycle after release, zero
-       read registers, and a snapshot that must complete afterwards.
-     - R7, S3, S5
-   * - ``+test=tap_reset``
-     - ``trst_n`` during a DR shift under traffic, then an IDCODE shift from
-       the first ``tck`` cycle after release.
-     - none
+   * - ``+test=registers``
+     - Register map, snapshots at rest, during traffic and back to back, and
+       reads that must not change without a snapshot. All 32 values of the
+       enables are written in Gray order under traffic, before and after a
+       fabric reset during a snapshot under traffic. The fabric reset is
+       followed by the CTRL defaults seen by the core, a CTRL write in the
+       first fabric cycle after release, zero read registers, and a snapshot
+       that must complete afterwards.
+     - R2, R7, S3, S5
+   * - ``+test=scan_modes``
+     - Traffic, enable writes and IDCODE shifts with ``tck`` running at five
+       phases against the functional clocks. Then four scan episodes at
+       different phases. Each holds both resets, raises ``test_mode``, then
+       ``scan_en``, shifts random data for 3 + 6N edges, releases the resets
+       in capture, shifts again, captures again and returns to functional
+       mode, where both domains are reset and the block must work.
+     - R6 (in part)
    * - ``+test=slices``
      - Slice 3 filled behind a missed load with lane 3 held, slice 3
        disabled, then drained by the refill. Slice 1 disabled with live
        entries. Fusion switched off under fused traffic, with some fused
        macro-ops still sent.
      - R8
-   * - ``+test=counters``
-     - Register map, snapshots at rest, during traffic and back to back,
-       and reads that must not change without a snapshot.
-     - R2, R7
+   * - ``+test=age``
+     - Seven rounds, each with two loads that miss and whose refills the bench
+       holds. Macro-ops on all lanes that are ready, wait for the first
+       refill or wait for the final wake are interleaved, the ready ones free
+       scattered entries, younger waiters take them, and the first refill
+       frees more. Every slice is then filled to ``ENTRIES`` with waiters,
+       the emptiest first, and one broadcast wakes them all. The wake is the
+       refill itself, an ALU producer woken by it, or a load woken by it
+       whose speculative broadcast wakes the queue before its hit. Two rounds
+       have only load-class waiters and one only ALU-class waiters, so that
+       every pair of entries of a slice, and of a slice pair, meets at its
+       port. Random traffic follows. The run prints the fill of each slice
+       and the number of waiters for each port at every wake (all four slices
+       held 16 of 16 entries at all seven wakes at the default size).
+     - R3
    * - ``+test=bist``
      - IDCODE and BYPASS, BIST from an idle queue, BIST requested while
        entries wait for a refill, ``trst_n`` during a run, and a core reset
-       during a run, which must then run again and pass.
+       during a run, which must then run again and pass. Three BIST requests
+       under the full workload, so that micro-ops are in flight as the queue
+       empties. Then ``trst_n`` during a DR shift under traffic, an IDCODE
+       shift from the first ``tck`` cycle after release, and the enables
+       unchanged by ``trst_n``.
      - R2
    * - ``+test=replay``
      - Consumers of an ALU producer, a load that hits and a load that
        misses, presented 0 to 10 cycles after the producer's expected
        select. Loads and ALU chains selected in every cycle of a load's
        shadow, with hits, misses, a second load missing on the other channel
-       and a dependent load that misses after its replay. Pointer-chasing
-       load-ops with 25% misses, and the workload with 10% misses.
+       and a dependent load that misses after its replay. The replay model's
+       bench cases 5, 7, 10 and 12 as directed sequences (a dependent load on
+       its port when its address load's miss is applied, on both pairs, an
+       op half and a younger reader of its load tag selected in P+6 and P+7,
+       a tag reused seven cycles after its broadcast with consumers in that
+       cycle and the next, and a load-op whose own load misses after its op
+       half was selected). Pointer-chasing load-ops with 25% misses, and the
+       workload with 10% misses.
      - R1, R4, R5, S1
    * - ``+test=idle_wake``
-     - A refill reaching an empty, idle queue with consumers presented 0 to 5
+     - A refill reaching an empty, idle queue with consumers presented 0 to 6
        cycles after it. A tag reused after 200 and 600 idle cycles by a
        producer that waits for a refill, with a consumer that must wait for
        the new producer. One slice drained, then the whole queue.
      - R2, S2
 
-R6, R9, R10 and R11 are outside the reach of this testbench.
+R9, R10 and R11 are outside the reach of this testbench. For R6 the
+testbench checks only what the ports show in the RTL, because the scan
+chains are stitched in the layout and ``scan_out`` is constant there.
 
 Running
 -------
 
 ``tb/run_bench.py`` builds the testbench once in Verilator under
-``build/bench`` and runs every entry, printing ``N passed, N failed`` last.
-``--entries 16`` or ``--entries 32`` builds a copy of the top with that
+``build/bench`` (``--build`` chooses another folder) and runs every entry,
+then the known misses below, printing ``N passed, N failed`` last.
+``--entries 24`` or ``--entries 32`` builds a copy of the top with that
 ``ENTRIES`` default and passes ``+entries`` to the bench, since the bench
 cannot override the parameter. ``+trace`` prints one line per core cycle.
 
 ``tb/check_faults.py`` shows that the checks fail. Each entry edits a copy of
 the bench or the model (a payload bit, a wakeup one cycle late, a missing
 discard, an inverted select order, a six-cycle bound of four, a lost
-observation, a miscount and others) and expects the named run to fail.
+observation, a miscount, an age order expected in reverse, enable bits
+compared with the wrong CTRL field, ``disp_ready`` expected high in capture,
+a load tag reader expected one cycle late and others) and expects the named
+run to fail. ``--build`` chooses the build folder as for ``tb/run_bench.py``.
 
 Readings of the interface
 -------------------------
@@ -220,3 +275,41 @@ The testbench takes the following readings where the *Interface* leaves room.
   cycles.
 * A core reset pulse of any width is expected to act before the release,
   so that ``disp_ready`` is low in the four cycles after it.
+* ``ENTRIES`` is taken as 16, the default of the top, unless ``+entries``
+  gives another value.
+* After a scan episode every scan flop holds pattern data, so the testbench
+  resets the core and fabric domains before it judges any output again.
+  Nothing is judged while ``test_mode`` is high, except ``disp_ready`` in the
+  first capture.
+* In capture the core receives two clock pulses, so a core reset released
+  in capture leaves ``disp_ready`` low until functional mode returns.
+
+Known misses and limits
+-----------------------
+
+``+test=scan_modes +seed=5 +direct_shift`` fails. It raises ``test_mode`` and
+``scan_en`` together from functional mode at one phase, and the design's own
+assertion reports that ``scan_en`` fell in mid-rotation (phase 100000) after
+3 + 6N edges. At that phase the lead-in is four ``tck`` edges where the
+*Interface* (section Test, Scan) states three, and the *Specification*
+(section Shift staggering) states a fixed count of eight edges, so the two
+documents and the design disagree. The run is kept in ``tb/run_bench.py`` as
+a listed miss and is not in the sign-off list, so that the other runs still
+gate every change. With ``test_mode`` raised four ``tck`` cycles before
+``scan_en`` the lead-in was three edges at all four phases tried.
+
+The following are not checked by this testbench.
+
+* The 32-bit counters are never brought near their wrap at 2^32, and their
+  high bits never toggle in a run of this length.
+* The shift phase register and the two controllers' ``tck_selected`` outputs
+  act only on which clock group a ``tck`` edge reaches in shift. In the RTL
+  no port shows this, because ``scan_out`` is zero and the chains do not
+  exist yet. The design's own assertion on the end of a rotation is the only
+  check, and it is removed in synthesis.
+* Bench case 13 of the *Replay Model* (a woken consumer held off its port
+  through the shadow by older ready ALU operations) has no directed
+  sequence. Only the shadow sequences and random traffic reach it.
+* The number of capture pulses on the fabric root is not observed. An AHB
+  transfer would have to meet one of the two pulses, whose timing the
+  *Interface* does not give.

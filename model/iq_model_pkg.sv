@@ -36,6 +36,7 @@ package iq_model_pkg;
     int cycle;
     int tag[3];
     int producer[3];
+    bit producer_load_tag[3];
     bit ready[3];
     int dest;
     int load_tag;
@@ -74,7 +75,7 @@ package iq_model_pkg;
   endfunction
 
   class iq_model;
-    int entries = 24;
+    int entries = 16;
     int cycle;
     int errors;
     int checks;
@@ -147,7 +148,7 @@ package iq_model_pkg;
     // dispatch
 
     function int transfer(int lane, int kind, int tag[3], int producer[3], bit ready[3],
-                          int dest, int load_tag, logic [45:0] payload);
+                          int dest, int load_tag, logic [45:0] payload, bit load_tag_source[3]);
       macro_op op = new();
       op.id = ops.size();
       op.lane = lane;
@@ -155,6 +156,7 @@ package iq_model_pkg;
       op.cycle = cycle;
       op.tag = tag;
       op.producer = producer;
+      op.producer_load_tag = load_tag_source;
       op.dest = dest;
       op.load_tag = load_tag;
       op.payload = payload;
@@ -192,6 +194,8 @@ package iq_model_pkg;
       deps.delete();
       if (source < 3 && op.ready[source]) return 1;
       if (source == SOURCE_LOAD_TAG) records = op.load_tag_records;
+      else if (op.producer[source] >= 0 && op.producer_load_tag[source])
+        records = ops[op.producer[source]].load_tag_records;
       else if (op.producer[source] >= 0) records = ops[op.producer[source]].dest_records;
       else return 0;
       foreach (records[i]) begin
@@ -556,6 +560,25 @@ package iq_model_pkg;
         for (int s = 0; s < 3; s++) if (used[s] && op.tag[s] == tag) return 1;
       end
       return 0;
+    endfunction
+
+    // exact age order: the select cycles of the listed micro-ops, oldest first, must rise
+    function void check_order(string what, int ids[$], int micro);
+      int last = -1;
+      int last_id = -1;
+      foreach (ids[i]) begin
+        macro_op op = ops[ids[i]];
+        int select = op.select_cycle[micro];
+        if (!op.done[micro]) begin
+          fail($sformatf("%s: macro-op %0d never issued", what, op.id));
+          continue;
+        end
+        if (select <= last)
+          fail($sformatf("%s: macro-op %0d selected in %0d, not after older macro-op %0d selected in %0d",
+                         what, op.id, select, last_id, last));
+        last = select;
+        last_id = op.id;
+      end
     endfunction
 
     function void report_pending();

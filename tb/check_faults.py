@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import argparse
 import os
 import shutil
 import subprocess
@@ -50,26 +51,43 @@ FAULTS = [
      "model.entries = 20;", "+test=random +seed=1"),
     ("counter_miscount", "tb/shikra_iq_tb.sv",
      "for (int j = 0; j < 2; j++) if (pipe.kind_now[j] == RETURN_MISS) miss_count++;",
-     "for (int j = 0; j < 2; j++) if (pipe.kind_now[j] != RETURN_NONE) miss_count++;", "+test=counters +seed=7"),
+     "for (int j = 0; j < 2; j++) if (pipe.kind_now[j] != RETURN_NONE) miss_count++;", "+test=registers +seed=4"),
     ("bist_expects_fail", "tb/shikra_iq_tb.sv",
      "if (status[8:1] !== 8'hFF || status[16:9] !== 8'h00)",
      "if (status[8:1] !== 8'hFE || status[16:9] !== 8'h00)", "+test=bist +seed=8"),
     ("wrong_idcode", "tb/shikra_iq_tb.sv",
      "localparam bit [31:0] IDCODE_VALUE = 32'h10A5_1001;",
-     "localparam bit [31:0] IDCODE_VALUE = 32'h10A5_1003;", "+test=tap_reset +seed=5"),
+     "localparam bit [31:0] IDCODE_VALUE = 32'h10A5_1003;", "+test=bist +seed=8"),
+    ("age_order_reversed", "model/iq_model_pkg.sv",
+     "        macro_op op = ops[ids[i]];\n        int select = op.select_cycle[micro];",
+     "        macro_op op = ops[ids[ids.size() - 1 - i]];\n        int select = op.select_cycle[micro];",
+     "+test=age +seed=7"),
+    ("slice_enable_bits_rotated", "tb/shikra_iq_tb.sv",
+     "if (disp_slice_en[k] !== value[4 + k])",
+     "if (disp_slice_en[k] !== value[4 + (k + 1) % 4])", "+test=registers +seed=4"),
+    ("capture_expects_ready", "tb/shikra_iq_tb.sv",
+     "if (pass == 0 && n >= 20 && disp_ready !== 1'b0) begin",
+     "if (pass == 0 && n >= 20 && disp_ready !== 1'b1) begin", "+test=scan_modes +seed=5"),
+    ("load_tag_reader_one_cycle_later", "tb/shikra_iq_tb.sv",
+     "y.select_cycle[0] != start + 7)",
+     "y.select_cycle[0] != start + 8)", "+test=replay +seed=9"),
 ]
 
 
 def main():
-    only = sys.argv[1] if len(sys.argv) > 1 else None
+    parser = argparse.ArgumentParser()
+    parser.add_argument("only", nargs="?", help="run only the fault of this name")
+    parser.add_argument("--build", default="build/bench", help="build folder under the project root")
+    arguments = parser.parse_args()
+    only = arguments.only
     files, includes, _ = run_bench.design_files()
     files = [os.path.join(ROOT, f) for f in files]
-    reference = os.path.join(ROOT, "build", "bench", "default", "obj")
+    reference = os.path.join(ROOT, arguments.build, "default", "obj")
     caught = missed = 0
     for name, path, text, replacement, plusargs in FAULTS:
         if only and only != name:
             continue
-        folder = os.path.join(ROOT, "build", "bench", "faults", name)
+        folder = os.path.join(ROOT, arguments.build, "faults", name)
         source = os.path.join(folder, "source")
         os.makedirs(source, exist_ok=True)
         copies = []

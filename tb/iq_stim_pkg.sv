@@ -45,6 +45,7 @@ package iq_stim_pkg;
     int kind;
     int tag[3];
     stim_op producer[3];
+    bit reads_load_tag[3];
     bit noise_ready[3];
     int dest;
     int load_tag;
@@ -118,12 +119,12 @@ package iq_stim_pkg;
 
     // tags
 
-    function bit visible(stim_op producer, int now);
+    function bit visible(stim_op producer, bit is_load_tag, int now);
       int broadcast;
       int resolved;
       if (producer == null) return 1;
       if (producer.model_id < 0) return 0;
-      if (!model.final_value(producer.model_id, 0, broadcast, resolved)) return 0;
+      if (!model.final_value(producer.model_id, is_load_tag, broadcast, resolved)) return 0;
       return now >= broadcast + producer.lag && now >= resolved;
     endfunction
 
@@ -138,14 +139,15 @@ package iq_stim_pkg;
       return 0;
     endfunction
 
-    function bit releasable(stim_op op, bit is_load_tag, int tag, int now);
+    // a tag is reused at least seven cycles after its last broadcast, and eight in traffic
+    function bit releasable(stim_op op, bit is_load_tag, int tag, int now, int spacing = 8);
       int broadcast;
       int resolved;
       if (op == null || op.model_id < 0) return 0;
       if (!model.is_done(op.model_id)) return 0;
       if (!model.final_value(op.model_id, is_load_tag, broadcast, resolved)) return 0;
-      if (now < broadcast + 8 || now < resolved + 8) return 0;
-      if (!is_load_tag && (model.references(tag) || group_references(tag))) return 0;
+      if (now < broadcast + spacing || now < resolved + spacing) return 0;
+      if (model.references(tag) || group_references(tag)) return 0;
       return 1;
     endfunction
 
@@ -171,7 +173,7 @@ package iq_stim_pkg;
       end
     endfunction
 
-    function int allocate_tag(int wanted);
+    function int allocate_tag(int wanted, int present_at);
       if (wanted >= 0) begin
         foreach (free_tags[i])
           if (free_tags[i] == wanted) begin
@@ -179,7 +181,7 @@ package iq_stim_pkg;
             return wanted;
           end
         foreach (live[i])
-          if (live[i] == wanted && releasable(producer_of[wanted], 0, wanted, model.cycle)) begin
+          if (live[i] == wanted && releasable(producer_of[wanted], 0, wanted, present_at, 7)) begin
             live.delete(i);
             producer_of[wanted] = null;
             return wanted;
@@ -193,7 +195,8 @@ package iq_stim_pkg;
 
     // macro-ops
 
-    function stim_op make(int lane, int kind, stim_op a, stim_op b, stim_op c, int wanted_dest = -1);
+    function stim_op make(int lane, int kind, stim_op a, stim_op b, stim_op c, int wanted_dest = -1,
+                          int present_at = -1);
       stim_op op = new();
       stim_op source[3];
       bit [2:0] used = used_sources(kind);
@@ -212,8 +215,9 @@ package iq_stim_pkg;
         else op.tag[s] = rng.below(FIRST_RENAMED_TAG);
         op.noise_ready[s] = rng.chance(500);
       end
-      op.dest = allocate_tag(wanted_dest);
-      op.load_tag = (kind == KIND_LOAD_OP) ? allocate_tag(-1) : rng.below(256);
+      if (present_at < 0) present_at = model.cycle;
+      op.dest = allocate_tag(wanted_dest, present_at);
+      op.load_tag = (kind == KIND_LOAD_OP) ? allocate_tag(-1, present_at) : rng.below(256);
       producer_of[op.dest] = op;
       live.push_back(op.dest);
       if (kind == KIND_LOAD_OP) retiring.push_back(op);
@@ -309,7 +313,7 @@ package iq_stim_pkg;
       bit [2:0] used = used_sources(op.kind);
       bit [2:0] bits;
       for (int s = 0; s < 3; s++)
-        bits[s] = used[s] ? visible(op.producer[s], now) : op.noise_ready[s];
+        bits[s] = used[s] ? visible(op.producer[s], op.reads_load_tag[s], now) : op.noise_ready[s];
       return bits;
     endfunction
 
@@ -318,14 +322,17 @@ package iq_stim_pkg;
         stim_op op = group[l];
         int producer[3];
         bit bits[3];
+        bit load_tag_source[3];
         if (op == null) continue;
         for (int s = 0; s < 3; s++) begin
           producer[s] = (op.producer[s] == null) ? -1 : op.producer[s].model_id;
+          load_tag_source[s] = op.reads_load_tag[s];
           bits[s] = ready[3*l + s];
           if (op.producer[s] != null && op.producer[s].model_id < 0)
             model.fail($sformatf("bench: macro-op in lane %0d dispatched ahead of its producer", l));
         end
-        op.model_id = model.transfer(l, op.kind, op.tag, producer, bits, op.dest, op.load_tag, op.payload);
+        op.model_id = model.transfer(l, op.kind, op.tag, producer, bits, op.dest, op.load_tag, op.payload,
+                                     load_tag_source);
         op.transfer_cycle = now;
         transfers++;
         group[l] = null;
@@ -394,6 +401,20 @@ package iq_stim_pkg;
 
     function void force_hit(int tag);
       forced_result[tag] = RETURN_HIT;
+    endfunction
+
+    // a held refill waits for send_refill
+    function void hold_miss(int tag);
+      force_miss(tag, 1 << 24);
+    endfunction
+
+    function void send_refill(int tag, int at);
+      foreach (refill_tag[i])
+        if (refill_tag[i] == tag) begin
+          refill_at[i] = at;
+          return;
+        end
+      model.fail($sformatf("bench: no refill waits for tag %0d", tag));
     endfunction
 
     // returns for this cycle: hit and miss four cycles after the port, refills in free slots

@@ -20,13 +20,18 @@ RUNS = [
     "+test=random +seed=1",
     "+test=random +seed=2",
     "+test=core_reset +seed=3",
-    "+test=fabric_reset +seed=4",
-    "+test=tap_reset +seed=5",
+    "+test=registers +seed=4",
+    "+test=scan_modes +seed=5",
     "+test=slices +seed=6",
-    "+test=counters +seed=7",
+    "+test=age +seed=7",
     "+test=bist +seed=8",
     "+test=replay +seed=9",
     "+test=idle_wake +seed=10",
+]
+
+# runs that fail on the current design and are listed as misses in the verification document
+KNOWN_MISSES = [
+    "+test=scan_modes +seed=5 +direct_shift",
 ]
 
 FAILURE = re.compile(r"BENCH FAIL|%Error|Assertion failed|\$error|Segmentation|core dumped")
@@ -119,12 +124,13 @@ def main():
     parser.add_argument("--only", help="run only plusargs entries that contain this text")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=120)
+    parser.add_argument("--build", default="build/bench", help="build folder under the project root")
     arguments = parser.parse_args()
 
     files, includes, listed = design_files()
-    runs = listed or RUNS
+    runs = (listed or RUNS) + KNOWN_MISSES
     variant = "entries%d" % arguments.entries if arguments.entries else "default"
-    folder = os.path.join(ROOT, "build", "bench", variant)
+    folder = os.path.join(ROOT, arguments.build, variant)
     os.makedirs(folder, exist_ok=True)
     if arguments.entries:
         files = with_entries(files, arguments.entries, folder)
@@ -140,7 +146,8 @@ def main():
             continue
         name, ok, seconds, figures, first_error = run(binary, plusargs, folder, arguments.timeout)
         total += seconds
-        print("%-32s %s %6.1f s %s" % (name, "pass" if ok else "FAIL", seconds, " ".join(figures)))
+        verdict = "pass" if ok else ("MISS" if any(plusargs.startswith(m) for m in KNOWN_MISSES) else "FAIL")
+        print("%-32s %s %6.1f s %s" % (name, verdict, seconds, " ".join(figures)))
         if not ok and first_error:
             print("    " + first_error)
         passed += ok

@@ -22,6 +22,7 @@ module shikra_iq_tb;
   real core_period = 1.176;
   real fabric_period = 2.5;
   real test_period = 5.0;
+  real test_skew = 0.0;
   bit test_clock_on = 0;
 
   logic core_clk = 0;
@@ -43,6 +44,10 @@ module shikra_iq_tb;
     #1.13;
     forever begin
       #(test_period / 2);
+      if (test_skew > 0.0) begin
+        #(test_skew);
+        test_skew = 0.0;
+      end
       tck = test_clock_on ? ~tck : 1'b0;
     end
   end
@@ -193,6 +198,7 @@ module shikra_iq_tb;
   int ready_high[$];
 
   int fabric_reset_age = 0;
+  bit scan_active = 0;
   int tap_update_cycle = 0;
   int tap_capture_cycle = 0;
 
@@ -231,6 +237,11 @@ module shikra_iq_tb;
 
     if (trace) $display("cycle %0d core_rst_n %b ready %b alu %b ld %b", cycle, core_rst_n, disp_ready,
                         iss_alu_valid, iss_ld_valid);
+    if (scan_active) begin
+      lret_kind <= '0;
+      disp_valid <= '0;
+      return;
+    end
     if (core_rst_n !== 1'b1) begin
       if (!in_reset) begin
         in_reset = 1;
@@ -333,7 +344,7 @@ module shikra_iq_tb;
   // fabric side: reset behaviour of the slave
 
   always @(negedge fabric_clk) begin
-    if (fabric_rst_n !== 1'b1) begin
+    if (fabric_rst_n !== 1'b1 && !scan_active) begin
       fabric_reset_age++;
       if (fabric_reset_age >= 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         model.fail("ahb_hreadyout not high with OKAY while fabric_rst_n is low");
@@ -494,13 +505,34 @@ module shikra_iq_tb;
       model.fail($sformatf("AHB read %h gave %h, expected %h", address, value, expected));
   endtask
 
+  function automatic void expect_enables(bit [31:0] value, string when);
+    if (disp_fusion_en !== value[0])
+      model.fail($sformatf("%s: disp_fusion_en %b, CTRL.fusion_en %b", when, disp_fusion_en, value[0]));
+    for (int k = 0; k < 4; k++)
+      if (disp_slice_en[k] !== value[4 + k])
+        model.fail($sformatf("%s: disp_slice_en[%0d] %b, CTRL.slice_en[%0d] %b", when, k, disp_slice_en[k], k,
+                             value[4 + k]));
+  endfunction
+
   // configuration reaches rename about three core cycles after the write
   task automatic configure(bit [31:0] value);
     ahb_write(CTRL, value);
     cycles(12);
-    if (disp_fusion_en !== value[0] || disp_slice_en !== value[7:4])
-      model.fail($sformatf("disp_fusion_en %b disp_slice_en %b do not follow CTRL %h", disp_fusion_en,
-                           disp_slice_en, value));
+    expect_enables(value, $sformatf("12 cycles after CTRL %h was written", value));
+  endtask
+
+  // every enable bit is set and cleared on its own and together with the others
+  task automatic configure_walk();
+    bit [4:0] code;
+    bit [31:0] value;
+    for (int n = 0; n < 32; n++) begin
+      code = 5'(n) ^ 5'(n >> 1);
+      if (n % 2 == 1) code = ~code;
+      value = {24'h0, code[4:1], 3'b000, code[0]};
+      configure(value);
+      ahb_expect(CTRL, value);
+    end
+    configure(32'hF1);
   endtask
 
   task automatic snapshot();
@@ -769,14 +801,12 @@ module shikra_iq_tb;
 
     // a pulse shorter than a fabric cycle must not leave the configuration out of step
     random_traffic(700, 150);
-    configure(32'h70);
+    configure(32'h60);
     cycles(50);
     pulse_core_reset(3);
     cycles(40);
-    if (disp_fusion_en !== 1'b0 || disp_slice_en !== 4'b0111)
-      model.fail($sformatf("after a short core reset disp_fusion_en %b disp_slice_en %b, CTRL is 70",
-                           disp_fusion_en, disp_slice_en));
-    ahb_expect(CTRL, 32'h70);
+    expect_enables(32'h60, "after a three-cycle core reset");
+    ahb_expect(CTRL, 32'h60);
     ahb_expect(STATUS, 32'h1);
     cycles(200);
     configure(32'hF1);
@@ -790,6 +820,8 @@ module shikra_iq_tb;
     pipe.miss_rate = 0;
     cycles(100);
     pulse_core_reset(1);
+    cycles(40);
+    expect_enables(32'hF1, "after a one-cycle core reset");
     random_traffic(700, 150);
     cycles(200);
     drain();
@@ -800,7 +832,6 @@ module shikra_iq_tb;
     bit [31:0] low[7];
     bit [31:0] high[7];
     bit [31:0] values[7];
-    power_on(0);
     random_traffic(700, 150);
     configure(32'hF0);
     cycles(100);
@@ -855,9 +886,9 @@ module shikra_iq_tb;
 
   task automatic test_tap_reset();
     logic [31:0] value;
-    power_on(1);
     random_traffic(700, 150);
-    expect_idcode("after power-on");
+    configure(32'h51);
+    expect_idcode("before trst_n");
     expect_bypass();
     cycles(100);
 
@@ -872,6 +903,8 @@ module shikra_iq_tb;
     trst_n = 1;
     tap_clock(0, 0, value[0]);
     expect_idcode("in the first cycle after trst_n");
+    expect_enables(32'h51, "after trst_n alone");
+    configure(32'hF1);
     select_instruction(IR_IDCODE);
     expect_idcode("after IR scan");
     cycles(300);
@@ -947,7 +980,6 @@ module shikra_iq_tb;
     bit [31:0] second[7];
     bit [31:0] low[7];
     bit [31:0] high[7];
-    power_on(0);
     ahb_expect(CTRL, 32'hF1);
     ahb_expect(STATUS, 32'h1);
     ahb_expect(12'h100, 32'h0);
@@ -1016,6 +1048,16 @@ module shikra_iq_tb;
     if (model.drained()) model.fail("bench: queue empty before the BIST request");
     bist_run("with a non-empty queue");
     if (!model.drained()) model.fail("BIST finished with micro-ops still in the queue");
+
+    // requested while every port issues, so that micro-ops are in flight when the queue empties
+    rename.mode = MODE_WORKLOAD;
+    rename.live_window = 48;
+    pipe.miss_rate = 0;
+    for (int n = 0; n < 3; n++) begin
+      cycles(40 + 3 * n);
+      bist_run($sformatf("under full traffic, request %0d", n));
+    end
+    drain();
 
     // trst_n in the middle of a run
     bist_exempt = 1;
@@ -1109,8 +1151,108 @@ module shikra_iq_tb;
     drain(400);
   endtask
 
+
+  // a dependent load on its port when the miss of its address load is applied
+  task automatic miss_under_dependent_load(int pair);
+    stim_group group;
+    stim_op first;
+    stim_op second;
+    group = new_group();
+    first = add(group, 2 * pair, KIND_LOAD);
+    pipe.force_miss(first.dest, 14);
+    send(group);
+    wait_transfer(first);
+    group = new_group(first.transfer_cycle + 5);
+    second = add(group, 2 * pair + 1, KIND_LOAD, first);
+    send(group);
+    group = new_group();
+    void'(add(group, 2 * (1 - pair), KIND_ALU, second));
+    void'(add(group, 2 * (1 - pair) + 1, KIND_LOAD_OP, second));
+    send(group);
+    drain(400);
+  endtask
+
+  // the op half and a younger reader of the same load tag, both woken by its speculative broadcast
+  task automatic load_tag_reader();
+    stim_group group;
+    stim_op fused;
+    stim_op reader;
+    int start;
+    group = new_group();
+    fused = add(group, 1, KIND_LOAD_OP);
+    pipe.force_hit(fused.load_tag);
+    send(group);
+    group = new_group();
+    reader = add(group, 1, KIND_ALU);
+    reader.tag[0] = fused.load_tag;
+    reader.producer[0] = fused;
+    reader.reads_load_tag[0] = 1;
+    send(group);
+    wait_issued(reader);
+    drain(400);
+    start = fused.transfer_cycle;
+    if (reader.transfer_cycle != start + 1) begin
+      model.fail("bench: the load tag reader was not presented in the cycle after the load-op");
+    end else begin
+      macro_op x = model.ops[fused.model_id];
+      macro_op y = model.ops[reader.model_id];
+      if (x.select_cycle[0] != start + 2 || x.select_cycle[1] != start + 6 || y.select_cycle[0] != start + 7)
+        model.fail($sformatf("load half, op half and reader selected in P+%0d, P+%0d and P+%0d, expected P+2, P+6 and P+7",
+                             x.select_cycle[0] - start, x.select_cycle[1] - start, y.select_cycle[0] - start));
+    end
+  endtask
+
+  // a tag reused seven cycles after its last broadcast, with consumers of the new value
+  task automatic tag_reuse_at_history_edge();
+    stim_group group;
+    stim_op old;
+    stim_op load;
+    stim_op reused;
+    int broadcast;
+    group = new_group();
+    old = add(group, 0, KIND_ALU);
+    send(group);
+    wait_issued(old);
+    broadcast = model.ops[old.model_id].select_cycle[0] + 1;
+    group = new_group(broadcast + 7);
+    load = add(group, 1, KIND_LOAD);
+    pipe.force_miss(load.dest, 30);
+    reused = rename.make(2, KIND_ALU, load, null, null, old.dest, broadcast + 7);
+    group.ops[2] = reused;
+    void'(add(group, 3, KIND_ALU, reused));
+    send(group);
+    group = new_group(broadcast + 8);
+    void'(add(group, 0, KIND_ALU, reused));
+    send(group);
+    drain(400);
+    if (reused.transfer_cycle != broadcast + 7)
+      model.fail($sformatf("bench: reused tag presented %0d cycles after its broadcast", reused.transfer_cycle - broadcast));
+  endtask
+
+  // a load-op whose own load misses after its op half was selected on the speculative wakeup
+  task automatic fused_load_miss();
+    stim_group group;
+    stim_op first;
+    stim_op fused;
+    group = new_group();
+    first = add(group, 0, KIND_LOAD);
+    pipe.force_hit(first.dest);
+    send(group);
+    wait_transfer(first);
+    group = new_group(first.transfer_cycle + 2);
+    fused = add(group, 1, KIND_LOAD_OP, first);
+    pipe.force_miss(fused.load_tag, 10);
+    send(group);
+    drain(400);
+  endtask
+
   task automatic test_replay();
     power_on(0);
+    miss_under_dependent_load(0);
+    miss_under_dependent_load(1);
+    load_tag_reader();
+    tag_reuse_at_history_edge();
+    fused_load_miss();
     dispatch_sweep(KIND_ALU, RETURN_NONE);
     dispatch_sweep(KIND_LOAD, RETURN_HIT);
     dispatch_sweep(KIND_LOAD, RETURN_MISS);
@@ -1135,7 +1277,7 @@ module shikra_iq_tb;
   endtask
 
   task automatic test_idle_wake();
-    int offsets[5] = '{0, 1, 2, 3, 5};
+    int offsets[7] = '{0, 1, 2, 3, 4, 5, 6};
     power_on(0);
 
     // a refill into an empty, idle queue wakes a consumer presented around it
@@ -1195,6 +1337,270 @@ module shikra_iq_tb;
     expect_counters("after idle cases");
   endtask
 
+
+  // oldest first under one broadcast that wakes a full queue
+  //   wake 0: the refill of a load that missed, 1: an ALU producer woken by that refill,
+  //   2: a load woken by that refill, whose speculative broadcast wakes the queue and then hits
+  function automatic stim_op age_op(stim_group group, int lane, stim_op source, int share_loads);
+    int pick = rng.below(100);
+    int kind = (pick < share_loads) ? KIND_LOAD : KIND_ALU;
+    stim_op op;
+    if (pick >= 90) kind = (pick >= 95) ? KIND_LOAD_OP : KIND_BRANCH;
+    if (source != null && rng.chance(300)) op = add(group, lane, kind, null, source);
+    else op = add(group, lane, kind, source);
+    return op;
+  endfunction
+
+  task automatic wait_sent(int limit);
+    int start = cycle;
+    while (!rename.idle()) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("bench: directed macro-ops not taken within %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  typedef int id_list[$];
+
+  function automatic id_list order_list(stim_op waiting[$], int cutoff, int port);
+    id_list list;
+    foreach (waiting[i]) begin
+      stim_op op = waiting[i];
+      int op_port;
+      if (op == null || op.transfer_cycle < 0 || op.transfer_cycle >= cutoff) continue;
+      op_port = (op.kind == KIND_LOAD || op.kind == KIND_LOAD_OP) ? 4 + op.lane / 2 : op.lane;
+      if (op_port == port) list.push_back(op.model_id);
+    end
+    return list;
+  endfunction
+
+  task automatic age_stress(int wake, int share_loads);
+    stim_group group;
+    stim_op final_load;
+    stim_op middle_load;
+    stim_op source;
+    stim_op op;
+    stim_op waiting[$];
+    stim_op middle[$];
+    id_list lists[PORTS];
+    int release_cycle;
+    int held[4];
+    bit stalled;
+
+    group = new_group();
+    final_load = add(group, 1, KIND_LOAD);
+    middle_load = add(group, 2, KIND_LOAD);
+    pipe.hold_miss(final_load.dest);
+    pipe.hold_miss(middle_load.dest);
+    send(group);
+    wait_issued(final_load);
+    wait_issued(middle_load);
+    cycles(8);
+
+    source = final_load;
+    if (wake > 0) begin
+      group = new_group();
+      source = add(group, 3 * (wake - 1), wake == 1 ? KIND_ALU : KIND_LOAD, final_load);
+      if (wake == 2) pipe.force_hit(source.dest);
+      send(group);
+    end
+
+    // ready, middle and final waiters interleaved across the lanes
+    for (int n = 0; n < model.entries; n++) begin
+      group = new_group();
+      for (int l = 0; l < 4; l++) begin
+        int role = rng.below(100);
+        if (role < 20) continue;
+        if (role < 50) void'(age_op(group, l, null, share_loads));
+        else if (role < 70) middle.push_back(age_op(group, l, middle_load, share_loads));
+        else waiting.push_back(age_op(group, l, source, share_loads));
+      end
+      send(group);
+    end
+    wait_sent(40 * model.entries);
+    cycles(16);
+
+    // holes left by the ready ones take younger waiters, then the middle refill empties more
+    for (int n = 0; n < model.entries / 3; n++) begin
+      group = new_group();
+      for (int l = 0; l < 4; l++)
+        if (rng.chance(800)) waiting.push_back(age_op(group, l, source, share_loads));
+      send(group);
+    end
+    cycles(12);
+    release_cycle = cycle + 2;
+    foreach (lists[p]) lists[p] = order_list(middle, release_cycle, p);
+    pipe.send_refill(middle_load.dest, release_cycle);
+    wait_sent(40 * model.entries);
+    cycles(40);
+    for (int p = 0; p < PORTS; p++) model.check_order({"age order of the middle wake on ", port_name(p)}, lists[p], 0);
+
+    // fill every slice to capacity, the emptiest first, since a full slice stops every lane
+    stalled = 0;
+    for (int n = 0; n < 4 * model.entries && !stalled; n++) begin
+      stim_op first = null;
+      int least = model.entries;
+      group = new_group();
+      foreach (held[l]) begin
+        held[l] = model.live_entries(l, cycle, cycle);
+        if (held[l] < least) least = held[l];
+      end
+      for (int l = 0; l < 4; l++)
+        if (held[l] == least && held[l] < model.entries) begin
+          op = age_op(group, l, source, share_loads);
+          if (op == null) break;
+          waiting.push_back(op);
+          if (first == null) first = op;
+        end
+      if (first == null) break;
+      send(group);
+      for (int t = 0; t < 40 && first.transfer_cycle < 0; t++) @(posedge core_clk);
+      stalled = first.transfer_cycle < 0;
+    end
+    cycles(4);
+    foreach (held[l]) held[l] = model.live_entries(l, cycle, cycle);
+    $display("age wake %0d: slices hold %0d %0d %0d %0d of %0d entries", wake, held[0], held[1], held[2],
+             held[3], model.entries);
+    if (held[0] < model.entries - 2 && held[1] < model.entries - 2 && held[2] < model.entries - 2 &&
+        held[3] < model.entries - 2)
+      model.fail("bench: no slice filled before the wake");
+
+    release_cycle = cycle + 2;
+    foreach (lists[p]) lists[p] = order_list(waiting, release_cycle, p);
+    $display("age wake %0d: %0d %0d %0d %0d %0d %0d micro-ops wait for alu0 to alu3, ld0 and ld1", wake,
+             lists[0].size(), lists[1].size(), lists[2].size(), lists[3].size(), lists[4].size(), lists[5].size());
+    pipe.send_refill(final_load.dest, release_cycle);
+    drain(1000);
+    for (int p = 0; p < PORTS; p++) model.check_order({"age order of the final wake on ", port_name(p)}, lists[p], 0);
+  endtask
+
+  task automatic test_age();
+    power_on(0);
+    pipe.miss_rate = 0;
+    age_stress(0, 50);
+    age_stress(1, 100);
+    age_stress(2, 0);
+    age_stress(0, 100);
+    age_stress(0, 0);
+    age_stress(2, 100);
+    age_stress(1, 30);
+
+    // and in random traffic
+    random_traffic(900, 100);
+    cycles(400);
+    drain();
+    expect_counters("after the age cases");
+  endtask
+
+  // scan shift and capture, then back to functional mode
+  task automatic scan_episode(int rotations, real skew, bit direct = 0);
+    int edges = 0;
+    int observed = 0;
+    drain();
+    @(negedge tck);
+    scan_active = 1;
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    #(skew);
+    test_mode = 1;
+    if (!direct) begin
+      repeat (4) @(negedge tck);
+      #(skew / 3);
+    end
+    scan_en = 1;
+
+    // three lead-in edges, then one group per edge
+    for (int pass = 0; pass < 2; pass++) begin
+      while (edges < 3 + 6 * rotations) begin
+        @(posedge tck);
+        edges++;
+        @(negedge tck);
+        scan_in = 16'(rng.next());
+      end
+      #(skew / 4);
+      $display("scan: %0d rotations after %0d edges, skew %0.1f ns, pass %0d, at %0t", rotations, edges, skew, pass, $time);
+      scan_en = 0;
+      if (pass == 0) begin
+        core_rst_n = 1;
+        fabric_rst_n = 1;
+      end
+
+      // capture passes two core clock pulses, which leave the core in reset and disp_ready low
+      for (int n = 0; n < 40; n++) begin
+        @(negedge core_clk);
+        if (pass == 0 && n >= 20 && disp_ready !== 1'b0) begin
+          observed++;
+          if (observed == 1)
+            model.fail($sformatf("disp_ready %b %0d core cycles into capture, after core_rst_n rose in capture", disp_ready, n));
+        end
+      end
+      if (pass == 0) begin
+        @(negedge tck);
+        #(skew / 2);
+        scan_en = 1;
+        edges = 0;
+      end
+    end
+
+    // functional mode, then reset of both domains, because every scan flop holds pattern data
+    @(negedge tck);
+    test_mode = 0;
+    scan_in = '0;
+    cycles(4);
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    scan_active = 0;
+    cycles(12);
+    @(negedge fabric_clk);
+    fabric_rst_n = 1;
+    release_core_reset();
+    wait_ready(60);
+    ahb_expect(STATUS, 32'h1);
+    ahb_expect(CTRL, 32'hF1);
+    expect_enables(32'hF1, "after a scan episode");
+    expect_counters("after a scan episode");
+  endtask
+
+  task automatic test_scan_modes();
+    real skews[5] = '{0.0, 0.9, 1.7, 0.4, 2.3};
+    bit [31:0] values[5] = '{32'h50, 32'hA1, 32'h30, 32'hC0, 32'h61};
+    power_on(1);
+
+    // functional mode with tck running at several phases against the functional clocks
+    foreach (skews[i]) begin
+      test_skew = skews[i];
+      random_traffic(700, 150);
+      configure(values[i]);
+      configure(32'hF1);
+      expect_idcode($sformatf("with tck moved by %0.1f ns", skews[i]));
+      cycles(120);
+      drain();
+      expect_counters($sformatf("with tck moved by %0.1f ns", skews[i]));
+    end
+
+    // shift, capture, shift, with the functional clocks at several phases to tck
+    if ($test$plusargs("direct_shift")) scan_episode(2, 0.0, 1);
+    scan_episode(2, 0.0);
+    test_skew = 0.8;
+    scan_episode(3, 1.1);
+    test_skew = 1.9;
+    scan_episode(1, 0.3);
+    test_skew = 0.5;
+    scan_episode(4, 2.2);
+
+    // the block works afterwards
+    random_traffic(800, 150);
+    cycles(400);
+    configure(32'hA0);
+    cycles(100);
+    configure(32'hF1);
+    drain();
+    expect_counters("after scan");
+    expect_idcode("after scan");
+  endtask
+
   initial begin
     #0.01;
     case (test_name)
@@ -1202,11 +1608,20 @@ module shikra_iq_tb;
       "idle": test_idle();
       "random": test_random();
       "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "tap_reset": test_tap_reset();
+      "registers": begin
+        power_on(0);
+        test_counters();
+        configure_walk();
+        test_fabric_reset();
+        configure_walk();
+      end
+      "scan_modes": test_scan_modes();
       "slices": test_slices();
-      "counters": test_counters();
-      "bist": test_bist();
+      "age": test_age();
+      "bist": begin
+        test_bist();
+        test_tap_reset();
+      end
       "replay": test_replay();
       "idle_wake": test_idle_wake();
       default: model.fail($sformatf("unknown test %s", test_name));
