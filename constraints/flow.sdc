@@ -7,6 +7,13 @@ source $constraints/clocks.sdc
 source $constraints/boundary.sdc
 source $constraints/functional_ports.sdc
 source $constraints/test_ports.sdc
+
+# scan inputs, west edge
+set_input_delay {*}$test_outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$test_outside -min 0 [get_ports scan_in*]
+set scan_outside [at_mean_arrival core_clk]
+set_input_delay {*}$scan_outside -max 470.4 -add_delay [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports scan_in*]
 source $constraints/crossings.sdc
 source $constraints/resets.sdc
 
@@ -16,8 +23,9 @@ source $constraints/resets.sdc
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [get_clocks {core_clk fabric_clk}]
 set_false_path -hold -from [get_ports {test_mode scan_en}] -to [get_clocks {core_clk fabric_clk}]
 
-# Scan data moves only in shift mode, where every scan flop is clocked by test_clk. The chain
-# ends are therefore not timed against the functional clocks here, and the scan outputs are
-# gated to zero outside shift mode.
-set_false_path -from [get_ports scan_in*] -to [get_clocks {core_clk fabric_clk}]
+# Scan data moves only in shift mode, where every scan flop is clocked by test_clk. The scan
+# inputs' test clock budget is therefore not timed into the functional clocks here (the mode
+# SDCs time them against the core clock outside shift), and the scan outputs are gated to zero
+# outside shift mode.
+set_false_path -from [get_clocks test_clk] -through [get_ports scan_in*] -to [get_clocks {core_clk fabric_clk}]
 set_false_path -from [get_clocks {core_clk fabric_clk}] -to [get_ports scan_out*]

@@ -13,5 +13,12 @@ set_case_analysis 0 [get_pins u_fabric_clock_control.u_tck_and/B] ;# tck side of
 source $constraints/boundary.sdc
 source $constraints/functional_ports.sdc
 source $constraints/test_ports.sdc
+
+# scan inputs, west edge
+# Outside shift the scan inputs reach only the SI pins of flops on the functional clocks, so
+# they are timed against the core clock here, with the share of its period that other ports get.
+set scan_outside [at_mean_arrival core_clk]
+set_input_delay {*}$scan_outside -max 470.4 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 source $constraints/crossings.sdc
 source $constraints/resets.sdc

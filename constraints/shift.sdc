@@ -19,6 +19,10 @@ set_case_analysis 1 [get_pins {u_fabric_clock_control.u_func_state.g_bit\[3\].g_
 source $constraints/boundary.sdc
 source $constraints/test_ports.sdc
 
+# scan inputs, west edge
+set_input_delay {*}$test_outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$test_outside -min 0 [get_ports scan_in*]
+
 # functional ports, timed against the test clock while the chains shift
 set test_outside [at_mean_arrival test_clk]
 set functional_inputs [get_ports {disp_valid* disp_kind* disp_src_a* disp_src_b* disp_src_c* disp_src_ready* disp_dest* disp_ltag* disp_payload* lret_* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]

@@ -16,6 +16,9 @@ source flow/pins.tcl
 
 # scan chains by location, then place again with them
 source scripts/scan_stitch.tcl
+
+# a buffer between each port and its logic
+buffer_ports
 global_placement -density $place_density -timing_driven -incremental
 
 estimate_parasitics -placement

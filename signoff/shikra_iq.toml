@@ -91,7 +91,8 @@ reason = "BIST start, a flop set in Update-IR while the BIST instruction is curr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist.done"]
-reason = "BIST done, a core-domain flop that stays high until the run is aborted or restarted"
+gated_by = ["u_tap.u_state.*"]
+reason = "BIST done, a core-domain flop that stays high until the run is aborted or restarted; Test-Logic-Reset clears the synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,12 +100,26 @@ from = ["u_bist.fail", "u_bist.pass"]
 reason = "BIST results, steady while done is high and captured by the TAP once the synchronized done is seen"
 
 # clock controllers
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_clock_control.u_tck_enable.*", "u_fabric_clock_control.u_tck_enable.*"]
-reason = "the tck side's enable, synchronized to the functional clock before that side may run"
-
+# The tck side's enable reaches the functional side's synchronizer only while test_mode is high
+# and the modes change; every searched mode holds it constant, so it has no entry here. The
+# clocking unit test in tests/periphery covers the handover.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_clock_control.u_func_state.g_bit[3].g_set.u_flop", "u_fabric_clock_control.u_func_state.g_bit[3].g_set.u_flop"]
 reason = "the functional side's enable, synchronized to tck before the tck side may run"
+
+# inputs that the bus protocol carries and this slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize"]
+reason = "every access is taken as a word, so the byte offset and the transfer size are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are told from IDLE and BUSY by HTRANS[1] alone"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "CTRL is the only writable register and holds bits 0 and 7 to 4; the other write data bits have no register"
