@@ -184,9 +184,11 @@ early: $(PLACED_DEF) $(SRAM_LIBERTY)
 
 # full sign-off on the final layout, then the project's own checks on the same netlist and DEF
 .PHONY: signoff
+# the whole sign-off run, then the project's own checks on the same layout; both always run
 signoff: layout views $(SRAM_LIBERTY)
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) own-checks CHECK_NETLIST=$(RESULTS_DIR)/final.v CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(RESULTS_DIR)/final.spef
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) own-checks CHECK_NETLIST=$(RESULTS_DIR)/final.v CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(RESULTS_DIR)/final.spef || status=1; \
+	exit $$status
 
 # floorplan and scan targets
 CHECK_ENV := FLOORPLAN_DEF=$(RESULTS_DIR)/floorplan.def PLACED_DEF=$(PLACED_DEF)
