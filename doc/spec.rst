@@ -641,9 +641,29 @@ areas, and the die adds the core margin of the floorplan settings.
 The first estimate takes 50,000 cells at an assumed mean of 0.15 um² and
 eight SRAMs of 6.08 by 16.8 um (817 um² together), and neglects the tap
 cells. This gives A of about 17,300 um², H of about 120 um and W of about
-144 um. The outline is therefore about 145 by 120 um. These figures are an
+144 um. The outline is therefore about 145 by 120 um. These figures were an
 estimate until the first synthesis, and the outline joins the sign-off limits
 at RTL freeze.
+
+The RTL was frozen at the 16-entry design of commit 4c696ae, and any later
+change to it needs a reason from a report, a review or a failing test. The
+floorplan stage computes the outline from that netlist, with the scan flops'
+extra area added before the swap:
+
+=========================== ==============
+Item                        Area (um²)
+=========================== ==============
+standard cells              8,843.1
+scan flop growth            697.4
+tap cells                   87.0
+SRAMs                       817.2
+total                       10,444.7
+=========================== ==============
+
+A is 10,444.7 / 0.48 = 21,759 um², and snapping the sides to the placement
+rows and sites gives a core of 161.892 by 134.190 um (21,724.3 um², 48.08%
+utilization). With a core margin of 2.16 um on each side the die is 166.212
+by 138.510 um (23,022.0 um²), at an aspect of 1.2000.
 
 Placement
 ~~~~~~~~~

@@ -21,7 +21,7 @@ EARLY_THREADS = 2
 # name, lane, steps it needs, command, time-out in seconds
 STEPS = [
     ("bench", "bench", [],
-     ["signoff", "run", CONFIG, "--only", "lock,design,bench,mutants", "-j", str(BENCH_THREADS),
+     ["signoff", "run", CONFIG, "--only", "lock,design,bench,mutants,coverage", "-j", str(BENCH_THREADS),
       "--out", "build/ci/bench"], 3600),
     ("synth", "flow", [], ["make", "synth", f"TOOL_THREADS={FLOW_THREADS}"], 1200),
     ("floorplan", "flow", ["synth"], ["make", "floorplan", f"TOOL_THREADS={FLOW_THREADS}"], 1200),

@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are in ps at the
+SS corner unless marked, from the flow's own reports (not the sign-off
+command) unless the row says otherwise. Area is standard-cell area without
+fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS core_clk
+     - TNS (all groups)
+     - Hold (SS / FF)
+     - Overflow
+     - Router DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`r01_first_synthesis`
+     - 24 entries
+     - synthesis
+     - -28.3
+     - not recorded
+     - not timed
+     - n/a
+     - n/a
+     - 92,652
+     - not recorded
+   * - :doc:`r02_first_placement`
+     - 24 entries
+     - placement
+     - -611.9 (ideal clocks)
+     - -16.46e6
+     - not timed
+     - 0 (estimate)
+     - n/a
+     - 109,039
+     - 15,579.9
+   * - :doc:`r03_first_layout`
+     - 24 entries
+     - GDS and ECO
+     - +49.1
+     - -34,164
+     - -84.6 / -56.4
+     - 0
+     - 0
+     - 112,179
+     - 16,085.8
+   * - :doc:`r04_first_signoff`
+     - 16 entries
+     - final, whole sign-off (stopped after ir)
+     - +70.8 (flow); sign-off setup failed on scan_in paths only
+     - 0 (flow)
+     - +27.8 / +10.8 (flow)
+     - 0
+     - 0
+     - 77,568
+     - not recorded
+   * - :doc:`r05_buffered_ports`
+     - 16 entries
+     - GDS
+     - +9.2
+     - 0
+     - +16.8 / +3.5
+     - 0
+     - 0
+     - 78,419
+     - 11,342.7
