@@ -6,9 +6,9 @@ its writing and from the requirements and the plan alone. Each finding below
 was shown with a concrete failing case, and each was accepted and fixed in
 the *Shikra-IQ Specification*. Rows R1 to R11 come from that review. Rows S1
 to S5 come from a second review of the revised plan, made by reading it
-against the requirements. Nothing was simulated or run in either review. The
-last column names the run that is to cover each case, and none of these runs
-has been made yet.
+against the requirements. Nothing was simulated or run in either review. Row C1
+comes from a measurement and a review of the change that fixed it. The
+last column names the run or check that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ has been made yet.
      - ``disp_src_ready`` means the value is in the register file as rename
        sees it. The dispatch stage keeps six cycles of broadcasts with their
        vectors and compares incoming sources against them.
-     - planned: history, shadow
+     - testbench runs replay, idle_wake and random; the pipeline model of the replay protocol
    * - R2
      - A slice's last entry is selected and freed, and in the next cycle its
        root gate closes on the edge that reads the SRAM word and clears the
@@ -42,7 +42,7 @@ has been made yet.
      - Each root gate's enable includes the grant, SRAM-read and issue
        stages, the delay lines, retained entries, a pending snapshot, a BIST
        run and the core reset.
-     - planned: drain, idle
+     - testbench runs bist and registers (BIST and a snapshot started from idle) and idle_wake; the core unit test with gate-enable terms removed
    * - R3
      - An entry selected with an empty vector was freed at the end of the
        select cycle. It was reallocated in the next cycle, and the SRAM
@@ -53,7 +53,7 @@ has been made yet.
        tags are registered for the issue pipeline, and no SRAM word is
        written in the cycle in which it is read. The testbench's SRAM model
        flags a read and a write of one word at one edge.
-     - planned: workload, random seeds (at 16 entries)
+     - the SRAM model flags a read and a write of one word at one edge in every run; the pipeline model
    * - R4
      - The freeing rules contradicted each other for a load-op. One reading
        freed the entry when its load half's vector emptied, before the op
@@ -63,7 +63,7 @@ has been made yet.
      - high
      - A load-op's entry is freed only when its op half has been selected
        and the op half's vector is empty. The load half never frees it.
-     - planned: shadow, workload
+     - testbench runs replay and workload; the pipeline model
    * - R5
      - Load L2 takes its address from L1 and is selected in G+7, and L1's
        miss is applied in G+8. L2 was still in the grant register, reached
@@ -74,7 +74,7 @@ has been made yet.
        vectors, and an applied miss removes every micro-op holding its bit.
        Only the port copies of the miss cycle and the next remain, for the
        execution side to discard.
-     - planned: shadow
+     - testbench run replay, which checks that no micro-op holding a missed bit leaves a port after the miss is applied
    * - R6
      - The root mux select was ``test_mode & scan_en``. When ``scan_en``
        fell, the core root switched from ``tck`` to a running ``core_clk``
@@ -84,8 +84,7 @@ has been made yet.
      - An on-chip clock controller at each root switches only while both
        clocks are gated off, with synchronized selects, and passes two
        functional pulses in capture.
-     - planned: scan shift simulation with a capture between two loads, at
-       several phases of ``core_clk``
+     - capture repeatability check at seven clock phases (passed on the placed 24-entry netlist); testbench run scan_modes
    * - R7
      - A short core reset could be missed by the fabric's toggle
        synchronizer, leaving the core's enables at their defaults while the
@@ -97,7 +96,7 @@ has been made yet.
        after a core reset until the configuration has settled, and the
        snapshot uses a four-phase handshake whose sides start nothing until
        the other side is idle.
-     - planned: reset_core, reset_fabric, ahb
+     - testbench runs core_reset and registers
    * - R8
      - Slice 3 was full with ``disp_valid[3]`` held high. Software cleared
        ``slice_en[3]``, ``disp_ready`` was recomputed over slices 0 to 2,
@@ -107,7 +106,7 @@ has been made yet.
      - ``disp_ready`` counts all four slices whatever their enables, and a
        macro-op that transfers is always written into its slice. Rename
        stops steering into a slice once it sees it disabled.
-     - planned: slices
+     - testbench run slices
    * - R9
      - A load select that picked each slice's candidate and then compared
        the two put two 24-input trees in series, about 435 ps against
@@ -117,8 +116,7 @@ has been made yet.
      - A flat 48-input load select, whose blocking term ORs the older
        requests of both slices, and a budget re-derived from LVT figures,
        now 1,105 ps.
-     - planned: placed timing of the wakeup loop at SS, in the first layout
-       run record
+     - placed and routed timing of the wakeup loop, runs r03 and r05 (+68.4 ps at the final stage)
    * - R10
      - At 16 entries the fifth shift group held about 2,288 of 8,496 scan
        flops (26.9%), because the cross matrices and issue registers belong
@@ -128,7 +126,7 @@ has been made yet.
      - Six groups, with the always-on logic and the fabric tree behind its
        own root gate as the sixth, each at most 22% of the scan flops, and
        the TAP off the chains.
-     - planned: scan shift simulation
+     - scan shift check (26.9% on the first placed netlist, then row C1)
    * - R11
      - Sign-off counted each SRAM at about 5.9 mW. The kit's Liberty gives
        about 4.7 mW at 850 MHz from clock pin energy and leakage, and
@@ -136,7 +134,7 @@ has been made yet.
      - medium
      - Sign-off reads a run-time copy of the SRAM Liberty with its power
        tables removed, so each SRAM counts at 1.2 mW.
-     - planned: sign-off power report
+     - sign-off power and ir checks, run r04
    * - S1
      - Load L broadcasts speculatively in B and misses. Its history record
        kept the tag, and once L's bit had aged out it looked final. A
@@ -146,7 +144,7 @@ has been made yet.
      - high
      - A hit or miss acts on the broadcast history and on macro-ops being
        captured or allocated. A miss deletes every record holding its bit.
-     - planned: history, shadow
+     - testbench runs replay and idle_wake; the pipeline model
    * - S2
      - The queue is empty and the shared root gate closed when a refill
        arrives. Its broadcast is not recorded, and a consumer presented in
@@ -157,7 +155,7 @@ has been made yet.
      - high
      - The history's clock is open for every captured return and until all
        records have expired.
-     - planned: history, drain, idle
+     - testbench run idle_wake; the pipeline model
    * - S3
      - After power-up in functional mode ``tck`` is parked. A clock
        controller whose ``tck``-side select flop comes up set waits for a
@@ -167,7 +165,7 @@ has been made yet.
      - The clock controllers clear their ``tck``-side select state
        asynchronously while ``test_mode`` is low, so the functional clocks
        start with ``tck`` parked.
-     - planned: reset_core, reset_fabric (with ``tck`` held low)
+     - periphery clocking unit test with tck parked low and high and the tck-side state starting at 1
    * - S4
      - The phase register runs freely on ``tck``. When ``scan_en`` rises it
        stands at group 3 and the fabric controller has not yet switched.
@@ -179,7 +177,7 @@ has been made yet.
      - The phase register holds all groups closed until both controllers
        have selected ``tck``, then starts at group 0 after a fixed count of
        ``tck`` edges. A shift ends only on a complete rotation.
-     - planned: scan shift simulation
+     - periphery clocking unit test; scan shift check
    * - S5
      - ``fabric_rst_n`` rises, and the slave's internal reset lasts two more
        fabric cycles with ``ahb_hreadyout`` high. A write to CTRL in the
@@ -189,7 +187,7 @@ has been made yet.
      - The AHB slave captures an address phase during its internal reset,
        holds ``ahb_hreadyout`` low until the reset has ended, and then
        completes the access.
-     - planned: reset_fabric, ahb
+     - testbench run registers; periphery registers unit test
    * - C1
      - Measured on the first placed netlist, the shared group held 3,786 of
        14,097 scan flops at 24 entries, so 26.9% of them were clocked on
