@@ -219,3 +219,12 @@ $(PICTURE): $(PLACED_DEF) scripts/picture.tcl
 include mk/checks.mk
 include model/model.mk
 include mk/ci.mk
+
+# testbench runs outside sign-off, at the design's size and at the two other sizes
+.PHONY: bench bench-sizes
+bench:
+	python3 tb/run_bench.py --jobs 4
+
+bench-sizes:
+	python3 tb/run_bench.py --jobs 4 --entries 16
+	python3 tb/run_bench.py --jobs 4 --entries 32

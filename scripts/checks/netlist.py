@@ -174,8 +174,11 @@ def scan_sinks(netlist, net, flops):
                     queue.append((output, inversions))
             elif pin == "A" and (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)):
                 output = netlist.net(instance, "Y")
-                if output is not None:
-                    queue.append((output, inversions + (1 if INVERTER.match(instance.cell) else 0)))
+                passed = inversions + (1 if INVERTER.match(instance.cell) else 0)
+                if output in netlist.ports:
+                    sinks.append(("port", output, passed))
+                elif output is not None:
+                    queue.append((output, passed))
     return sinks
 
 
