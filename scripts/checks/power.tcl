@@ -46,6 +46,8 @@ if {$::env(CHECK_IR) eq ""} {
 }
 
 # static drop at the simulated power, each SRAM at its fixed figure
+# the kit's resistances first, since the grid reaches M6 to M9 and their vias
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/layer_rc.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
