@@ -69,3 +69,13 @@ fill.
      - 0
      - 78,419
      - 11,342.7
+   * - :doc:`r06_signoff_buffered`
+     - 16 entries
+     - whole sign-off and own checks on r05
+     - slack PASS in every mode and corner
+     - 0
+     - slack PASS
+     - 0
+     - 0 (routing and drc PASS)
+     - 78,419
+     - 11,342.7

@@ -11,10 +11,11 @@ IEEE 1149.1 TAP. The RTL is frozen at commit 4c696ae.
 
 ![layout of the 16-entry design, 166.2 by 138.5 um](runs/layout.png)
 
-**The design is not signed off.** The last whole sign-off run (runs/r04)
-ended with failures that were then fixed in the layout of runs/r05, and the
-run on that layout is recorded in runs/signoff.csv when it completes. The
-open items are listed below and in `signoff/pending`.
+**The design is not signed off.** The whole sign-off run on the layout of
+runs/r05 (run r06) passes setup and hold in every mode and corner, DRC, LVS,
+IR drop, crossings, equivalence and gate-level simulation, and stays open on
+the mutant bar, which one more caught mutant would meet. The open items are
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,17 +28,17 @@ otherwise.
 | Issue per cycle, workload run | at least 5.8 | 6.000 | testbench |
 | Setup at SS, 0.63 V, 100 C, with OCV | no negative slack | +9.2 ps after extraction (flow); the wakeup loop +68.4 ps | runs/r05 |
 | Hold at SS and FF | no negative slack | +16.8 and +3.5 ps (flow) | runs/r05 |
-| Setup and hold in every mode, sign-off | no negative slack | r04 failed only on scan_in paths, fixed since; r05 run pending | runs/r04 |
+| Setup and hold in every mode, sign-off | no negative slack | pass, 69 of 69 items (func, shift, capture at SS, TT, FF) | sign-off slack, runs/r06 |
 | SLVT share of cells | at most 35% | 3.6% (2,739 of 75,437) | final netlist, runs/r05 |
 | Idle power against full load | at most 15% | not measured yet | |
-| Static IR drop, functional peak | at most 3% at 1.25 times the power (2.4% at the power) | passed the sign-off limit of 2.4% | sign-off ir, runs/r04 |
-| Static IR drop, scan shift | at most 3% at 1.25 times the power | not measured on the routed layout | |
+| Static IR drop, functional peak | at most 3% at 1.25 times the power (2.4% at the power) | pass against 2.4% | sign-off ir, runs/r06 |
+| Static IR drop, scan shift | at most 3% at 1.25 times the power | 0.75% (VSS), 0.47% (VDD) | own shift IR check, runs/r06 |
 | Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%) | floorplan check, runs/r05 |
-| Scan flops clocked on one tck edge | at most 25% | 20.0% (largest group, synthesized netlist) | spec, shift groups |
-| Memory BIST and TAP on the final netlist | pass | passed on the placed 24-entry netlist only | own BIST and TAP check |
-| DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, runs/r04 |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 100% (20 of 20) | sign-off mutants, runs/r04 |
-| Coverage | 90% of lines and branches | pass | sign-off coverage, runs/r04 |
+| Scan flops clocked on one tck edge | at most 25% | 20.0% (1,912 of 9,566), shift simulation of the final netlist | own scan check, runs/r06 |
+| Memory BIST and TAP on the final netlist | pass | pass | own BIST and TAP check, runs/r06 |
+| DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, runs/r06 |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 100% (20 of 20) | sign-off mutants, runs/r06 |
+| Coverage | 90% of lines and branches | pass | sign-off coverage, runs/r06 |
 | Placed cells | about 50,000 | 78,419 with buffers, tree and repair (64,598 at synthesis) | runs/r01, runs/r05 |
 
 ## Open items
@@ -58,8 +59,7 @@ otherwise.
   `scan_en` rising together, gives a four-edge lead-in instead of three. It
   is kept as a listed miss of the testbench (`+direct_shift`), outside the
   sign-off runs.
-- Idle power, scan-shift IR drop on the routed layout, and the BIST, scan and
-  capture simulations of the final netlist have not been run yet.
+- Idle power against full load has not been measured to a verdict yet.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
