@@ -17,9 +17,9 @@ Against run r04 the scan input paths, the port buffers, the unread inputs and
 both crossing entries now pass. Setup and hold hold in func, shift and
 capture at SS, TT and FF with extracted parasitics and 5% OCV. The mutant bar
 stays one short, and the survivors are in the pending list with their causes.
-The checks that came after ``ir`` in the run are listed in the README with
-their verdicts as far as the run had reached them at the time of this
-commit.
+The timing audit (clocks, sdc, constrained and exceptions, then goals and
+record) was still running in all three modes at SS after 28 minutes when the
+results above were committed, so its verdicts are not part of this record.
 
 The project's own checks on the final netlist:
 

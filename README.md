@@ -60,6 +60,10 @@ otherwise.
   is kept as a listed miss of the testbench (`+direct_shift`), outside the
   sign-off runs.
 - Idle power against full load has not been measured to a verdict yet.
+- The whole run of r06 had not finished its timing audit (clocks, SDC,
+  constrained endpoints and exceptions, then goals and the record) when this
+  landed, so `runs/signoff.csv` does not exist yet. The early sign-off checks
+  of CI pass lock, sdc, constrained and exceptions on the placed layout.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
