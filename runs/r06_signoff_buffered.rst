@@ -17,9 +17,16 @@ Against run r04 the scan input paths, the port buffers, the unread inputs and
 both crossing entries now pass. Setup and hold hold in func, shift and
 capture at SS, TT and FF with extracted parasitics and 5% OCV. The mutant bar
 stays one short, and the survivors are in the pending list with their causes.
-The timing audit (clocks, sdc, constrained and exceptions, then goals and
-record) was still running in all three modes at SS after 28 minutes when the
-results above were committed, so its verdicts are not part of this record.
+The run then passed clocks (27 of 27), sdc (31 of 31), constrained (26 of
+26), exceptions (3 of 3) and goals (2 of 2), and wrote its figures to
+``runs/signoff.csv``. Its verdict is SIGNOFF OPEN, with 28 checks passed and
+only the mutants open.
+
+.. code-block:: text
+
+   figures: bench_dispatch_per_cycle=4 bench_issue_per_cycle=6 synth_cells=64763
+   die_area_um2=23022 core_area_um2=21724 cell_area_um2=10439 power_mw=37.342
+   period_ns=1.176 setup_slack_ns=0.057721 hold_slack_ns=0.002662
 
 The project's own checks on the final netlist:
 
@@ -37,6 +44,9 @@ BIST and TAP                     PASS, IDCODE, BYPASS, BIST all pass
 outline                          PASS, 48.08%, aspect 1.2000
 scan-shift IR drop               PASS, 4.22 mV on VSS at 0.989 mW of cells
                                  and 8 x 1.2 mW, 0.75% at 1.25 times it
+idle power                       PASS, 0.754 mW idle against 26.417 mW at
+                                 full load (standard cells, typical corner,
+                                 own analysis of both runs' activity), 2.9%
 ================================ ===========================================
 
 The shift IR check first stopped with PSM-0021, because its session gave M6,

@@ -12,9 +12,11 @@ IEEE 1149.1 TAP. The RTL is frozen at commit 4c696ae.
 ![layout of the 16-entry design, 166.2 by 138.5 um](runs/layout.png)
 
 **The design is not signed off.** The whole sign-off run on the layout of
-runs/r05 (run r06) passes setup and hold in every mode and corner, DRC, LVS,
-IR drop, crossings, equivalence and gate-level simulation, and stays open on
-the mutant bar, which one more caught mutant would meet. The open items are
+runs/r05 (run r06, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN: 28
+checks pass, among them setup and hold in every mode and corner, clocks,
+SDC, DRC, LVS, IR drop, crossings, equivalence and gate-level simulation, and
+it stays open only on the mutant bar, which one more caught mutant would
+meet. The open items are
 listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -26,11 +28,11 @@ otherwise.
 |---|---|---|---|
 | Dispatch per cycle, workload run | at least 3.9 | 4.000 | testbench, 12 of 12 sign-off runs pass |
 | Issue per cycle, workload run | at least 5.8 | 6.000 | testbench |
-| Setup at SS, 0.63 V, 100 C, with OCV | no negative slack | +9.2 ps after extraction (flow); the wakeup loop +68.4 ps | runs/r05 |
-| Hold at SS and FF | no negative slack | +16.8 and +3.5 ps (flow) | runs/r05 |
+| Setup at SS, 0.63 V, 100 C, with OCV | no negative slack | +57.7 ps worst over all modes and corners (sign-off); +9.2 ps in the flow's own report; the wakeup loop +68.4 ps | runs/r06, runs/r05 |
+| Hold at SS and FF | no negative slack | +2.7 ps worst over all modes and corners (sign-off) | runs/r06 |
 | Setup and hold in every mode, sign-off | no negative slack | pass, 69 of 69 items (func, shift, capture at SS, TT, FF) | sign-off slack, runs/r06 |
 | SLVT share of cells | at most 35% | 3.6% (2,739 of 75,437) | final netlist, runs/r05 |
-| Idle power against full load | at most 15% | not measured yet | |
+| Idle power against full load | at most 15% | 2.9% (0.754 mW idle, 26.417 mW full load, standard cells, typical corner) | own idle power check, runs/r06 |
 | Static IR drop, functional peak | at most 3% at 1.25 times the power (2.4% at the power) | pass against 2.4% | sign-off ir, runs/r06 |
 | Static IR drop, scan shift | at most 3% at 1.25 times the power | 0.75% (VSS), 0.47% (VDD) | own shift IR check, runs/r06 |
 | Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%) | floorplan check, runs/r05 |
@@ -59,11 +61,6 @@ otherwise.
   `scan_en` rising together, gives a four-edge lead-in instead of three. It
   is kept as a listed miss of the testbench (`+direct_shift`), outside the
   sign-off runs.
-- Idle power against full load has not been measured to a verdict yet.
-- The whole run of r06 had not finished its timing audit (clocks, SDC,
-  constrained endpoints and exceptions, then goals and the record) when this
-  landed, so `runs/signoff.csv` does not exist yet. The early sign-off checks
-  of CI pass lock, sdc, constrained and exceptions on the placed layout.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
