@@ -72,3 +72,9 @@ min = 3.9
 [[goal]]
 figure = "bench_issue_per_cycle"
 min = 5.8
+
+# outline fixed at RTL freeze: 48% utilization, aspect 1.2, die 166.212 x 138.510 um
+[[goal]]
+figure = "die_area_um2"
+min = 23021.0
+max = 23023.0
