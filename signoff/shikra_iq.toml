@@ -1,15 +1,19 @@
 include = ["signoff/shikra_iq.limits.toml", "signoff/shikra_iq.power.toml"]
 design = "design.json"
 
+# layout folder, so that a trial layout can be judged in a folder of its own
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/shikra_iq.synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/shikra_iq.gds"
+def = "$flow/results/final.def"
+gds = "$flow/results/shikra_iq.gds"
 
 # bump feed points, written by the floorplan stage
 [[rebuilt]]
 committed = "signoff/shikra_iq.power.toml"
-built = "build/flow/results/power_sources.toml"
+built = "$flow/results/power_sources.toml"
 
 # modes
 [[mode]]
