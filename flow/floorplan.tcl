@@ -10,7 +10,9 @@ source $platform_dir/setRC.tcl
 source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 
-# outline from the netlist, the scan twins still to come and the taps
+# utilization of the frozen outline
+# the outline was derived from the netlist at RTL freeze and is now a sign-off
+# goal, so a later netlist only changes the utilization
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,22 +36,14 @@ foreach inst [$block getInsts] {
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 
-set taps 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $scan_growth + $macro_area + $taps) / $core_utilization}]
-  set margin2 [expr {2.0 * $core_margin}]
-  set b [expr {$margin2 * (1.0 + $die_aspect)}]
-  set die_height [expr {($b + sqrt($b * $b - 4.0 * $die_aspect * ($margin2 * $margin2 - $core_area))) / (2.0 * $die_aspect)}]
-  set rows [expr {round(($die_height - $margin2) / $row_height)}]
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + $margin2}]
-  set sites [expr {round(($die_aspect * $die_height - $margin2) / $site_width)}]
-  set core_width [expr {$sites * $site_width}]
-  set die_width [expr {$core_width + $margin2}]
-  set taps [expr {$rows * (ceil($core_width / (2.0 * $tap_distance)) + 2) * $tap_area}]
-}
-utl::info FLW 1 [format "outline: cells %.1f um2, scan growth %.1f, taps %.1f, macros %.1f; core %.3f x %.3f um, die %.3f x %.3f um, aspect %.4f" \
-  $cell_area $scan_growth $taps $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set die_height [expr {$core_height + 2.0 * $core_margin}]
+set die_width [expr {$core_width + 2.0 * $core_margin}]
+set taps [expr {$core_rows * (ceil($core_width / (2.0 * $tap_distance)) + 2) * $tap_area}]
+set utilization [expr {($cell_area + $scan_growth + $macro_area + $taps) / ($core_width * $core_height)}]
+utl::info FLW 1 [format "outline: cells %.1f um2, scan growth %.1f, taps %.1f, macros %.1f; core %.3f x %.3f um, die %.3f x %.3f um, aspect %.4f, utilization %.2f%%" \
+  $cell_area $scan_growth $taps $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -53,16 +53,19 @@ foreach inst [$block getInsts] {
     utl::error FLW 11 "sram $name matches no copy pattern"
   }
 
-  # the load copy faces the load port on its pair boundary, the alu copy faces the middle of its column
+  # the alu copy faces the middle of its column
+  # a load copy stands across the load channel from its own slice and faces the channel, so that its write
+  # port from the slice and its read port into the load issue register both lie in front of its pins
   set west [expr {$core_x0 + $slice * $column}]
   set east [expr {$west + $column}]
+  set boundary [expr {$core_x0 + (2 * ($slice / 2) + 1) * $column}]
   set even [expr {$slice % 2 == 0}]
   if {$copy eq "load" && $even} {
-    set orient MY
-    set x [snap_to_track [expr {$east - $load_channel / 2.0 - $macro_width}] $orient -1]
-  } elseif {$copy eq "load"} {
     set orient R0
-    set x [snap_to_track [expr {$west + $load_channel / 2.0}] $orient 1]
+    set x [snap_to_track [expr {$boundary + $load_channel / 2.0}] $orient 1]
+  } elseif {$copy eq "load"} {
+    set orient MY
+    set x [snap_to_track [expr {$boundary - $load_channel / 2.0 - $macro_width}] $orient -1]
   } elseif {$even} {
     set orient MY
     set x [snap_to_track $west $orient 1]

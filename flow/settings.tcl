@@ -15,8 +15,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* D
 set top shikra_iq
 
 # floorplan
-set core_utilization 0.48
-set die_aspect 1.2
+# core of 497 rows by 2998 sites (161.892 x 134.190 um), frozen at RTL freeze
+set core_rows 497
+set core_sites 2998
 set core_margin 2.16
 set row_height 0.27
 set site_width 0.054

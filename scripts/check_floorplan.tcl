@@ -62,12 +62,12 @@ foreach {- master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)\s*[;+]} [lind
 }
 set floorplan_core [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {$area / $floorplan_core}]
-verdict [expr {abs($utilization - $target_utilization) <= 0.005 && $core_utilization == $target_utilization}] utilization \
-  [format "%.2f%% of the core at the floorplan, setting %.2f, target %.0f%%" [expr {100 * $utilization}] $core_utilization [expr {100 * $target_utilization}]]
+verdict [expr {abs($utilization - $target_utilization) <= 0.005}] utilization \
+  [format "%.2f%% of the core at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
 # outline
 set aspect [expr {$die_width / $die_height}]
-verdict [expr {abs($aspect / $target_aspect - 1.0) <= 0.005 && $die_aspect == $target_aspect}] aspect \
+verdict [expr {abs($aspect / $target_aspect - 1.0) <= 0.005}] aspect \
   [format "die %.3f x %.3f um, aspect %.4f, target %.1f" $die_width $die_height $aspect $target_aspect]
 
 # keep-outs: no cell inside a macro halo
@@ -163,8 +163,10 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $misplaced] == 0}] "pin sides" "$counted ports checked, [llength $misplaced] misplaced [lrange $misplaced 0 2]"
 
-# srams face the cells that they connect to
+# srams face their logic: the mean of the cells on their signal nets lies beyond the pin edge
+# tie cells are left out, because they sit at the pins in either orientation
 set wrong {}
+set least ""
 foreach macro $macros {
   set box [$macro getBBox]
   set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -183,19 +185,17 @@ foreach macro $macros {
       continue
     }
     set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
-    set pin_x [expr {$pin_x + $x}]
-    set pin_y [expr {$pin_y + $y}]
+    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
     incr pins
     foreach other [[$iterm getNet] getITerms] {
       set inst [$other getInst]
-      if {$inst eq $macro || [[$inst getMaster] isBlock]} {
+      if {$inst eq $macro || [[$inst getMaster] isBlock] || [regexp {^TIE} [[$inst getMaster] getName]]} {
         continue
       }
-      lassign [$inst getLocation] x y
-      set cell_x [expr {$cell_x + $x}]
-      set cell_y [expr {$cell_y + $y}]
+      set cell_box [$inst getBBox]
+      set cell_x [expr {$cell_x + ([$cell_box xMin] + [$cell_box xMax]) / 2.0}]
+      set cell_y [expr {$cell_y + ([$cell_box yMin] + [$cell_box yMax]) / 2.0}]
       incr cells
     }
   }
@@ -203,12 +203,25 @@ foreach macro $macros {
     lappend wrong "[$macro getName] has no connected pins"
     continue
   }
-  set facing [expr {($pin_x / $pins - $centre_x) * ($cell_x / $cells - $centre_x) + ($pin_y / $pins - $centre_y) * ($cell_y / $cells - $centre_y)}]
-  if {$facing <= 0} {
-    lappend wrong "[$macro getName] ([$macro getOrient]) turns its pins away from its logic"
+  set pin_x [expr {$pin_x / $pins}]
+  set pin_y [expr {$pin_y / $pins}]
+  if {abs($pin_x - $centre_x) >= abs($pin_y - $centre_y)} {
+    set lead [microns [expr {($cell_x / $cells - $pin_x) * ($pin_x < $centre_x ? -1 : 1)}]]
+  } else {
+    set lead [microns [expr {($cell_y / $cells - $pin_y) * ($pin_y < $centre_y ? -1 : 1)}]]
+  }
+  if {$least eq "" || $lead < [lindex $least 0]} {
+    set least [list $lead [$macro getName]]
+  }
+  if {$lead <= 0} {
+    lappend wrong [format "%s (%s) has its logic %.2f um behind its pin edge" [$macro getName] [$macro getOrient] [expr {-$lead}]]
   }
 }
-verdict [expr {[llength $wrong] == 0}] "macro orientation" "[llength $macros] srams, [llength $wrong] facing away [lrange $wrong 0 1]"
+if {$least eq ""} {
+  set least {0.0 none}
+}
+verdict [expr {[llength $wrong] == 0 && [llength $macros] == 8}] "macro orientation" \
+  [format "%d srams, %d facing away, logic at least %.2f um beyond the pin edge (%s) %s" [llength $macros] [llength $wrong] [lindex $least 0] [lindex $least 1] [lrange $wrong 0 1]]
 
 # scan chains, traced through buffers, inverters and the output gates from scan_in to scan_out
 # the cell reached from a pin's net back through buffers, or the port that drives it
