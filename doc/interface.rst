@@ -410,9 +410,19 @@ clock controllers' own state is on one of sixteen scan chains. With
 ``test_mode`` and ``scan_en`` high, the core and fabric roots switch to
 ``tck``, and one of six clock groups is clocked on each rising edge of
 ``tck``, in the order slice 0, slice 1, slice 2, slice 3, shared datapath,
-always-on and fabric. The first three rising edges of ``tck`` after
-``scan_en`` rises clock no group, and the fourth clocks slice 0. A chain of N
-bits therefore takes 3 + 6N rising edges, and ``scan_en`` must fall with
-``tck`` low after edge 3 + 6N, so that shift ends on a complete rotation. With
-``test_mode`` high and ``scan_en`` low (capture), each root passes exactly two
-pulses of its functional clock. In functional mode ``scan_out`` is zero.
+always-on and fabric. The first six rising edges of ``tck`` after
+``scan_en`` rises clock no group, and the seventh clocks slice 0. This lead-in
+is the same after a capture and on entry straight from functional mode
+(``test_mode`` and ``scan_en`` rising together), provided ``core_clk`` and
+``fabric_clk`` run at their stated frequencies for the first two ``tck``
+periods after ``test_mode`` rises. A chain of N bits therefore takes 6 + 6N
+rising edges, and ``scan_en`` must fall with ``tck`` low after edge 6 + 6N, so
+that shift ends on a complete rotation. With ``test_mode`` high and
+``scan_en`` low (capture), each root passes exactly two pulses of its
+functional clock. In functional mode ``scan_out`` is zero.
+
+While ``test_mode`` is high the payload SRAMs are neither written nor read,
+and their read data are zero at the logic that follows them. A capture
+therefore never depends on the SRAMs' contents, and no read and write of one
+word can meet at a capture edge. The SRAMs are tested by memory BIST, which
+runs in functional mode only.

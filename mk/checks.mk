@@ -41,7 +41,7 @@ own-checks-fail:
 check-scan:
 	python3 $(CHECK_SCRIPTS)/scan_shift.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)"
 
-# capture repeatability at several clock phases
+# capture at several clock phases: pulses, sram collisions, unknown bits, repeatability
 check-capture:
 	python3 $(CHECK_SCRIPTS)/capture.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)"
 
@@ -104,6 +104,14 @@ check-capture-fail:
 	$(call edit_case,checks_capture,$(CHECK_NETLIST),$(CASES_DIR)/checks_capture/free_running.v)
 	$(call expect_failure,checks_capture,python3 $(CHECK_SCRIPTS)/capture.py $(CASES_DIR)/checks_capture/free_running.v \
 	  $(CASES_DIR)/checks_capture/sim --simulate "$(CHECK_SIMULATE)")
+
+	$(call edit_case,checks_capture_collision,$(CHECK_NETLIST),$(CASES_DIR)/checks_capture_collision/colliding.v)
+	$(call expect_failure,checks_capture_collision,python3 $(CHECK_SCRIPTS)/capture.py \
+	  $(CASES_DIR)/checks_capture_collision/colliding.v $(CASES_DIR)/checks_capture_collision/sim --simulate "$(CHECK_SIMULATE)")
+
+	$(call edit_case,checks_capture_unknown,$(CHECK_NETLIST),$(CASES_DIR)/checks_capture_unknown/floating.v)
+	$(call expect_failure,checks_capture_unknown,python3 $(CHECK_SCRIPTS)/capture.py \
+	  $(CASES_DIR)/checks_capture_unknown/floating.v $(CASES_DIR)/checks_capture_unknown/sim --simulate "$(CHECK_SIMULATE)")
 
 check-bist-fail:
 	$(call expect_failure,checks_bist,python3 $(CHECK_SCRIPTS)/bist_tap.py $(CHECK_NETLIST) $(CASES_DIR)/checks_bist/sim \

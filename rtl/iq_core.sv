@@ -7,6 +7,7 @@ module iq_core #(
   input  logic          rst,
   input  logic          cfg_ready,
   input  logic          bist_hold,
+  input  logic          test_mode,
   output logic          queue_empty,
   output logic [3:0]    slice_busy,
   output logic          shared_busy,
@@ -187,6 +188,7 @@ module iq_core #(
 
     iq_sram u_sram_alu (
       .clk         (slice_clk[k]),
+      .test_mode   (test_mode),
       .wen         (alloc_valid[k]),
       .waddr       (alloc_index[5*k +: 5]),
       .wdata       (alloc_payload[46*k +: 46]),
@@ -202,6 +204,7 @@ module iq_core #(
 
     iq_sram u_sram_load (
       .clk         (slice_clk[k]),
+      .test_mode   (test_mode),
       .wen         (alloc_valid[k]),
       .waddr       (alloc_index[5*k +: 5]),
       .wdata       (alloc_payload[46*k +: 46]),

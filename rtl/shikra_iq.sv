@@ -262,6 +262,7 @@ module shikra_iq #(
     .rst             (core_rst),
     .cfg_ready       (cfg_ready),
     .bist_hold       (bist_hold),
+    .test_mode       (test_mode),
     .queue_empty     (queue_empty),
     .slice_busy      (slice_busy),
     .shared_busy     (shared_busy),

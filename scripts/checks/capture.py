@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Capture repeatability: shift in, capture, shift out, with the functional clocks at several phases to tck."""
+"""Capture at several phases of the functional clocks to tck: pulses, SRAM collisions, unknown bits and repeatability."""
 
 import argparse
 import re
@@ -19,40 +19,74 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command, completed by a file list and plusargs")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--seed", type=int, default=3)
+    parser.add_argument("--idle-edges", type=int, default=6, help="tck edges of the shift lead-in, before group 0")
     arguments = parser.parse_args()
 
-    failures = 0
-    responses = {}
-    loaded = None
     try:
         files, summary = netlist_sim.prepare(arguments.netlist, arguments.build)
-        for core_phase, fabric_phase in PHASES:
-            name = "capture_%d_%d" % (core_phase, fabric_phase)
-            output, seconds = netlist_sim.run(
-                arguments.simulate, files, ["+mode=capture", "+pattern_seed=%d" % arguments.seed, "+core_phase_ps=%d" % core_phase, "+fabric_phase_ps=%d" % fabric_phase],
-                "%s/%s.log" % (arguments.build, name), arguments.timeout)
-            pulses = re.search(r"^CAPTURE core_pulses=(\d+) fabric_pulses=(\d+)", output, re.M)
-            if not pulses:
-                raise netlist_sim.CheckError("no CAPTURE line in %s.log" % name)
-            core_pulses, fabric_pulses = int(pulses.group(1)), int(pulses.group(2))
-            response = netlist_sim.bit_rows(output, "RESPONSE")
-            this_load = netlist_sim.bit_rows(output, "LOADED")
-            if loaded is None:
-                loaded = this_load
-            elif this_load != loaded:
-                raise netlist_sim.CheckError("the loaded pattern differs between runs")
-            responses[(core_phase, fabric_phase)] = response
-            verdict = "PASS" if core_pulses == CAPTURE_PULSES and fabric_pulses == CAPTURE_PULSES else "FAIL"
-            failures += verdict == "FAIL"
-            unknown = sum(row.count("x") for row in response.values())
-            print("%s capture pulses at core +%d ps, fabric +%d ps: %d core and %d fabric pulses, expected %d each; %d unknown bits (%.0f s)" % (
-                verdict, core_phase, fabric_phase, core_pulses, fabric_pulses, CAPTURE_PULSES, unknown, seconds))
     except netlist_sim.CheckError as error:
         print("FAIL capture: %s" % error)
         return 1
 
+    # each phase: two pulses per root, no SRAM collision, no unknown bit captured
+    failures = 0
+    responses = {}
+    loaded = None
+    for core_phase, fabric_phase in PHASES:
+        name = "capture_%d_%d" % (core_phase, fabric_phase)
+        where = "at core +%d ps, fabric +%d ps" % (core_phase, fabric_phase)
+        try:
+            output, seconds = netlist_sim.run(
+                arguments.simulate, files,
+                ["+mode=capture", "+pattern_seed=%d" % arguments.seed, "+idle_edges=%d" % arguments.idle_edges,
+                 "+core_phase_ps=%d" % core_phase, "+fabric_phase_ps=%d" % fabric_phase],
+                "%s/%s.log" % (arguments.build, name), arguments.timeout, judge_collisions=True)
+            pulses = re.search(r"^CAPTURE core_pulses=(\d+) fabric_pulses=(\d+)", output, re.M)
+            if not pulses:
+                raise netlist_sim.CheckError("no CAPTURE line in %s.log" % name)
+            response = netlist_sim.bit_rows(output, "RESPONSE")
+            this_load = netlist_sim.bit_rows(output, "LOADED")
+        except netlist_sim.CheckError as error:
+            print("FAIL capture %s: %s" % (where, error))
+            failures += 1
+            continue
+        if loaded is None:
+            loaded = this_load
+        elif this_load != loaded:
+            print("FAIL capture %s: the loaded pattern differs from the first run's" % where)
+            failures += 1
+        responses[(core_phase, fabric_phase)] = response
+
+        core_pulses, fabric_pulses = int(pulses.group(1)), int(pulses.group(2))
+        verdict = "PASS" if core_pulses == CAPTURE_PULSES and fabric_pulses == CAPTURE_PULSES else "FAIL"
+        failures += verdict == "FAIL"
+        print("%s capture pulses %s: %d core and %d fabric pulses, expected %d each (%.0f s)" % (
+            verdict, where, core_pulses, fabric_pulses, CAPTURE_PULSES, seconds))
+
+        collisions = netlist_sim.sram_collisions(output)
+        if collisions:
+            failures += 1
+            print("FAIL capture sram %s: %d read and write collisions flagged by the SRAM model, first: %s" % (
+                where, len(collisions), collisions[0]))
+
+        unknown = sum(row.count("x") for row in response.values())
+        if unknown:
+            failures += 1
+            chains = [chain for chain, row in sorted(response.items()) if "x" in row]
+            first = chains[0]
+            print("FAIL capture unknown %s: %d unknown bits in the response, on chains %s (chain %d from bit %d)" % (
+                where, unknown, ",".join(str(c) for c in chains), first, response[first].index("x")))
+        elif not collisions:
+            print("PASS capture response %s: no SRAM collision, no unknown bit in %d bits" % (
+                where, sum(len(row) for row in response.values())))
+
+    if not responses:
+        print("FAIL capture: no phase gave a response")
+        print("capture: FAIL, %d failed" % failures)
+        return 1
+
     # every phase must give the first phase's response
-    reference_key = PHASES[0]
+    reference_key = next(key for key in PHASES if key in responses)
     reference = responses[reference_key]
     total_bits = sum(len(row) for row in reference.values())
     differing = 0
@@ -81,7 +115,10 @@ def main():
         print("FAIL capture effect: the response equals the loaded pattern, so nothing was captured")
         failures += 1
 
-    if not differing:
+    if len(responses) < len(PHASES):
+        print("FAIL capture repeatability: only %d of %d phases gave a response" % (len(responses), len(PHASES)))
+        failures += 1
+    elif not differing:
         print("PASS capture repeatability: %d phases give the same %d-bit response; %d bits changed by the capture" % (
             len(PHASES), total_bits, changed))
     print("FIGURE capture_phases_differing %d" % differing)

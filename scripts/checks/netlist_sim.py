@@ -135,8 +135,12 @@ def prepare(path, folder, sram_model=None):
     return file_list, summary
 
 
-def run(simulate, file_list, arguments, log_path, timeout):
-    """Run the simulator on the file list; a crash, a time-out or a missing end line raises."""
+def run(simulate, file_list, arguments, log_path, timeout, judge_collisions=False):
+    """Run the simulator on the file list; a crash, a time-out or a missing end line raises.
+
+    With judge_collisions the SRAM model's read and write collisions are left to the caller,
+    which counts them with sram_collisions(); otherwise they are noted and not judged.
+    """
     start = time.time()
     command = simulate.split() + [file_list] + arguments
     try:
@@ -150,18 +154,22 @@ def run(simulate, file_list, arguments, log_path, timeout):
         raise CheckError("simulation timed out after %d s, see %s" % (timeout, log_path))
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n" + output)
-    errors = re.findall(r"^ERROR: .*$", output, re.M)
-    noted = [e for e in errors if SRAM_COLLISION in e]
+    errors = re.findall(r"^(?:ERROR|FATAL): .*$", output, re.M)
+    noted = sram_collisions(output)
     others = [e for e in errors if SRAM_COLLISION not in e]
     if others or (status != 0 and not noted):
         raise CheckError("simulation exited %d with %d errors (%s), see %s" % (
             status, len(others), others[0] if others else "none", log_path))
     if not re.search(r"^CHECK_TB \S+ done, 0 errors$", output, re.M):
         raise CheckError("simulation did not finish cleanly, see %s" % log_path)
-    if noted:
+    if noted and not judge_collisions:
         print("note: the SRAM model flagged %d read and write collisions in this run, not judged by this check (%s)" % (
             len(noted), noted[0].split(": ", 2)[-1]))
     return output, time.time() - start
+
+
+def sram_collisions(output):
+    return [e for e in re.findall(r"^ERROR: .*$", output, re.M) if SRAM_COLLISION in e]
 
 
 def bit_rows(output, label):
