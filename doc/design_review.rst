@@ -7,8 +7,10 @@ was shown with a concrete failing case, and each was accepted and fixed in
 the *Shikra-IQ Specification*. Rows R1 to R11 come from that review. Rows S1
 to S5 come from a second review of the revised plan, made by reading it
 against the requirements. Nothing was simulated or run in either review. Row C1
-comes from a measurement and a review of the change that fixed it. The
-last column names the run or check that covers each case.
+comes from a measurement and a review of the change that fixed it. Rows C2
+and C3 come from simulations of the scan protocol after RTL freeze, and each
+changed the RTL. The last column names the run or check that covers each
+case.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +204,27 @@ last column names the run or check that covers each case.
        reset, and found the specification text still on the old grouping,
        since corrected. Largest group now 20.0% at 16 entries.
      - scan shift check; testbench at 16, 24 and 32 entries
+   * - C2
+     - In the capture simulation of the first signed-off layout, scan data
+       reached the SRAM pins and the SRAM model flagged two reads and writes
+       of one word at one edge. On a tester such a read is undefined, and the
+       response also depends on SRAM contents that no pattern loads.
+     - high
+     - While ``test_mode`` is high the SRAMs are neither written nor read,
+       and their read data are forced to zero. Memory BIST runs in
+       functional mode only.
+     - capture check (fails on a collision or an unknown bit); periphery
+       SRAM unit test
+   * - C3
+     - Entered straight from functional mode, with ``test_mode`` and
+       ``scan_en`` rising together, shift gave four idle ``tck`` edges
+       before group 0, against three after a capture, because the fabric
+       controller needs three ``fabric_clk`` cycles to stop its clock.
+       Patterns would then depend on how shift was entered.
+     - medium
+     - A lead-in counter holds every group closed for six ``tck`` edges
+       after ``scan_en`` rises, so group 0 is clocked on the seventh edge on
+       both entries. An assertion flags a lead-in that ends before both
+       roots run on ``tck``.
+     - testbench run scan_modes (both entries); periphery clocking unit
+       test; scan shift check

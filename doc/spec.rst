@@ -7,7 +7,7 @@ slice, and the queue issues up to six micro-ops per cycle on four ALU ports
 and two load ports once their sources are ready. A fused compare-and-branch
 or load-op pair occupies one entry with three 8-bit physical source tags.
 The block is implemented flat, as one sign-off level, in ASAP7 at 850 MHz. It
-contains about 50,000 placed cells and eight two-port payload SRAMs
+contains about 78,000 placed cells and eight two-port payload SRAMs
 (``fakeregfile_32x46``, 32 words of 46 bits, one read and one write port).
 
 Ports, registers and the outcome of events that meet in one cycle are
@@ -117,7 +117,18 @@ the same split of issue by execution pipeline, with issue and register read
 as separate stages ahead of execution.
 
 ``ENTRIES`` is fixed once, after the first synthesis, at the value whose
-placed cell count comes nearest 50,000.
+placed cell count comes nearest the planned 50,000. That figure was an
+estimate, and even the smallest legal size exceeds it. At 16 entries the
+block has 65,443 cells after synthesis and about 78,000 once placed, with the
+clock tree and repair buffers. The tag compare accounts for the difference.
+Each slice compares the three source tags of its 16 entries with all eight
+tags broadcast in every cycle, and the load tag of a load-op with three of
+them (432 comparators of 8 bits), and the dispatch history compares the 12
+incoming source tags with the 48 tags of its six recorded cycles (576
+comparators). Synthesized alone at the slow corner, one slice has 13,564
+cells and the history 9,628, so the four slices and the history hold 63,884
+of the 65,443 cells. No function was added or removed to meet the planned
+size.
 
 Pipeline
 --------
@@ -489,13 +500,28 @@ Each group must hold at most 22% of the scan flops at the chosen ``ENTRIES``.
 The requirement is a quarter per edge, so this keeps a margin for the share
 measured in the shift simulation.
 
-Shift starts at group 0. The phase register holds all groups closed until
-both controllers have selected ``tck``, and then starts at group 0. The first
-three rising edges of ``tck`` after ``scan_en`` rises clock no group, and the
-fourth clocks slice 0, so the lead-in is the same in all patterns. A chain of
-N bits takes 3 + 6N rising edges. A shift ends only on a complete rotation, so
-``scan_en`` must fall with ``tck`` low after edge 3 + 6N. All
-groups then shift the same number of times.
+Shift starts at group 0 after a fixed lead-in. A 3-bit counter on ``tck``
+counts the rising edges after ``scan_en`` rises, and the phase register holds
+all groups closed until the counter has seen five edges and both controllers
+have selected ``tck``. The first six rising edges of ``tck`` then clock no
+group, and the seventh clocks slice 0, whether shift is entered after a
+capture or straight from functional mode with ``test_mode`` and ``scan_en``
+rising together. A chain of N bits takes 6 + 6N rising edges. A shift ends only
+on a complete rotation, so ``scan_en`` must fall with ``tck`` low after edge
+6 + 6N. All groups then shift the same number of times.
+
+The lead-in covers the slower of the two entries. After a capture both
+functional clocks are already stopped, and each controller selects ``tck``
+after the falling edge that follows the second rising edge. From functional
+mode, each controller must first see ``test_mode`` through its two-flop
+synchronizer and stop its functional clock, which takes three functional
+cycles. With ``fabric_clk`` at 2.5 ns this ends within 7.5 ns (one and a half
+``tck`` periods at 5 ns), so the tck side can select ``tck`` after rising edge
+4 at the latest, and the phase register sees it on edge 5. The counter waits
+until edge 6, one edge of margin. Entry from functional mode therefore needs
+both functional clocks running at no less than their stated frequencies for
+the first two ``tck`` periods after ``test_mode`` rises. A simulation
+assertion flags a lead-in that ends before both roots run on ``tck``.
 
 A chain that runs from one group into another must run from the group
 clocked later in the rotation into the one clocked earlier, so that each flop
@@ -665,6 +691,12 @@ rows and sites gives a core of 161.892 by 134.190 um (21,724.3 um², 48.08%
 utilization). With a core margin of 2.16 um on each side the die is 166.212
 by 138.510 um (23,022.0 um²), at an aspect of 1.2000.
 
+From RTL freeze on, the floorplan takes this core as 497 rows of 2,998 sites
+and no longer sizes it from the netlist, because the die area is a sign-off
+goal. A later RTL change moves only the utilization, which the floorplan check
+holds within half a point of 48%. The changes for the SRAMs in scan test and
+the shift lead-in raised it to 48.49%.
+
 Placement
 ~~~~~~~~~
 
@@ -673,12 +705,86 @@ west and slice 3 on the east. A horizontal wakeup spine at mid-height holds
 each slice's select, grant registers and tag mux, the two load selects at the
 slice 0/1 and 2/3 boundaries, and the broadcast buses. Each slice's entries
 sit above and below the spine. Its dispatch registers are at the north edge,
-and its two SRAMs and issue registers are near the south edge. The two SRAMs
-of a slice are placed side by side with their pin edges facing a channel
-between them, where the issue registers sit. The return registers are at the
-east edge, level with the spine. The AHB slave, TAP, BIST controller and the
+and its ALU issue register is near the south edge. The load issue register of
+a pair sits near the south edge in the pair's load channel, 14.04 um wide and
+centred on the pair boundary. The return registers are at the east edge,
+level with the spine. The AHB slave, TAP, BIST controller and the
 crossings form a strip along the west edge. The clock roots (controllers and
 root gates) are near the centre of the die.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The eight SRAMs stand on the south edge of the core. The macro has all its
+signal pins on one side edge, so it is placed in R0 (pins west) or MY (pins
+east) and faces the side of its pins. The ALU copy of a slice stands at the
+edge of its column away from the pair boundary and faces the middle of the
+column, where its ALU issue register and port are. The two load copies of a
+pair stand on either side of the pair's load channel and face it. Each load
+copy is placed across the channel from its own slice, in the column of the
+other slice of the pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 10 38
+
+   * - SRAM
+     - Position
+     - Pins
+     - Logic in front of the pins
+   * - ALU copy 0
+     - west edge of column 0
+     - east
+     - ALU issue register 0, slice 0
+   * - load copy 1
+     - column 0, west side of load channel 0
+     - east
+     - load issue register 0, slice 1
+   * - load copy 0
+     - column 1, east side of load channel 0
+     - west
+     - load issue register 0, slice 0
+   * - ALU copy 1
+     - east edge of column 1
+     - west
+     - ALU issue register 1, slice 1
+   * - ALU copy 2
+     - west edge of column 2
+     - east
+     - ALU issue register 2, slice 2
+   * - load copy 3
+     - column 2, west side of load channel 1
+     - east
+     - load issue register 1, slice 3
+   * - load copy 2
+     - column 3, east side of load channel 1
+     - west
+     - load issue register 1, slice 2
+   * - ALU copy 3
+     - east edge of column 3
+     - west
+     - ALU issue register 3, slice 3
+
+A load copy connects to logic in two places. Its write port (46 data bits,
+five address bits and the enable) is driven from its own slice's dispatch
+registers and allocation, through BIST multiplexers that it shares with the
+slice's ALU copy, and that logic is placed in the slice's column. Its read
+data feed the pair's load issue register in the channel, and its read address
+comes from the slice's load grant register. A load copy on its own slice's
+side of the channel, facing the channel, has its write logic behind it and
+its read logic in front, with 52 pins on each, so the side of its logic
+changes from one placement to the next. Across
+the channel both lie in front of its pins. Only the 52 write wires cross the
+channel, and they come down from the north edge in either arrangement. The
+BIST controller connects to all eight SRAMs and lies behind some of them in
+any arrangement.
+
+An SRAM faces its logic when the mean position of the cells on its signal
+nets lies beyond its pin edge, measured at right angles to that edge. Clock
+pins and tie cells are left out, because a tie cell is placed at its pin in
+either orientation. A cell counts once for each pin of the SRAM that its net
+reaches. The floorplan check applies this rule to all eight SRAMs of the
+placed design.
 
 Pins
 ~~~~

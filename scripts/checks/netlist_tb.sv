@@ -136,14 +136,17 @@ module check_tb;
     #(tck_half);
   endtask
 
-  // one shift window: 3 idle edges, then 6 edges per bit
+  // tck edges of the lead-in, before group 0
+  int idle_edges = 6;
+
+  // one shift window: the idle edges, then 6 edges per bit
   // scan_out is sampled before the first edge of each rotation
   task automatic shift_window(input int bits, input bit random_in, ref logic [15:0] loaded [], ref logic [15:0] unloaded []);
     loaded = new[bits];
     unloaded = new[bits];
     scan_en = 1'b1;
     #(4 * 2 * tck_half);
-    for (int edge_index = 0; edge_index < 3; edge_index++) begin
+    for (int edge_index = 0; edge_index < idle_edges; edge_index++) begin
       tck_pulse(-1);
     end
     for (int bit_index = 0; bit_index < bits; bit_index++) begin
@@ -309,6 +312,7 @@ module check_tb;
     if (!$value$plusargs("mode=%s", mode)) begin
       mode = "shift";
     end
+    void'($value$plusargs("idle_edges=%d", idle_edges));
     case (mode)
       "shift":   run_shift();
       "capture": run_capture();

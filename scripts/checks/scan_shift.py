@@ -8,6 +8,8 @@ import sys
 import netlist_sim
 
 EDGE_SHARE_LIMIT = 0.25
+IDLE_EDGES = 6
+GROUPS = 6
 
 
 def seen_length(source, sink, invert, bits):
@@ -93,15 +95,18 @@ def main():
     print("FIGURE chain_length_min %d" % min(lengths))
     print("FIGURE chain_length_max %d" % max(lengths))
 
-    # clock edges: none in the three idle edges, every flop once per rotation
+    # clock edges: none in the idle edges of the lead-in, every flop once per rotation
     edge_count = int(edges.group(2))
     idle = int(edges.group(3))
     largest = int(edges.group(4))
     total = int(edges.group(5))
     rotation = [int(v) for v in edges.group(7).split(",")]
     share = largest / scan_flops
+    if edge_count != IDLE_EDGES + GROUPS * bits:
+        print("FAIL edge count: %d tck edges for %d bits, expected %d" % (edge_count, bits, IDLE_EDGES + GROUPS * bits))
+        failures += 1
     if idle != 0:
-        print("FAIL idle edges: %d scan flops clocked in the three idle edges" % idle)
+        print("FAIL idle edges: %d scan flops clocked in the %d idle edges" % (idle, IDLE_EDGES))
         failures += 1
     if total != bits * scan_flops:
         print("FAIL clocking: %d flop clocks in %d rotations, expected %d" % (total, bits, bits * scan_flops))
