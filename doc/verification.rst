@@ -125,12 +125,23 @@ Checks
        each reset alone (core reset with a non-default CTRL, fabric reset,
        ``trst_n``).
    * - scan modes
-     - With ``core_rst_n`` released in capture, ``disp_ready`` stays low from
-       20 to 40 core cycles into capture, because the core receives only two
-       clock pulses. After ``test_mode`` falls and both domains are reset,
-       ``disp_ready`` rises within 60 cycles, registers and counters read
-       their reset values and traffic passes every check. ``scan_out`` is
-       zero in every functional cycle.
+     - Every shift takes 6 + 6N rising edges of ``tck``, whether ``scan_en``
+       rises after ``test_mode`` has settled or together with it from
+       functional mode. The design's own simulation assertions report a
+       lead-in that ends before both roots run on ``tck`` and a shift that
+       ends in mid-rotation. With ``core_rst_n`` released in capture,
+       ``disp_ready`` stays low from 20 to 40 core cycles into capture,
+       because the core receives only two clock pulses. After ``test_mode``
+       falls and both domains are reset, ``disp_ready`` rises within 60
+       cycles, registers and counters read their reset values and traffic
+       passes every check. ``scan_out`` is zero in every functional cycle.
+   * - capture pulses
+     - In a capture entered straight from functional mode, a counter read is
+       held on the bus while the core is in reset, so the two-cycle ERROR
+       response repeats and ``ahb_hreadyout`` changes at every edge of the
+       fabric root. After ``test_mode`` rises the changes stop, then come
+       back for exactly two consecutive fabric cycles, and ``ahb_hresp``
+       stays high throughout.
 
 Runs
 ----
@@ -181,11 +192,15 @@ Each run is one plusargs entry. The design review cases are those of the
      - R2, R7, S3, S5
    * - ``+test=scan_modes``
      - Traffic, enable writes and IDCODE shifts with ``tck`` running at five
-       phases against the functional clocks. Then four scan episodes at
-       different phases. Each holds both resets, raises ``test_mode``, then
-       ``scan_en``, shifts random data for 3 + 6N edges, releases the resets
-       in capture, shifts again, captures again and returns to functional
-       mode, where both domains are reset and the block must work.
+       phases against the functional clocks. Then seven scan episodes at
+       different phases. Each holds both resets and raises ``test_mode``
+       and ``scan_en``, four of them four ``tck`` cycles apart and three
+       together, shifts random data for 6 + 6N edges, releases the resets in
+       capture, shifts again, captures again and returns to functional mode,
+       where both domains are reset and the block must work. Then three
+       captures straight from functional mode, with ``test_mode`` raised at
+       three phases against ``fabric_clk``, each followed by the same return
+       to functional mode.
      - R6 (in part)
    * - ``+test=slices``
      - Slice 3 filled behind a missed load with lane 3 held, slice 3
@@ -257,8 +272,9 @@ the bench or the model (a payload bit, a wakeup one cycle late, a missing
 discard, an inverted select order, a six-cycle bound of four, a lost
 observation, a miscount, an age order expected in reverse, enable bits
 compared with the wrong CTRL field, ``disp_ready`` expected high in capture,
-a load tag reader expected one cycle late and others) and expects the named
-run to fail. ``--build`` chooses the build folder as for ``tb/run_bench.py``.
+a load tag reader expected one cycle late, a shift lead-in of three edges,
+three capture pulses expected and others) and expects the named
+run to fail. ``--build`` and ``--jobs`` act as for ``tb/run_bench.py``.
 
 Readings of the interface
 -------------------------
@@ -280,36 +296,123 @@ The testbench takes the following readings where the *Interface* leaves room.
 * After a scan episode every scan flop holds pattern data, so the testbench
   resets the core and fabric domains before it judges any output again.
   Nothing is judged while ``test_mode`` is high, except ``disp_ready`` in the
-  first capture.
+  first capture and the bus response in a capture entered from functional
+  mode.
 * In capture the core receives two clock pulses, so a core reset released
   in capture leaves ``disp_ready`` low until functional mode returns.
+* When capture is entered straight from functional mode, the fabric clock
+  runs on for a few cycles while its controller synchronizes ``test_mode``.
+  The testbench takes every change of the bus response after the first pause
+  as a capture pulse.
 
 Known misses and limits
 -----------------------
 
-``+test=scan_modes +seed=5 +direct_shift`` fails. It raises ``test_mode`` and
-``scan_en`` together from functional mode at one phase, and the design's own
-assertion reports that ``scan_en`` fell in mid-rotation (phase 100000) after
-3 + 6N edges. At that phase the lead-in is four ``tck`` edges where the
-*Interface* (section Test, Scan) states three, and the *Specification*
-(section Shift staggering) states a fixed count of eight edges, so the two
-documents and the design disagree. The run is kept in ``tb/run_bench.py`` as
-a listed miss and is not in the sign-off list, so that the other runs still
-gate every change. With ``test_mode`` raised four ``tck`` cycles before
-``scan_en`` the lead-in was three edges at all four phases tried.
+No run is listed as a known miss. ``tb/run_bench.py`` keeps a list for runs
+that fail on the current design, which it runs after the others and reports
+as ``MISS``.
 
 The following are not checked by this testbench.
 
 * The 32-bit counters are never brought near their wrap at 2^32, and their
   high bits never toggle in a run of this length.
-* The shift phase register and the two controllers' ``tck_selected`` outputs
-  act only on which clock group a ``tck`` edge reaches in shift. In the RTL
-  no port shows this, because ``scan_out`` is zero and the chains do not
-  exist yet. The design's own assertion on the end of a rotation is the only
-  check, and it is removed in synthesis.
+* The shift phase register, its lead-in count and the two controllers'
+  ``tck_selected`` outputs act only on which clock group a ``tck`` edge
+  reaches in shift. In the RTL no port shows this, because ``scan_out`` is
+  zero and the chains do not exist yet. The design's own assertions on the
+  lead-in and on the end of a rotation are the only checks, and they are
+  removed in synthesis and in the mutant check.
 * Bench case 13 of the *Replay Model* (a woken consumer held off its port
   through the shadow by older ready ALU operations) has no directed
   sequence. Only the shadow sequences and random traffic reach it.
-* The number of capture pulses on the fabric root is not observed. An AHB
-  transfer would have to meet one of the two pulses, whose timing the
-  *Interface* does not give.
+* The capture pulses on the core root are bounded only from above. With a
+  core reset released in capture, ``disp_ready`` rises only after enough
+  pulses for the reset synchronizer and the configuration settle count to
+  finish, and no core output changes at every edge while the core is in
+  reset. The fabric root's two pulses are counted only in a capture entered
+  from functional mode, because after a shift the bus state in a stitched
+  netlist is scan data.
+
+Mutants
+-------
+
+The mutant check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic, and runs every sign-off run on each. A mutant
+is caught when a run fails or hangs, and the bars are 85% of the first 30
+and 70% of the other 20. The draw follows the text of the RTL, so the two
+rows below are not the same set of mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - RTL and testbench
+     - All modules
+     - Control logic
+   * - three-edge lead-in, testbench without the capture pulse check (run
+       r06)
+     - 25 of 30 (83.3%)
+     - not recorded
+   * - six-edge lead-in, this testbench
+       (``signoff run signoff/shikra_iq.toml --only bench,coverage,mutants``)
+     - 26 of 30 (86.7%)
+     - 20 of 20
+
+In the second run one further mutant, of the configuration settle count, was
+proved equivalent and replaced by the check. The capture pulse check of
+``+test=scan_modes`` catches the mutant that inverts bit 0 of the fabric
+controller's step count at its increment, which leaves the fabric root
+without capture pulses. Four mutants survive, and none of them can be caught
+by a run that passes on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Reason
+   * - Bit 28 of the REPLAY counter's adder (``iq_counters``) stuck at 0
+     - The bit differs only once 2^28 misses have been applied. At two
+       misses per cycle this takes at least 2^27 core cycles (158 ms at
+       850 MHz), and the counters can be neither written nor preset.
+   * - The fabric controller's ``tck_selected`` stuck at 1 where it enters
+       the phase register (``shikra_iq``)
+     - The phase register then waits for the core controller alone. The two
+       differ only at a rising ``tck`` edge at which the lead-in has ended
+       and the core root runs on ``tck`` but the fabric root does not, which
+       is the condition of the design's own assertion (roots not on ``tck``
+       at the end of the shift lead-in). Under the clocks that the
+       *Interface* (section Test, Scan) requires for entry into shift, the
+       fabric controller selects ``tck`` before the lead-in ends. A run that
+       showed the mutant would therefore fail on the design too. The
+       clocking unit test in ``tests/periphery`` stops each functional clock
+       in turn and expects that assertion.
+   * - Bit 5 of the phase register's next value stuck at 1 while the phase
+       is zero (``iq_shift_phase``)
+     - The always-on and fabric group is clocked as soon as both roots run
+       on ``tck``, before the lead-in ends, and the rotation then runs ahead
+       of the count. The phase register only chooses which group a ``tck``
+       edge reaches. In the RTL no port shows this, because the chains do
+       not exist and ``scan_out`` is zero, and in a stitched netlist the
+       same ports carry scan data in shift. The design's assertion on the
+       end of a rotation reports it, but the mutant check removes
+       assertions. The clocking unit test in ``tests/periphery`` fails on
+       this change made by hand to a copy of the module (group 0 first on
+       ``tck`` edge 4 instead of 7) in the four-state simulator. The
+       sign-off command does not run that test.
+   * - ``~pipeline_live`` stuck at 1 in ``queue_empty`` (``iq_core``)
+     - The BIST drain then ignores micro-ops between grant and port. An
+       ALU-class micro-op broadcasts in the cycle after its grant and its
+       history record stays valid for six cycles, and a speculative micro-op
+       keeps its entry, so only a load selected with an empty vector is
+       left uncounted. Its entry is freed at the end of the cycle after its
+       select, and its speculative broadcast enters the delay line only after it has
+       left its port. In its SRAM-read and port cycles March C- may start
+       several cycles before the design would start it. The load's payload
+       has already been read, so the load reaches its port unchanged, and
+       the first March C- element only writes. The only effect is that done
+       and ``disp_ready`` return earlier, and the *Interface* (section Test,
+       TAP) does not give that time to the cycle.
+
+The reasons above come from reading the RTL. Beyond the mutant check, only
+the phase register mutant was simulated, in the clocking unit test.

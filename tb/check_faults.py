@@ -71,6 +71,12 @@ FAULTS = [
     ("load_tag_reader_one_cycle_later", "tb/shikra_iq_tb.sv",
      "y.select_cycle[0] != start + 7)",
      "y.select_cycle[0] != start + 8)", "+test=replay +seed=9"),
+    ("shift_lead_in_three_edges", "tb/shikra_iq_tb.sv",
+     "while (edges < 6 + 6 * rotations) begin",
+     "while (edges < 3 + 6 * rotations) begin", "+test=scan_modes +seed=5"),
+    ("capture_expects_three_pulses", "tb/shikra_iq_tb.sv",
+     "else if (pulses != 2 ||",
+     "else if (pulses != 3 ||", "+test=scan_modes +seed=5"),
 ]
 
 
@@ -78,6 +84,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("only", nargs="?", help="run only the fault of this name")
     parser.add_argument("--build", default="build/bench", help="build folder under the project root")
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     only = arguments.only
     files, includes, _ = run_bench.design_files()
@@ -106,7 +113,7 @@ def main():
             shutil.copytree(reference, os.path.join(folder, "obj"))
         saved = run_bench.BENCH_FILES
         run_bench.BENCH_FILES = copies
-        binary = run_bench.build(files, includes, folder, 4)
+        binary = run_bench.build(files, includes, folder, arguments.jobs)
         run_bench.BENCH_FILES = saved
         _, passed, _, _, first_error = run_bench.run(binary, plusargs, folder, 120)
         print("%-32s %s  %s" % (name, "missed" if passed else "caught", first_error))

@@ -30,9 +30,7 @@ RUNS = [
 ]
 
 # runs that fail on the current design and are listed as misses in the verification document
-KNOWN_MISSES = [
-    "+test=scan_modes +seed=5 +direct_shift",
-]
+KNOWN_MISSES = []
 
 FAILURE = re.compile(r"BENCH FAIL|%Error|Assertion failed|\$error|Segmentation|core dumped")
 

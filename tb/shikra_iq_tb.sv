@@ -1511,9 +1511,9 @@ module shikra_iq_tb;
     end
     scan_en = 1;
 
-    // three lead-in edges, then one group per edge
+    // six lead-in edges, then one group per edge
     for (int pass = 0; pass < 2; pass++) begin
-      while (edges < 3 + 6 * rotations) begin
+      while (edges < 6 + 6 * rotations) begin
         @(posedge tck);
         edges++;
         @(negedge tck);
@@ -1544,8 +1544,12 @@ module shikra_iq_tb;
       end
     end
 
-    // functional mode, then reset of both domains, because every scan flop holds pattern data
     @(negedge tck);
+    leave_test_mode();
+  endtask
+
+  // functional mode, then reset of both domains, because every scan flop holds pattern data
+  task automatic leave_test_mode();
     test_mode = 0;
     scan_in = '0;
     cycles(4);
@@ -1561,6 +1565,55 @@ module shikra_iq_tb;
     ahb_expect(CTRL, 32'hF1);
     expect_enables(32'hF1, "after a scan episode");
     expect_counters("after a scan episode");
+  endtask
+
+  // A counter read held on the bus while the core is in reset gets the
+  // two-cycle ERROR response again and again, so ahb_hreadyout changes at every
+  // edge of the fabric root and the bench can count the capture pulses.
+  task automatic capture_pulses(real skew);
+    logic previous;
+    int changed[$];
+    int pulses = 0;
+    string seen = "";
+    drain();
+    @(negedge fabric_clk);
+    scan_active = 1;
+    core_rst_n = 0;
+    repeat (8) @(negedge fabric_clk);
+
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 0;
+    ahb_haddr = ISSUE_BASE;
+    repeat (2) @(negedge fabric_clk);
+    previous = ahb_hreadyout;
+    for (int n = 0; n < 44; n++) begin
+      if (n == 4) begin
+        #(skew);
+        test_mode = 1;
+      end
+      @(negedge fabric_clk);
+      if (ahb_hresp !== 1'b1) model.fail($sformatf("capture from functional mode: hresp %b, expected ERROR", ahb_hresp));
+      if (ahb_hreadyout !== previous) changed.push_back(n);
+      previous = ahb_hreadyout;
+    end
+
+    // the first run of consecutive changes is the functional clock, every later change a capture pulse
+    foreach (changed[i]) begin
+      if (i > 0 && (pulses > 0 || changed[i] != changed[i - 1] + 1)) pulses++;
+      seen = {seen, $sformatf(" %0d", changed[i])};
+    end
+    $display("capture: skew %0.1f ns, test_mode raised in cycle 4, fabric response changed in cycles%s", skew, seen);
+    if (changed.size() == 0 || changed[0] != 0)
+      model.fail("capture from functional mode: the fabric domain did not answer before test_mode rose");
+    else if (pulses != 2 || changed[$] != changed[$ - 1] + 1)
+      model.fail($sformatf("capture from functional mode, skew %0.1f ns: %0d fabric pulses after the clock stopped, expected 2 in consecutive cycles",
+                           skew, pulses));
+
+    @(negedge fabric_clk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    leave_test_mode();
   endtask
 
   task automatic test_scan_modes();
@@ -1581,14 +1634,22 @@ module shikra_iq_tb;
     end
 
     // shift, capture, shift, with the functional clocks at several phases to tck
-    if ($test$plusargs("direct_shift")) scan_episode(2, 0.0, 1);
+    scan_episode(2, 0.0, 1);
     scan_episode(2, 0.0);
     test_skew = 0.8;
     scan_episode(3, 1.1);
     test_skew = 1.9;
     scan_episode(1, 0.3);
+    scan_episode(1, 0.7, 1);
     test_skew = 0.5;
     scan_episode(4, 2.2);
+    test_skew = 1.3;
+    scan_episode(2, 1.6, 1);
+
+    // capture straight from functional mode
+    capture_pulses(0.0);
+    capture_pulses(0.9);
+    capture_pulses(1.7);
 
     // the block works afterwards
     random_traffic(800, 150);
