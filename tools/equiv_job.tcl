@@ -1,11 +1,22 @@
-# usage: tclsh tools/equiv_job.tcl WORK_DIR NETLIST REMOVED_PORTS THREADS LIBERTY..
-lassign $argv work netlist removed threads
-set liberty [lrange $argv 4 end]
+# usage: tclsh tools/equiv_job.tcl WORK_DIR NETLIST REMOVED_PORTS CLOCK_SELECTS THREADS LIBERTY..
+lassign $argv work netlist removed selects threads
+set liberty [lrange $argv 5 end]
+
+proc read_file {path} {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  return $text
+}
+
+proc write_file {path text} {
+  set out [open $path w]
+  puts -nonewline $out $text
+  close $out
+}
 
 # netlist copy, the removed outputs left as plain wires
-set in [open $netlist]
-set text [read $in]
-close $in
+set text [read_file $netlist]
 if {![regexp -indices {module\s+shikra_iq\s*\(([^;]*)\);} $text -> header]} {
   error "$netlist: no module shikra_iq"
 }
@@ -18,16 +29,61 @@ foreach port $removed {
 }
 set ports [string trimright $ports " \n,"]
 set text [string replace $text {*}$header $ports]
-set out [open $work/in/net.v w]
-puts -nonewline $out $text
-close $out
+
+# clock selects as boxes
+# The checker takes a library clock gate for an enable only where its clock
+# reaches it through buffers, inverters and gates, which the OR of each root's
+# clock select breaks. Each select becomes a box, compared at its pins, in the
+# reference, the netlist and the hints, and its output is a clock of the job.
+proc box_select {text instance cell_name where} {
+  regsub -all {[][\\.$()*+?{}^|]} "\\$instance " {\\&} name
+  set found [regexp -all -inline "(\[A-Za-z_\]\\w*)\\s+$name" $text]
+  if {[llength $found] != 2} { error "$where: [expr {[llength $found] / 2}] instances $instance" }
+  set master [lindex $found 1]
+  regsub "\[A-Za-z_\]\\w*(\\s+$name)" $text "$cell_name\\1" text
+  return [list $text $master]
+}
+
+set reference $work/in/ref.v
+set golden [read_file $reference]
+foreach instance $selects {
+  lassign [box_select $golden $instance clock_select $reference] golden master
+  lassign [box_select $text $instance clock_select $netlist] text net_master
+  if {$master ne $net_master} {
+    error "$instance is $master in the reference and $net_master in $netlist"
+  }
+}
+write_file $reference $golden
+write_file $work/in/net.v $text
+
+foreach stage [glob -nocomplain $work/in/hints/*.v] {
+  set stage_text [read_file $stage]
+  foreach instance $selects {
+    if {[string first "\\$instance " $stage_text] >= 0} {
+      set stage_text [lindex [box_select $stage_text $instance clock_select $stage] 0]
+    }
+  }
+  write_file $stage $stage_text
+}
+
+write_file $work/in/clock_select.lib [join {
+  "library(clock_select) \{"
+  "  delay_model : table_lookup;"
+  "  time_unit : \"1ps\";"
+  "  capacitive_load_unit (1, ff);"
+  "  cell(clock_select) \{"
+  "    is_macro_cell : true;"
+  "    dont_use : true;"
+  "    pin(A) \{ direction : input; \}"
+  "    pin(B) \{ direction : input; \}"
+  "    pin(Y) \{ direction : output; \}"
+  "  \}"
+  "\}"
+  ""
+} "\n"]
 
 # job from its template
-set in [open [file dirname [info script]]/equiv_job.yaml]
-set job [read $in]
-close $in
-set quoted [lmap file $liberty { format '%s' $file }]
+set job [read_file [file dirname [info script]]/equiv_job.yaml]
+set quoted [lmap file [concat $liberty in/clock_select.lib] { format '%s' $file }]
 set job [string map [list @LIBERTY@ [join $quoted ", "] @THREADS@ $threads] $job]
-set out [open $work/job.yaml w]
-puts -nonewline $out $job
-close $out
+write_file $work/job.yaml $job

@@ -40,30 +40,33 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@cat $(SYNTH_DIR)/reports/summary.txt
 
 # equivalence of a netlist with the RTL, in functional mode, without the scan outputs
-# $(1): folder under build/synth, $(2): variable that names the netlist
+# $(1): folder under EQUIV_DIR, $(2): variable that names the netlist
+EQUIV_DIR := $(SYNTH_DIR)
+CLOCK_SELECTS := u_core_clock_control.u_clock_or u_fabric_clock_control.u_clock_or
+
 define equivalence
-$(SYNTH_DIR)/$(1)/inputs.sha256: $(SYNTH_NETLIST) $($(2)) FORCE
+$(EQUIV_DIR)/$(1)/inputs.sha256: $(SYNTH_NETLIST) $($(2)) FORCE
 	@test -n "$$($(2))" || { echo "$(2) must name the netlist to prove" >&2; exit 1; }
 	$$(call stamp,$$@,$(EQUIV) --version,tools/equiv_job.tcl tools/equiv_job.yaml $$($(2)) $(SYNTH_NETLIST) $(RTL_FILES))
 
-$(SYNTH_DIR)/$(1)/passed: $(SYNTH_DIR)/$(1)/inputs.sha256
-	@echo "equivalence of $$($(2)) with the RTL: $(SYNTH_DIR)/$(1)/run.log"
-	@rm -rf $(SYNTH_DIR)/$(1)/in $(SYNTH_DIR)/$(1)/job.yaml $$@
-	@mkdir -p $(SYNTH_DIR)/$(1)/in
+$(EQUIV_DIR)/$(1)/passed: $(EQUIV_DIR)/$(1)/inputs.sha256
+	@echo "equivalence of $$($(2)) with the RTL: $(EQUIV_DIR)/$(1)/run.log"
+	@rm -rf $(EQUIV_DIR)/$(1)/in $(EQUIV_DIR)/$(1)/job.yaml $$@
+	@mkdir -p $(EQUIV_DIR)/$(1)/in
 	@$(SYNTH) ref --top shikra_iq $(addprefix --lib ,$(SS_LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-	  --findings $(SYNTH_DIR)/$(1)/in/findings.txt -o $(SYNTH_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(SYNTH_DIR)/$(1)/ref.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/$(1)/ref.log; exit 1; }
-	@cp -r $(SYNTH_DIR)/hints $(SYNTH_DIR)/$(1)/in/hints
-	@tclsh tools/equiv_job.tcl $(SYNTH_DIR)/$(1) $$($(2)) "$(SCAN_OUTPUTS)" $(TOOL_THREADS) $(SS_LIBERTY)
-	@cd $$$$(realpath $(SYNTH_DIR)/$(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	  --findings $(EQUIV_DIR)/$(1)/in/findings.txt -o $(EQUIV_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
+	@cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/$(1)/in/hints
+	@tclsh tools/equiv_job.tcl $(EQUIV_DIR)/$(1) $$($(2)) "$(SCAN_OUTPUTS)" "$(CLOCK_SELECTS)" $(TOOL_THREADS) $(SS_LIBERTY)
+	@cd $$$$(realpath $(EQUIV_DIR)/$(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$$$?; \
 	  tail -2 run.log; test $$$$status -eq 0 || { echo "$(1): $(EQUIV) exit $$$$status, $$$$(grep -o 'Verdict: [^;]*' run.log | tail -1)" >&2; exit 1; }
 	@touch $$@
 endef
 
 # the scan-stitched netlist of the placement stage, set by the flow
 $(eval $(call equivalence,equiv,PLACED_NETLIST))
-equiv: $(SYNTH_DIR)/equiv/passed
+equiv: $(EQUIV_DIR)/equiv/passed
 
 # the synthesized netlist
 $(eval $(call equivalence,equiv_synth,SYNTH_NETLIST))
-equiv-synth: $(SYNTH_DIR)/equiv_synth/passed
+equiv-synth: $(EQUIV_DIR)/equiv_synth/passed
