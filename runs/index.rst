@@ -79,3 +79,23 @@ fill.
      - 0 (routing and drc PASS)
      - 78,419
      - 11,342.7
+   * - :doc:`r07_equivalence`
+     - 16 entries (6635d35)
+     - placement; equivalence with the RTL passes
+     - -11.3 (placement)
+     - -23.1 (placement)
+     - not timed
+     - n/a
+     - n/a
+     - 76,944
+     - 11,127.1
+   * - :doc:`r09_macro_orientation`
+     - 16 entries
+     - final (no GDS, no sign-off)
+     - -27.7 at placement, ideal clocks (unchanged flow -50.6); +1.7 final
+     - -132.8 at placement (unchanged flow -598.6); 0 final
+     - +1.8 / -0.5 (final)
+     - 0
+     - 0
+     - 78,803
+     - 11,378.2
