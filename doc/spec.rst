@@ -826,13 +826,88 @@ tracks (48 nm pitch) per pin.
 Power grid
 ----------
 
-Signals use M1 to M7, and M8 and M9 carry power only. Straps on M8 and M9 run
-over the M1 and M2 rails of the standard-cell rows and are joined to them by
-via stacks. VDD and VSS bumps lie in a checkerboard on a 50 um grid over the
-block. M9 straps run in VDD and VSS pairs under each bump column, so each
-bump lands on a strap of its net. The SRAMs have their supply pins on M4, and
-a macro grid over each SRAM joins those pins to the core grid through via
-stacks.
+Signals use M1 to M7, and M8 and M9 carry power only. The standard-cell rows
+have their VDD and VSS rails on M1 and M2 (0.018 um), alternating every
+0.27 um. Above the rails the grid has straps on M8 and M9 alone, and the rails
+and the SRAM pins reach them through via stacks, so M3 to M7 hold no supply
+shape but the stacks. M8 straps run vertically, across the rails, and M9
+straps horizontally, against the routing directions of both layers, which
+the router does not use. VDD and VSS bumps (20 um pads) lie in a checkerboard
+on a 50 um grid centred on the die, with VDD at the centre, five of VDD and
+four of VSS over this block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Supply shapes
+   * - M1, M2
+     - rails of every row, 0.018 um
+   * - M3 to M7
+     - via stacks only, two cuts wide from a rail and four from an SRAM pin,
+       at a cut pitch of 0.114 um
+   * - M8
+     - vertical straps 1.2 um wide, VDD and VSS alternating every 2.2 um
+       (4.4 um pitch for each net), the full height of the die
+   * - M9
+     - horizontal straps 1.5 um wide, VDD and VSS alternating every 2.5 um
+       (5.0 um pitch for each net), the full width of the die
+
+Every rail stacks straight up to each M8 strap of its net that crosses it,
+which is every 4.4 um along the rail, and each crossing of an M8 and an M9
+strap of one net carries an array of 13 by 10 V8 cuts. The straps of both
+layers are placed so that a VDD strap lies a quarter pitch before the die
+centre, so four M9 straps of its net lie under each bump pad. Each SRAM has
+eleven supply pins of each net on M4, horizontal bars 5.888 um long, and every
+pin stacks up to each M8 strap of its net that crosses it. A strap of width w
+at pitch p always crosses such a bar in full when w + p is at most the bar's
+length, and 1.2 + 4.4 = 5.6 um meets this. The SRAM grid keeps a margin of
+only 0.2 um, because the slice 1 and slice 2 ALU copies stand back to back
+and a stack inside a neighbour's margin is dropped.
+
+The rule deck sets the spacings. An M8 or M9 shape with an edge of 1 um or
+more needs 1.0 um to the next shape on its layer, so straps of a supply layer
+cannot follow rails that alternate nets every 0.27 um, and every strap pair
+is spaced exactly 1.0 um. The deck also limits M5 to 0.48 um across its
+routing direction, which allows four cuts in one stack at the 0.114 um pitch
+that V6 to V8 need for their spacing.
+
+The sizes follow from the current at the functional peak. At the power of the
+last whole sign-off run (37.3 mW at 0.7 V, run r06) the block draws 53.3 mA,
+and 66.6 mA at 1.25 times that. The eight SRAMs at 1.2 mW each take 13.7 mA
+of it, so the cells draw 2.4 uA per um² of core at 1.25 times the power.
+
+.. list-table:: Currents at 1.25 times the functional peak
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Element
+     - Current
+     - Basis
+   * - VDD bump
+     - 13.3 mA
+     - five bumps
+   * - VSS bump
+     - 16.7 mA
+     - four bumps
+   * - M9 strap leaving a VSS pad
+     - 2.1 mA
+     - four straps under the pad, both directions
+   * - rail stack
+     - 3 uA
+     - 4.4 um of rail and half of each of its two rows
+   * - SRAM pin stack
+     - 0.19 mA
+     - 2.14 mA per SRAM over eleven pins, one strap crossing
+
+A rail stack of two cuts a level (37 ohm) drops 0.1 mV, and the rail between
+two stacks less still, so the two cuts are set by the deck's minimum metal
+area on M4 and M5, which one cut does not reach, rather than by current. An
+SRAM pin stack of four cuts a level (10 ohm) drops 1.9 mV, 0.28% of the
+supply, and two cuts would double that. The rest of the drop lies in the
+straps between the bumps (0.4 ohm a square on M8 and M9) and is found by the
+static analysis. Run r08 gives the measured drop.
 
 Budgets
 -------

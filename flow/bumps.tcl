@@ -23,8 +23,8 @@ for {set i -$reach_x} {$i <= $reach_x} {incr i} {
   }
 }
 
-# Each bump feeds every strap of its net under its pad, at points along the strap over the
-# pad's height, because a single point per bump overstates the drop on the thin top metal.
+# Each bump feeds every strap of its net that crosses its whole pad, at points along the strap
+# over the pad, because a single point per bump overstates the drop on the thin top metal.
 set half [expr {$bump_pad / 2.0}]
 foreach net {VDD VSS} {
   set points($net) {}
@@ -34,7 +34,8 @@ foreach net {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $top_layer} {
         continue
       }
-      lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
   set straps [lsort -unique $straps]
@@ -45,13 +46,20 @@ foreach net {VDD VSS} {
     }
     set found 0
     foreach strap $straps {
-      lassign $strap x0 x1
-      if {$x0 < $x - $half || $x1 > $x + $half} {
+      lassign $strap x0 y0 x1 y1
+      set across [expr {$x1 - $x0 > $y1 - $y0}]
+      if {$across && ($y0 < $y - $half || $y1 > $y + $half || $x0 > $x - $half || $x1 < $x + $half)} {
         continue
       }
-      set centre [expr {($x0 + $x1) / 2.0}]
-      for {set dy -$half} {$dy <= $half + 1e-6} {set dy [expr {$dy + $bump_feed_step}]} {
-        lappend points($net) [format {["%s", %.3f, %.3f]} $top_layer $centre [expr {$y + $dy}]]
+      if {!$across && ($x0 < $x - $half || $x1 > $x + $half || $y0 > $y - $half || $y1 < $y + $half)} {
+        continue
+      }
+      for {set step -$half} {$step <= $half + 1e-6} {set step [expr {$step + $bump_feed_step}]} {
+        if {$across} {
+          lappend points($net) [format {["%s", %.3f, %.3f]} $top_layer [expr {$x + $step}] [expr {($y0 + $y1) / 2.0}]]
+        } else {
+          lappend points($net) [format {["%s", %.3f, %.3f]} $top_layer [expr {($x0 + $x1) / 2.0}] [expr {$y + $step}]]
+        }
       }
       incr found
     }

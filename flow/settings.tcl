@@ -40,15 +40,14 @@ set supply_layers {M8 M9}
 
 # power grid
 set rail_width 0.018
-set stack_columns 2
-set m7_strap_width 0.544
-set m7_strap_pitch 10.0
-set m8_strap_width 1.6
-set m8_strap_rows 20
-set strap_width 1.5
-set strap_pitch 5.0
-set sram_strap_width 0.408
-set sram_strap_pitch 1.536
+set m8_strap_width 1.2
+set m8_strap_pitch 4.4
+set m9_strap_width 1.5
+set m9_strap_pitch 5.0
+set stack_cut_pitch 0.114
+set rail_stack_columns 2
+set sram_stack_columns 4
+set sram_grid_halo 0.2
 set bump_pitch 50.0
 set bump_pad 20.0
 set bump_feed_step 2.0

@@ -8,6 +8,7 @@ set target_chains 16
 set target_balance 0.02
 set target_signal_top M7
 set target_supply_layers {M8 M9}
+set target_stack_width 1.0
 
 read_lef $tech_lef
 foreach tag $vt_tags {
@@ -400,6 +401,122 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $layer_faults] == 0}] "routing layers" \
   "signals $signal_layers, clocks $clock_layers, supply $supply_layers; [llength $layer_faults] faults [lrange $layer_faults 0 2]"
+
+# power layers: above the rails, supply nets cross M3 to M7 only as via stacks, each from a rail
+# (M2) or an sram supply pin up to the first supply layer and no wider than the limit on any layer
+# between; the small patches that the grid generator adds to a stack for minimum area count as
+# part of it
+proc layer_level {layer} {
+  if {![regexp {^M([0-9])$} [$layer getName] -> level]} {
+    return 0
+  }
+  return $level
+}
+
+# bottom level of a via, and the widest metal of the via on its bottom and on its top layer
+proc via_metal {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  set low [layer_level [$via getBottomLayer]]
+  set extent(bottom) 0
+  set extent(top) 0
+  foreach shape [$via getBoxes] {
+    set level [layer_level [$shape getTechLayer]]
+    if {$level == 0} {
+      continue
+    }
+    set side [expr {$level == $low ? "bottom" : "top"}]
+    set extent($side) [expr {max($extent($side), [$shape getDX], [$shape getDY])}]
+  }
+  return [list $low $extent(bottom) $extent(top)]
+}
+
+set stack_limit [expr {round($target_stack_width * $dbu)}]
+set first_supply [string range [lindex $target_supply_layers 0] 1 end]
+set stack_bases {2}
+foreach macro $macros {
+  foreach mterm [[$macro getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        lappend stack_bases [layer_level [$geometry getTechLayer]]
+      }
+    }
+  }
+}
+set stack_bases [lsort -unique -integer $stack_bases]
+set grid_faults {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    lappend grid_faults "[$net getName] has routed wires"
+  }
+  set levels [dict create]
+  set patches {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set metal [via_metal $box]
+        set low [lindex $metal 0]
+        if {$low >= 2 && $low <= $top} {
+          dict lappend levels [$box getViaXY] $metal
+        }
+        continue
+      }
+      set level [layer_level [$box getTechLayer]]
+      if {$level < 3 || $level > $top} {
+        continue
+      }
+      if {[$box getWireShapeType] eq "DRCFILL" && max([$box getDX], [$box getDY]) <= $stack_limit} {
+        lappend patches $box
+      } else {
+        lappend grid_faults [format "%s %s shape at %.2f %.2f" [$net getName] [[$box getTechLayer] getName] [microns [$box xMin]] [microns [$box yMin]]]
+      }
+    }
+  }
+  foreach {place vias} $levels {
+    lassign $place x y
+    set found [lsort -unique -integer [lmap metal $vias {lindex $metal 0}]]
+    set base [lindex $found 0]
+    if {$base ni $stack_bases || [lindex $found end] != $first_supply - 1 || [llength $found] != $first_supply - $base} {
+      lappend grid_faults [format "%s stack at %.2f %.2f joins M%d to M%d" [$net getName] [microns $x] [microns $y] $base [expr {[lindex $found end] + 1}]]
+      continue
+    }
+    set widest 0
+    foreach metal $vias {
+      lassign $metal low bottom top_extent
+      if {$low > $base} {
+        set widest [expr {max($widest, $bottom)}]
+      }
+      if {$low < $top} {
+        set widest [expr {max($widest, $top_extent)}]
+      }
+    }
+    if {$widest > $stack_limit} {
+      lappend grid_faults [format "%s stack %.2f um wide at %.2f %.2f" [$net getName] [microns $widest] [microns $x] [microns $y]]
+    }
+    incr stacks($base)
+  }
+  foreach box $patches {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $levels "$x $y"]} {
+      lappend grid_faults [format "%s %s patch away from a stack at %.2f %.2f" [$net getName] [[$box getTechLayer] getName] [microns $x] [microns $y]]
+    }
+  }
+}
+set counts {}
+foreach base $stack_bases {
+  lappend counts "[expr {[info exists stacks($base)] ? $stacks($base) : 0}] from M$base"
+}
+verdict [expr {[llength $grid_faults] == 0 && [info exists stacks(2)]}] "power layers" \
+  "[llength $grid_faults] supply shapes on M3 to $target_signal_top other than via stacks; stacks [join $counts {, }] [lrange $grid_faults 0 2]"
 
 if {$failures > 0} {
   puts "floorplan check: $failures failed"

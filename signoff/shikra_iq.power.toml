@@ -1,5 +1,5 @@
 # Generated from the floorplan by flow/bumps.tcl (build/flow/results/power_sources.toml).
 # Copy it again whenever the outline changes.
 [power]
-sources.VDD = [["M9", 26.856, 9.255], ["M9", 26.856, 11.255], ["M9", 26.856, 13.255], ["M9", 26.856, 15.255], ["M9", 26.856, 17.255], ["M9", 26.856, 19.255], ["M9", 26.856, 21.255], ["M9", 26.856, 23.255], ["M9", 26.856, 25.255], ["M9", 26.856, 27.255], ["M9", 26.856, 29.255], ["M9", 31.856, 9.255], ["M9", 31.856, 11.255], ["M9", 31.856, 13.255], ["M9", 31.856, 15.255], ["M9", 31.856, 17.255], ["M9", 31.856, 19.255], ["M9", 31.856, 21.255], ["M9", 31.856, 23.255], ["M9", 31.856, 25.255], ["M9", 31.856, 27.255], ["M9", 31.856, 29.255], ["M9", 36.856, 9.255], ["M9", 36.856, 11.255], ["M9", 36.856, 13.255], ["M9", 36.856, 15.255], ["M9", 36.856, 17.255], ["M9", 36.856, 19.255], ["M9", 36.856, 21.255], ["M9", 36.856, 23.255], ["M9", 36.856, 25.255], ["M9", 36.856, 27.255], ["M9", 36.856, 29.255], ["M9", 41.856, 9.255], ["M9", 41.856, 11.255], ["M9", 41.856, 13.255], ["M9", 41.856, 15.255], ["M9", 41.856, 17.255], ["M9", 41.856, 19.255], ["M9", 41.856, 21.255], ["M9", 41.856, 23.255], ["M9", 41.856, 25.255], ["M9", 41.856, 27.255], ["M9", 41.856, 29.255], ["M9", 26.856, 109.255], ["M9", 26.856, 111.255], ["M9", 26.856, 113.255], ["M9", 26.856, 115.255], ["M9", 26.856, 117.255], ["M9", 26.856, 119.255], ["M9", 26.856, 121.255], ["M9", 26.856, 123.255], ["M9", 26.856, 125.255], ["M9", 26.856, 127.255], ["M9", 26.856, 129.255], ["M9", 31.856, 109.255], ["M9", 31.856, 111.255], ["M9", 31.856, 113.255], ["M9", 31.856, 115.255], ["M9", 31.856, 117.255], ["M9", 31.856, 119.255], ["M9", 31.856, 121.255], ["M9", 31.856, 123.255], ["M9", 31.856, 125.255], ["M9", 31.856, 127.255], ["M9", 31.856, 129.255], ["M9", 36.856, 109.255], ["M9", 36.856, 111.255], ["M9", 36.856, 113.255], ["M9", 36.856, 115.255], ["M9", 36.856, 117.255], ["M9", 36.856, 119.255], ["M9", 36.856, 121.255], ["M9", 36.856, 123.255], ["M9", 36.856, 125.255], ["M9", 36.856, 127.255], ["M9", 36.856, 129.255], ["M9", 41.856, 109.255], ["M9", 41.856, 111.255], ["M9", 41.856, 113.255], ["M9", 41.856, 115.255], ["M9", 41.856, 117.255], ["M9", 41.856, 119.255], ["M9", 41.856, 121.255], ["M9", 41.856, 123.255], ["M9", 41.856, 125.255], ["M9", 41.856, 127.255], ["M9", 41.856, 129.255], ["M9", 76.856, 59.255], ["M9", 76.856, 61.255], ["M9", 76.856, 63.255], ["M9", 76.856, 65.255], ["M9", 76.856, 67.255], ["M9", 76.856, 69.255], ["M9", 76.856, 71.255], ["M9", 76.856, 73.255], ["M9", 76.856, 75.255], ["M9", 76.856, 77.255], ["M9", 76.856, 79.255], ["M9", 81.856, 59.255], ["M9", 81.856, 61.255], ["M9", 81.856, 63.255], ["M9", 81.856, 65.255], ["M9", 81.856, 67.255], ["M9", 81.856, 69.255], ["M9", 81.856, 71.255], ["M9", 81.856, 73.255], ["M9", 81.856, 75.255], ["M9", 81.856, 77.255], ["M9", 81.856, 79.255], ["M9", 86.856, 59.255], ["M9", 86.856, 61.255], ["M9", 86.856, 63.255], ["M9", 86.856, 65.255], ["M9", 86.856, 67.255], ["M9", 86.856, 69.255], ["M9", 86.856, 71.255], ["M9", 86.856, 73.255], ["M9", 86.856, 75.255], ["M9", 86.856, 77.255], ["M9", 86.856, 79.255], ["M9", 91.856, 59.255], ["M9", 91.856, 61.255], ["M9", 91.856, 63.255], ["M9", 91.856, 65.255], ["M9", 91.856, 67.255], ["M9", 91.856, 69.255], ["M9", 91.856, 71.255], ["M9", 91.856, 73.255], ["M9", 91.856, 75.255], ["M9", 91.856, 77.255], ["M9", 91.856, 79.255], ["M9", 126.856, 9.255], ["M9", 126.856, 11.255], ["M9", 126.856, 13.255], ["M9", 126.856, 15.255], ["M9", 126.856, 17.255], ["M9", 126.856, 19.255], ["M9", 126.856, 21.255], ["M9", 126.856, 23.255], ["M9", 126.856, 25.255], ["M9", 126.856, 27.255], ["M9", 126.856, 29.255], ["M9", 131.856, 9.255], ["M9", 131.856, 11.255], ["M9", 131.856, 13.255], ["M9", 131.856, 15.255], ["M9", 131.856, 17.255], ["M9", 131.856, 19.255], ["M9", 131.856, 21.255], ["M9", 131.856, 23.255], ["M9", 131.856, 25.255], ["M9", 131.856, 27.255], ["M9", 131.856, 29.255], ["M9", 136.856, 9.255], ["M9", 136.856, 11.255], ["M9", 136.856, 13.255], ["M9", 136.856, 15.255], ["M9", 136.856, 17.255], ["M9", 136.856, 19.255], ["M9", 136.856, 21.255], ["M9", 136.856, 23.255], ["M9", 136.856, 25.255], ["M9", 136.856, 27.255], ["M9", 136.856, 29.255], ["M9", 141.856, 9.255], ["M9", 141.856, 11.255], ["M9", 141.856, 13.255], ["M9", 141.856, 15.255], ["M9", 141.856, 17.255], ["M9", 141.856, 19.255], ["M9", 141.856, 21.255], ["M9", 141.856, 23.255], ["M9", 141.856, 25.255], ["M9", 141.856, 27.255], ["M9", 141.856, 29.255], ["M9", 126.856, 109.255], ["M9", 126.856, 111.255], ["M9", 126.856, 113.255], ["M9", 126.856, 115.255], ["M9", 126.856, 117.255], ["M9", 126.856, 119.255], ["M9", 126.856, 121.255], ["M9", 126.856, 123.255], ["M9", 126.856, 125.255], ["M9", 126.856, 127.255], ["M9", 126.856, 129.255], ["M9", 131.856, 109.255], ["M9", 131.856, 111.255], ["M9", 131.856, 113.255], ["M9", 131.856, 115.255], ["M9", 131.856, 117.255], ["M9", 131.856, 119.255], ["M9", 131.856, 121.255], ["M9", 131.856, 123.255], ["M9", 131.856, 125.255], ["M9", 131.856, 127.255], ["M9", 131.856, 129.255], ["M9", 136.856, 109.255], ["M9", 136.856, 111.255], ["M9", 136.856, 113.255], ["M9", 136.856, 115.255], ["M9", 136.856, 117.255], ["M9", 136.856, 119.255], ["M9", 136.856, 121.255], ["M9", 136.856, 123.255], ["M9", 136.856, 125.255], ["M9", 136.856, 127.255], ["M9", 136.856, 129.255], ["M9", 141.856, 109.255], ["M9", 141.856, 111.255], ["M9", 141.856, 113.255], ["M9", 141.856, 115.255], ["M9", 141.856, 117.255], ["M9", 141.856, 119.255], ["M9", 141.856, 121.255], ["M9", 141.856, 123.255], ["M9", 141.856, 125.255], ["M9", 141.856, 127.255], ["M9", 141.856, 129.255]]
-sources.VSS = [["M9", 24.356, 59.255], ["M9", 24.356, 61.255], ["M9", 24.356, 63.255], ["M9", 24.356, 65.255], ["M9", 24.356, 67.255], ["M9", 24.356, 69.255], ["M9", 24.356, 71.255], ["M9", 24.356, 73.255], ["M9", 24.356, 75.255], ["M9", 24.356, 77.255], ["M9", 24.356, 79.255], ["M9", 29.356, 59.255], ["M9", 29.356, 61.255], ["M9", 29.356, 63.255], ["M9", 29.356, 65.255], ["M9", 29.356, 67.255], ["M9", 29.356, 69.255], ["M9", 29.356, 71.255], ["M9", 29.356, 73.255], ["M9", 29.356, 75.255], ["M9", 29.356, 77.255], ["M9", 29.356, 79.255], ["M9", 34.356, 59.255], ["M9", 34.356, 61.255], ["M9", 34.356, 63.255], ["M9", 34.356, 65.255], ["M9", 34.356, 67.255], ["M9", 34.356, 69.255], ["M9", 34.356, 71.255], ["M9", 34.356, 73.255], ["M9", 34.356, 75.255], ["M9", 34.356, 77.255], ["M9", 34.356, 79.255], ["M9", 39.356, 59.255], ["M9", 39.356, 61.255], ["M9", 39.356, 63.255], ["M9", 39.356, 65.255], ["M9", 39.356, 67.255], ["M9", 39.356, 69.255], ["M9", 39.356, 71.255], ["M9", 39.356, 73.255], ["M9", 39.356, 75.255], ["M9", 39.356, 77.255], ["M9", 39.356, 79.255], ["M9", 74.356, 9.255], ["M9", 74.356, 11.255], ["M9", 74.356, 13.255], ["M9", 74.356, 15.255], ["M9", 74.356, 17.255], ["M9", 74.356, 19.255], ["M9", 74.356, 21.255], ["M9", 74.356, 23.255], ["M9", 74.356, 25.255], ["M9", 74.356, 27.255], ["M9", 74.356, 29.255], ["M9", 79.356, 9.255], ["M9", 79.356, 11.255], ["M9", 79.356, 13.255], ["M9", 79.356, 15.255], ["M9", 79.356, 17.255], ["M9", 79.356, 19.255], ["M9", 79.356, 21.255], ["M9", 79.356, 23.255], ["M9", 79.356, 25.255], ["M9", 79.356, 27.255], ["M9", 79.356, 29.255], ["M9", 84.356, 9.255], ["M9", 84.356, 11.255], ["M9", 84.356, 13.255], ["M9", 84.356, 15.255], ["M9", 84.356, 17.255], ["M9", 84.356, 19.255], ["M9", 84.356, 21.255], ["M9", 84.356, 23.255], ["M9", 84.356, 25.255], ["M9", 84.356, 27.255], ["M9", 84.356, 29.255], ["M9", 89.356, 9.255], ["M9", 89.356, 11.255], ["M9", 89.356, 13.255], ["M9", 89.356, 15.255], ["M9", 89.356, 17.255], ["M9", 89.356, 19.255], ["M9", 89.356, 21.255], ["M9", 89.356, 23.255], ["M9", 89.356, 25.255], ["M9", 89.356, 27.255], ["M9", 89.356, 29.255], ["M9", 74.356, 109.255], ["M9", 74.356, 111.255], ["M9", 74.356, 113.255], ["M9", 74.356, 115.255], ["M9", 74.356, 117.255], ["M9", 74.356, 119.255], ["M9", 74.356, 121.255], ["M9", 74.356, 123.255], ["M9", 74.356, 125.255], ["M9", 74.356, 127.255], ["M9", 74.356, 129.255], ["M9", 79.356, 109.255], ["M9", 79.356, 111.255], ["M9", 79.356, 113.255], ["M9", 79.356, 115.255], ["M9", 79.356, 117.255], ["M9", 79.356, 119.255], ["M9", 79.356, 121.255], ["M9", 79.356, 123.255], ["M9", 79.356, 125.255], ["M9", 79.356, 127.255], ["M9", 79.356, 129.255], ["M9", 84.356, 109.255], ["M9", 84.356, 111.255], ["M9", 84.356, 113.255], ["M9", 84.356, 115.255], ["M9", 84.356, 117.255], ["M9", 84.356, 119.255], ["M9", 84.356, 121.255], ["M9", 84.356, 123.255], ["M9", 84.356, 125.255], ["M9", 84.356, 127.255], ["M9", 84.356, 129.255], ["M9", 89.356, 109.255], ["M9", 89.356, 111.255], ["M9", 89.356, 113.255], ["M9", 89.356, 115.255], ["M9", 89.356, 117.255], ["M9", 89.356, 119.255], ["M9", 89.356, 121.255], ["M9", 89.356, 123.255], ["M9", 89.356, 125.255], ["M9", 89.356, 127.255], ["M9", 89.356, 129.255], ["M9", 124.356, 59.255], ["M9", 124.356, 61.255], ["M9", 124.356, 63.255], ["M9", 124.356, 65.255], ["M9", 124.356, 67.255], ["M9", 124.356, 69.255], ["M9", 124.356, 71.255], ["M9", 124.356, 73.255], ["M9", 124.356, 75.255], ["M9", 124.356, 77.255], ["M9", 124.356, 79.255], ["M9", 129.356, 59.255], ["M9", 129.356, 61.255], ["M9", 129.356, 63.255], ["M9", 129.356, 65.255], ["M9", 129.356, 67.255], ["M9", 129.356, 69.255], ["M9", 129.356, 71.255], ["M9", 129.356, 73.255], ["M9", 129.356, 75.255], ["M9", 129.356, 77.255], ["M9", 129.356, 79.255], ["M9", 134.356, 59.255], ["M9", 134.356, 61.255], ["M9", 134.356, 63.255], ["M9", 134.356, 65.255], ["M9", 134.356, 67.255], ["M9", 134.356, 69.255], ["M9", 134.356, 71.255], ["M9", 134.356, 73.255], ["M9", 134.356, 75.255], ["M9", 134.356, 77.255], ["M9", 134.356, 79.255], ["M9", 139.356, 59.255], ["M9", 139.356, 61.255], ["M9", 139.356, 63.255], ["M9", 139.356, 65.255], ["M9", 139.356, 67.255], ["M9", 139.356, 69.255], ["M9", 139.356, 71.255], ["M9", 139.356, 73.255], ["M9", 139.356, 75.255], ["M9", 139.356, 77.255], ["M9", 139.356, 79.255]]
+sources.VDD = [["M9", 23.106, 13.005], ["M9", 25.106, 13.005], ["M9", 27.106, 13.005], ["M9", 29.106, 13.005], ["M9", 31.106, 13.005], ["M9", 33.106, 13.005], ["M9", 35.106, 13.005], ["M9", 37.106, 13.005], ["M9", 39.106, 13.005], ["M9", 41.106, 13.005], ["M9", 43.106, 13.005], ["M9", 23.106, 18.005], ["M9", 25.106, 18.005], ["M9", 27.106, 18.005], ["M9", 29.106, 18.005], ["M9", 31.106, 18.005], ["M9", 33.106, 18.005], ["M9", 35.106, 18.005], ["M9", 37.106, 18.005], ["M9", 39.106, 18.005], ["M9", 41.106, 18.005], ["M9", 43.106, 18.005], ["M9", 23.106, 23.005], ["M9", 25.106, 23.005], ["M9", 27.106, 23.005], ["M9", 29.106, 23.005], ["M9", 31.106, 23.005], ["M9", 33.106, 23.005], ["M9", 35.106, 23.005], ["M9", 37.106, 23.005], ["M9", 39.106, 23.005], ["M9", 41.106, 23.005], ["M9", 43.106, 23.005], ["M9", 23.106, 28.005], ["M9", 25.106, 28.005], ["M9", 27.106, 28.005], ["M9", 29.106, 28.005], ["M9", 31.106, 28.005], ["M9", 33.106, 28.005], ["M9", 35.106, 28.005], ["M9", 37.106, 28.005], ["M9", 39.106, 28.005], ["M9", 41.106, 28.005], ["M9", 43.106, 28.005], ["M9", 23.106, 113.005], ["M9", 25.106, 113.005], ["M9", 27.106, 113.005], ["M9", 29.106, 113.005], ["M9", 31.106, 113.005], ["M9", 33.106, 113.005], ["M9", 35.106, 113.005], ["M9", 37.106, 113.005], ["M9", 39.106, 113.005], ["M9", 41.106, 113.005], ["M9", 43.106, 113.005], ["M9", 23.106, 118.005], ["M9", 25.106, 118.005], ["M9", 27.106, 118.005], ["M9", 29.106, 118.005], ["M9", 31.106, 118.005], ["M9", 33.106, 118.005], ["M9", 35.106, 118.005], ["M9", 37.106, 118.005], ["M9", 39.106, 118.005], ["M9", 41.106, 118.005], ["M9", 43.106, 118.005], ["M9", 23.106, 123.005], ["M9", 25.106, 123.005], ["M9", 27.106, 123.005], ["M9", 29.106, 123.005], ["M9", 31.106, 123.005], ["M9", 33.106, 123.005], ["M9", 35.106, 123.005], ["M9", 37.106, 123.005], ["M9", 39.106, 123.005], ["M9", 41.106, 123.005], ["M9", 43.106, 123.005], ["M9", 23.106, 128.005], ["M9", 25.106, 128.005], ["M9", 27.106, 128.005], ["M9", 29.106, 128.005], ["M9", 31.106, 128.005], ["M9", 33.106, 128.005], ["M9", 35.106, 128.005], ["M9", 37.106, 128.005], ["M9", 39.106, 128.005], ["M9", 41.106, 128.005], ["M9", 43.106, 128.005], ["M9", 73.106, 63.005], ["M9", 75.106, 63.005], ["M9", 77.106, 63.005], ["M9", 79.106, 63.005], ["M9", 81.106, 63.005], ["M9", 83.106, 63.005], ["M9", 85.106, 63.005], ["M9", 87.106, 63.005], ["M9", 89.106, 63.005], ["M9", 91.106, 63.005], ["M9", 93.106, 63.005], ["M9", 73.106, 68.005], ["M9", 75.106, 68.005], ["M9", 77.106, 68.005], ["M9", 79.106, 68.005], ["M9", 81.106, 68.005], ["M9", 83.106, 68.005], ["M9", 85.106, 68.005], ["M9", 87.106, 68.005], ["M9", 89.106, 68.005], ["M9", 91.106, 68.005], ["M9", 93.106, 68.005], ["M9", 73.106, 73.005], ["M9", 75.106, 73.005], ["M9", 77.106, 73.005], ["M9", 79.106, 73.005], ["M9", 81.106, 73.005], ["M9", 83.106, 73.005], ["M9", 85.106, 73.005], ["M9", 87.106, 73.005], ["M9", 89.106, 73.005], ["M9", 91.106, 73.005], ["M9", 93.106, 73.005], ["M9", 73.106, 78.005], ["M9", 75.106, 78.005], ["M9", 77.106, 78.005], ["M9", 79.106, 78.005], ["M9", 81.106, 78.005], ["M9", 83.106, 78.005], ["M9", 85.106, 78.005], ["M9", 87.106, 78.005], ["M9", 89.106, 78.005], ["M9", 91.106, 78.005], ["M9", 93.106, 78.005], ["M9", 123.106, 13.005], ["M9", 125.106, 13.005], ["M9", 127.106, 13.005], ["M9", 129.106, 13.005], ["M9", 131.106, 13.005], ["M9", 133.106, 13.005], ["M9", 135.106, 13.005], ["M9", 137.106, 13.005], ["M9", 139.106, 13.005], ["M9", 141.106, 13.005], ["M9", 143.106, 13.005], ["M9", 123.106, 18.005], ["M9", 125.106, 18.005], ["M9", 127.106, 18.005], ["M9", 129.106, 18.005], ["M9", 131.106, 18.005], ["M9", 133.106, 18.005], ["M9", 135.106, 18.005], ["M9", 137.106, 18.005], ["M9", 139.106, 18.005], ["M9", 141.106, 18.005], ["M9", 143.106, 18.005], ["M9", 123.106, 23.005], ["M9", 125.106, 23.005], ["M9", 127.106, 23.005], ["M9", 129.106, 23.005], ["M9", 131.106, 23.005], ["M9", 133.106, 23.005], ["M9", 135.106, 23.005], ["M9", 137.106, 23.005], ["M9", 139.106, 23.005], ["M9", 141.106, 23.005], ["M9", 143.106, 23.005], ["M9", 123.106, 28.005], ["M9", 125.106, 28.005], ["M9", 127.106, 28.005], ["M9", 129.106, 28.005], ["M9", 131.106, 28.005], ["M9", 133.106, 28.005], ["M9", 135.106, 28.005], ["M9", 137.106, 28.005], ["M9", 139.106, 28.005], ["M9", 141.106, 28.005], ["M9", 143.106, 28.005], ["M9", 123.106, 113.005], ["M9", 125.106, 113.005], ["M9", 127.106, 113.005], ["M9", 129.106, 113.005], ["M9", 131.106, 113.005], ["M9", 133.106, 113.005], ["M9", 135.106, 113.005], ["M9", 137.106, 113.005], ["M9", 139.106, 113.005], ["M9", 141.106, 113.005], ["M9", 143.106, 113.005], ["M9", 123.106, 118.005], ["M9", 125.106, 118.005], ["M9", 127.106, 118.005], ["M9", 129.106, 118.005], ["M9", 131.106, 118.005], ["M9", 133.106, 118.005], ["M9", 135.106, 118.005], ["M9", 137.106, 118.005], ["M9", 139.106, 118.005], ["M9", 141.106, 118.005], ["M9", 143.106, 118.005], ["M9", 123.106, 123.005], ["M9", 125.106, 123.005], ["M9", 127.106, 123.005], ["M9", 129.106, 123.005], ["M9", 131.106, 123.005], ["M9", 133.106, 123.005], ["M9", 135.106, 123.005], ["M9", 137.106, 123.005], ["M9", 139.106, 123.005], ["M9", 141.106, 123.005], ["M9", 143.106, 123.005], ["M9", 123.106, 128.005], ["M9", 125.106, 128.005], ["M9", 127.106, 128.005], ["M9", 129.106, 128.005], ["M9", 131.106, 128.005], ["M9", 133.106, 128.005], ["M9", 135.106, 128.005], ["M9", 137.106, 128.005], ["M9", 139.106, 128.005], ["M9", 141.106, 128.005], ["M9", 143.106, 128.005]]
+sources.VSS = [["M9", 23.106, 60.505], ["M9", 25.106, 60.505], ["M9", 27.106, 60.505], ["M9", 29.106, 60.505], ["M9", 31.106, 60.505], ["M9", 33.106, 60.505], ["M9", 35.106, 60.505], ["M9", 37.106, 60.505], ["M9", 39.106, 60.505], ["M9", 41.106, 60.505], ["M9", 43.106, 60.505], ["M9", 23.106, 65.505], ["M9", 25.106, 65.505], ["M9", 27.106, 65.505], ["M9", 29.106, 65.505], ["M9", 31.106, 65.505], ["M9", 33.106, 65.505], ["M9", 35.106, 65.505], ["M9", 37.106, 65.505], ["M9", 39.106, 65.505], ["M9", 41.106, 65.505], ["M9", 43.106, 65.505], ["M9", 23.106, 70.505], ["M9", 25.106, 70.505], ["M9", 27.106, 70.505], ["M9", 29.106, 70.505], ["M9", 31.106, 70.505], ["M9", 33.106, 70.505], ["M9", 35.106, 70.505], ["M9", 37.106, 70.505], ["M9", 39.106, 70.505], ["M9", 41.106, 70.505], ["M9", 43.106, 70.505], ["M9", 23.106, 75.505], ["M9", 25.106, 75.505], ["M9", 27.106, 75.505], ["M9", 29.106, 75.505], ["M9", 31.106, 75.505], ["M9", 33.106, 75.505], ["M9", 35.106, 75.505], ["M9", 37.106, 75.505], ["M9", 39.106, 75.505], ["M9", 41.106, 75.505], ["M9", 43.106, 75.505], ["M9", 73.106, 15.505], ["M9", 75.106, 15.505], ["M9", 77.106, 15.505], ["M9", 79.106, 15.505], ["M9", 81.106, 15.505], ["M9", 83.106, 15.505], ["M9", 85.106, 15.505], ["M9", 87.106, 15.505], ["M9", 89.106, 15.505], ["M9", 91.106, 15.505], ["M9", 93.106, 15.505], ["M9", 73.106, 20.505], ["M9", 75.106, 20.505], ["M9", 77.106, 20.505], ["M9", 79.106, 20.505], ["M9", 81.106, 20.505], ["M9", 83.106, 20.505], ["M9", 85.106, 20.505], ["M9", 87.106, 20.505], ["M9", 89.106, 20.505], ["M9", 91.106, 20.505], ["M9", 93.106, 20.505], ["M9", 73.106, 25.505], ["M9", 75.106, 25.505], ["M9", 77.106, 25.505], ["M9", 79.106, 25.505], ["M9", 81.106, 25.505], ["M9", 83.106, 25.505], ["M9", 85.106, 25.505], ["M9", 87.106, 25.505], ["M9", 89.106, 25.505], ["M9", 91.106, 25.505], ["M9", 93.106, 25.505], ["M9", 73.106, 10.505], ["M9", 75.106, 10.505], ["M9", 77.106, 10.505], ["M9", 79.106, 10.505], ["M9", 81.106, 10.505], ["M9", 83.106, 10.505], ["M9", 85.106, 10.505], ["M9", 87.106, 10.505], ["M9", 89.106, 10.505], ["M9", 91.106, 10.505], ["M9", 93.106, 10.505], ["M9", 73.106, 110.505], ["M9", 75.106, 110.505], ["M9", 77.106, 110.505], ["M9", 79.106, 110.505], ["M9", 81.106, 110.505], ["M9", 83.106, 110.505], ["M9", 85.106, 110.505], ["M9", 87.106, 110.505], ["M9", 89.106, 110.505], ["M9", 91.106, 110.505], ["M9", 93.106, 110.505], ["M9", 73.106, 115.505], ["M9", 75.106, 115.505], ["M9", 77.106, 115.505], ["M9", 79.106, 115.505], ["M9", 81.106, 115.505], ["M9", 83.106, 115.505], ["M9", 85.106, 115.505], ["M9", 87.106, 115.505], ["M9", 89.106, 115.505], ["M9", 91.106, 115.505], ["M9", 93.106, 115.505], ["M9", 73.106, 120.505], ["M9", 75.106, 120.505], ["M9", 77.106, 120.505], ["M9", 79.106, 120.505], ["M9", 81.106, 120.505], ["M9", 83.106, 120.505], ["M9", 85.106, 120.505], ["M9", 87.106, 120.505], ["M9", 89.106, 120.505], ["M9", 91.106, 120.505], ["M9", 93.106, 120.505], ["M9", 73.106, 125.505], ["M9", 75.106, 125.505], ["M9", 77.106, 125.505], ["M9", 79.106, 125.505], ["M9", 81.106, 125.505], ["M9", 83.106, 125.505], ["M9", 85.106, 125.505], ["M9", 87.106, 125.505], ["M9", 89.106, 125.505], ["M9", 91.106, 125.505], ["M9", 93.106, 125.505], ["M9", 123.106, 60.505], ["M9", 125.106, 60.505], ["M9", 127.106, 60.505], ["M9", 129.106, 60.505], ["M9", 131.106, 60.505], ["M9", 133.106, 60.505], ["M9", 135.106, 60.505], ["M9", 137.106, 60.505], ["M9", 139.106, 60.505], ["M9", 141.106, 60.505], ["M9", 143.106, 60.505], ["M9", 123.106, 65.505], ["M9", 125.106, 65.505], ["M9", 127.106, 65.505], ["M9", 129.106, 65.505], ["M9", 131.106, 65.505], ["M9", 133.106, 65.505], ["M9", 135.106, 65.505], ["M9", 137.106, 65.505], ["M9", 139.106, 65.505], ["M9", 141.106, 65.505], ["M9", 143.106, 65.505], ["M9", 123.106, 70.505], ["M9", 125.106, 70.505], ["M9", 127.106, 70.505], ["M9", 129.106, 70.505], ["M9", 131.106, 70.505], ["M9", 133.106, 70.505], ["M9", 135.106, 70.505], ["M9", 137.106, 70.505], ["M9", 139.106, 70.505], ["M9", 141.106, 70.505], ["M9", 143.106, 70.505], ["M9", 123.106, 75.505], ["M9", 125.106, 75.505], ["M9", 127.106, 75.505], ["M9", 129.106, 75.505], ["M9", 131.106, 75.505], ["M9", 133.106, 75.505], ["M9", 135.106, 75.505], ["M9", 137.106, 75.505], ["M9", 139.106, 75.505], ["M9", 141.106, 75.505], ["M9", 143.106, 75.505]]
