@@ -183,10 +183,12 @@ early: $(PLACED_DEF) $(SRAM_LIBERTY)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # full sign-off on the final layout, then the project's own checks on the same netlist and DEF
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 # the whole sign-off run, then the project's own checks on the same layout; both always run
 signoff: layout views $(SRAM_LIBERTY)
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECK_NETLIST=$(RESULTS_DIR)/final.v CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(RESULTS_DIR)/final.spef || status=1; \
 	exit $$status
 
