@@ -99,3 +99,13 @@ fill.
      - 0
      - 78,803
      - 11,378.2
+   * - :doc:`r08_power_grid`
+     - 16 entries
+     - final and GDS; sign-off ir, slack, placement, grid, macros, routing, drc
+     - +1.4 (flow); sign-off setup +36.8, slack PASS in every mode and corner
+     - 0
+     - +1.7 / +5.6 (flow); sign-off hold +2.0
+     - 0
+     - 0 (routing and drc PASS)
+     - 79,025
+     - 11,397.2

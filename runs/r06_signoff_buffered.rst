@@ -49,7 +49,7 @@ idle power                       PASS, 0.754 mW idle against 26.417 mW at
                                  own analysis of both runs' activity), 2.9%
 ================================ ===========================================
 
-The shift IR check first stopped with PSM-0021, because its session gave M6,
+The shift IR check first stopped, because its session gave M6,
 M7 and the vias V6 to V8 no resistance; it now loads the kit's layer and via
 resistances before the analysis. The SRAM model flagged two read and write
 collisions on one word in the capture simulation, where the SRAM pins carry
