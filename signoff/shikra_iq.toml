@@ -112,6 +112,11 @@ scheme = "synchroniser"
 from = ["u_core_clock_control.u_func_state.g_bit[3].g_set.u_flop", "u_fabric_clock_control.u_func_state.g_bit[3].g_set.u_flop"]
 reason = "the functional side's enable, synchronized to tck before the tck side may run"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_clock_control.u_tck_enable.g_bit[0].g_clear.u_flop", "u_fabric_clock_control.u_tck_enable.g_bit[0].g_clear.u_flop"]
+reason = "the tck side's enable, synchronized to the functional clock by the controller's two-flop synchronizer before the functional side may run again"
+
 # inputs that the bus protocol carries and this slave does not need
 [[allow]]
 what = "unread_input"
