@@ -106,20 +106,31 @@ $(GDS): $(FLOW_DIR)/gds.sha256
 	@tail -1 $(LOG_DIR)/gds.log
 	@cat $(LOG_DIR)/gds.time
 
-# hand-off views: LEF, Liberty for each corner, netlist, SPEF, SDC and GDS
+# hand-off views: LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and GDS
 VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_MODES := func shift capture
 VIEW_FILES := $(VIEWS_DIR)/shikra_iq.lef $(VIEWS_DIR)/shikra_iq_ss.lib $(VIEWS_DIR)/shikra_iq_ff.lib \
-  $(VIEWS_DIR)/shikra_iq.v $(VIEWS_DIR)/shikra_iq.spef $(VIEWS_DIR)/shikra_iq.sdc $(VIEWS_DIR)/shikra_iq.gds
+  $(VIEWS_DIR)/shikra_iq.v $(VIEWS_DIR)/shikra_iq.spef $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/shikra_iq_$(mode).sdc) \
+  $(VIEWS_DIR)/shikra_iq.gds
 VIEWS_ENV := RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) VIEWS_DIR=$(VIEWS_DIR)
+
+# $(1): abstract or a mode
+define view_session
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	$(VIEWS_ENV) VIEW=$(1) $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(LOG_DIR)/views_$(1).log | tail -5; exit 1; }
+endef
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/shikra_iq.lef $(VIEWS_DIR)/shikra_iq.sdc &: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/views.tcl $(wildcard constraints/*.sdc)
-	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	$(VIEWS_ENV) $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/views.log flow/views.tcl > /dev/null 2>&1 \
-	  || { grep -E 'ERROR|Error' $(LOG_DIR)/views.log | tail -5; exit 1; }
+$(VIEWS_DIR)/shikra_iq.lef: $(RESULTS_DIR)/final.odb flow/views.tcl
+	$(call view_session,abstract)
 
-# each corner's timing model in a session of its own, so that no other corner's delays leak into it
+# each mode's constraints, and each corner's timing model, in a session of its own, so that
+# nothing of another mode or corner leaks into them
+$(VIEWS_DIR)/shikra_iq_%.sdc: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/views.tcl $(wildcard constraints/*.sdc)
+	$(call view_session,$*)
+
 $(VIEWS_DIR)/shikra_iq_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/timing_model.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	$(VIEWS_ENV) VIEW_CORNER=$* $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/timing_model_$*.log flow/timing_model.tcl > /dev/null 2>&1 \
@@ -136,6 +147,26 @@ $(VIEWS_DIR)/shikra_iq.spef: $(RESULTS_DIR)/final.spef
 $(VIEWS_DIR)/shikra_iq.gds: $(GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# each view read back in a fresh session, and the timing model against the block's own timing
+.PHONY: check-views check-views-fail
+VIEWS_CHECK_DIR := $(FLOW_DIR)/views_check
+VIEWS_CHECK = python3 scripts/compare_views.py --sources $(RESULTS_DIR)/power_sources.toml --viewer $(VIEW) \
+  --jobs $(CHECK_THREADS)
+
+check-views: $(VIEW_FILES)
+	$(VIEWS_CHECK) $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
+
+# a copy of the views whose slow model asks 10 ps less hold of one input than the block does
+VIEWS_CASE_DIR = $(CASES_DIR)/views_model
+
+check-views-fail: $(VIEW_FILES)
+	@rm -rf $(VIEWS_CASE_DIR)/views
+	@mkdir -p $(VIEWS_CASE_DIR)/views
+	@for view in $(VIEW_FILES); do ln -s $(abspath $$view) $(VIEWS_CASE_DIR)/views/; done
+	@rm $(VIEWS_CASE_DIR)/views/shikra_iq_ss.lib
+	python3 tests/cases/views_model/edit.py $(VIEWS_DIR)/shikra_iq_ss.lib $(VIEWS_CASE_DIR)/views/shikra_iq_ss.lib
+	$(call expect_failure,views_model,$(VIEWS_CHECK) $(VIEWS_CASE_DIR)/views $(VIEWS_CASE_DIR)/check --corners ss --modes func)
 
 # everything to GDS
 layout: $(GDS)
@@ -159,6 +190,19 @@ $(ECO_GDS): $(RESULTS_DIR)/eco.def scripts/gds_merge.py
 	DEF=$< GDS=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  klayout -zz -r scripts/gds_merge.py > $(LOG_DIR)/eco_gds.log 2>&1 || { tail -5 $(LOG_DIR)/eco_gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/eco_gds.log
+
+# floorplan picture for the README: cells by the root gate of their clock, srams and pin edges
+.PHONY: floorplan-picture
+floorplan-picture: runs/floorplan.png
+
+runs/floorplan.png: $(PLACED_DEF) scripts/floorplan_picture.tcl scripts/clock_groups.tcl flow/settings.tcl
+	@mkdir -p runs $(LOG_DIR) $(REPORTS_DIR)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE=$(abspath $(REPORTS_DIR))/floorplan_full.png PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	  $(VIEW) -gui -exit -no_splash scripts/floorplan_picture.tcl > $(LOG_DIR)/floorplan_picture.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/floorplan_picture.log; exit 1; }
+	@grep 'floorplan picture:' $(LOG_DIR)/floorplan_picture.log
+	convert $(REPORTS_DIR)/floorplan_full.png -resize 720x -colors 64 $@
+	@test -s $@
 
 # picture of the final layout for the README
 layout-picture: runs/layout.png
