@@ -109,3 +109,13 @@ fill.
      - 0 (routing and drc PASS)
      - 79,025
      - 11,397.2
+   * - :doc:`r10_views`
+     - 16 entries, trial layout of the current RTL
+     - final, views and their read-back
+     - +28.4 (view SDC read-back, func); -2.4 (flow)
+     - -3 (flow)
+     - -10.7 / -7.5 (flow)
+     - 0
+     - 0
+     - 78,658
+     - 11,351.9
