@@ -1,0 +1,435 @@
+Integration
+===========
+
+Shikra-IQ (top module ``shikra_iq``) is the integer issue queue of one core.
+It is delivered as one hard block in ASAP7, routed on M1 to M7 and supplied
+on M8 and M9, with three clocks, three asynchronous resets, an AHB-Lite
+register slave, sixteen scan chains and an IEEE 1149.1 TAP that runs memory
+BIST on its eight payload SRAMs. What is seen at the ports is defined in
+*Interface*. This document gives what the chip around the block must provide
+and respect.
+
+The figures of the final layout are measured on the final routed database
+by ``make check-views`` and the sign-off run, and each names the run that
+made it.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final routed database into the
+``views`` folder of the layout, and ``make check-views`` reads each of them
+back in a fresh session of the open tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``shikra_iq.gds``
+     - routing, cells and fill cells merged with the kit's cell layouts; the
+       SRAM cells are empty
+   * - abstract
+     - ``shikra_iq.lef``
+     - outline, signal pins, supply pins and obstructions
+   * - timing model
+     - ``shikra_iq_ss.lib``, ``shikra_iq_ff.lib``
+     - functional mode at SS (0.63 V, 100 °C) and FF (0.77 V, 0 °C)
+   * - netlist
+     - ``shikra_iq.v``
+     - the routed netlist with its scan chains, without fill cells
+   * - parasitics
+     - ``shikra_iq.spef``
+     - extracted from the routed database; the kit's extraction rules hold
+       one RC corner, which serves both timing corners
+   * - constraints
+     - ``shikra_iq_func.sdc``, ``shikra_iq_shift.sdc``,
+       ``shikra_iq_capture.sdc``
+     - each mode's constraints as the flow applied them to the routed block,
+       with propagated clocks and port budgets resolved to reference pins
+
+The read-back check places the abstract in a small floorplan of its own with
+the timing model, and compares its pins with the netlist and the model, its
+edges and layers with the pin table below, and its supply pins with the bump
+feed points of the sign-off power table. It reads the netlist with the SPEF
+and each mode's SDC in static timing at SS and FF, and compares the model's
+setup, hold and clock-to-output figures at every port with the block's own
+(see Timing model). It also checks that the GDS has one top cell with the
+abstract's outline and a label for every port.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 166.212 by 138.510 um with its
+origin at the lower left corner. Its width is 1.2 times its height, as
+*Shikra-IQ Specification*, section Outline, derives. The abstract declares
+no symmetry, so the block is placed unrotated.
+
+Every signal pin is one short rectangle on the outline, on the layer of its
+edge. The edges follow the data flow (*Shikra-IQ Specification*, section
+Pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 60 20
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+   * - North
+     - M5
+     - ``disp_*``, lane k above slice k, with ``disp_ready``,
+       ``disp_fusion_en``, ``disp_slice_en``, ``core_clk`` and
+       ``core_rst_n`` near the middle
+     - 376
+   * - South
+     - M5
+     - ``iss_alu_*`` port k below slice k, ``iss_ld_*`` port 0 below the
+       slice 0/1 boundary and port 1 below the 2/3 boundary
+     - 530
+   * - East
+     - M4
+     - ``lret_*``, level with the middle of the block
+     - 20
+   * - West
+     - M4
+     - ``ahb_*``, ``fabric_clk`` and ``fabric_rst_n`` in the upper half,
+       ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in`` and ``scan_out`` in the lower half
+     - 127
+
+Every input that the block reads is received by a buffer next to its pin,
+and every output is driven by one, so the chip's wire at each port sees one
+cell. ``ahb_haddr[1:0]`` and ``ahb_hsize`` are not read and have no load.
+
+Routing over the block
+----------------------
+
+No layer is left for routing over the block. The abstract obstructs M1 to M8
+over the whole outline, because M1 to M7 carry the block's signals and M8
+its supply straps. On M4 and M5 the obstruction is held back from each edge
+that carries pins of that layer by the depth of those pins, so that a wire of
+the chip reaches a pin from outside the outline along the pin's own layer. On
+M9 the supply straps are pins and the gaps between them are obstructed.
+Wires of the chip must therefore run around the block, and the pin edges
+need routing channels for 376 pins on the north and 530 on the south edge.
+
+Power
+-----
+
+VDD and VSS enter only on M9. The abstract's supply pins are the block's M9
+straps, each across the whole block: 27 of VDD and 27 of VSS, running
+east to west, 1.5 um wide at a pitch of 5.0 um for each net, the first VDD
+strap centred at y = 3.005 um and the first VSS strap at y = 5.505 um. The straps on M8 and
+below are covered by the obstructions.
+
+The bumps lie in a checkerboard on a 50 um grid centred on the block, with
+VDD at the centre, and each bump's 20 um pad lands on straps of its own net.
+The sign-off power table lists the feed points under each pad, and the
+read-back check confirms that every one of them lies on a supply pin of its
+net. For this outline the grid holds nine bumps, five of VDD and four of
+VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Workload
+     - Power
+     - Current at 0.7 V
+     - Source
+   * - functional peak (all six ports issuing dependent chains)
+     - 37.73 mW
+     - 53.9 mA
+     - sign-off power, typical corner (run r11)
+   * - scan shift
+     - 11.27 mW
+     - 16.1 mA
+     - the project's shift IR-drop check (run r11)
+
+Both figures count each SRAM at 1.2 mW. The static drop inside the block,
+from its M9 pins to the cells at the functional peak, is 0.79% of the supply
+on VDD and 1.20% on VSS (0.99% and 1.50% at 1.25 times the power, run r11),
+against the 2.4% that *Shikra-IQ Specification*, section IR
+drop, derives from its limit of 3% at 1.25 times the power. That limit is
+spent on the block alone, so the drop of the package and bumps adds to the
+block's own and must be budgeted at the chip.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, so the chip needs no
+balancing between them. Insertion delay runs from the clock pin to the
+earliest sink at the early derate and to the latest sink at the late derate,
+with the SRAM clock pins counted as sinks. The spread is the difference
+between the two, so it contains the 10% between the derates as well as the
+skew of the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 12 25 25
+
+   * - Clock
+     - Pin
+     - Edge, layer
+     - Period
+     - Insertion and spread at SS
+     - Insertion and spread at FF
+   * - ``core_clk``
+     - ``core_clk``
+     - north, M5
+     - 1.176 ns
+     - 294.6 to 405.1 ps (110.6)
+     - 178.5 to 247.2 ps (68.7)
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - west, M4
+     - 2.5 ns
+     - 159.3 to 191.3 ps (32.0)
+     - 95.0 to 111.9 ps (16.9)
+   * - ``test_clk``
+     - ``tck``
+     - west, M4
+     - 5.0 ns
+     - 300.9 to 344.5 ps (43.6)
+     - 174.6 to 199.9 ps (25.3)
+
+The figures are those of ``make check-views``, from the functional SDC with
+the extracted parasitics. ``core_clk`` and ``fabric_clk`` pass the root
+clock controllers, which select ``tck`` only in shift (see Test interface).
+
+Port timing
+-----------
+
+The block's port budgets are those of *Shikra-IQ Specification*, section
+Interfaces.
+
+==================== ============================== ================
+Ports                Budget outside the block       Clock
+==================== ============================== ================
+``disp_*`` inputs    530 ps input delay             ``core_clk``
+``iss_*``            470 ps output delay            ``core_clk``
+``disp_ready``,      470.4 ps output delay          ``core_clk``
+``disp_*_en``
+outputs
+``lret_*``           650 ps input delay             ``core_clk``
+``ahb_*``            1,000 ps each way              ``fabric_clk``
+``scan_in``          470.4 ps input delay           ``core_clk``
+TAP and mode pins    2,000 ps each way              ``test_clk``
+==================== ============================== ================
+
+A budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. A dispatch input must therefore arrive at
+its pin within 530 ps of the clock edge at the block's registers, that is,
+within 530 ps plus the block's mean insertion delay of the edge at the
+``core_clk`` pin. The chip meets the budgets when it clocks its own
+registers at the ports with about the block's insertion delay. In shift the
+functional ports are timed against ``test_clk`` with 2,000 ps each way.
+
+The asynchronous resets have no budget. Their paths inside the block are
+bounded by one period of the clock that each one resets, and they have no
+hold check. The timing model nevertheless gives each reset a setup check
+against that clock, which a chip that releases its resets asynchronously
+leaves unconstrained.
+
+Timing model
+~~~~~~~~~~~~
+
+The timing model is written by the layout tool from the routed database and
+its extracted parasitics, in the functional mode, one corner in a session of
+its own so that no delay of the other corner enters it. It reads a copy of
+the functional constraints without ``set_driving_cell``, because a driving
+cell would otherwise be counted into every arc and again at the chip. Each
+input has setup and hold checks against its clock pin, each output a
+clock-to-output arc, and each clock pin its minimum pulse width, minimum
+period and clock-tree insertion arcs. ``fabric_rst_n`` also has
+combinational arcs to ``ahb_hreadyout`` and ``ahb_hresp``, which it forces
+while low. The checks contain the block's 5% OCV derate, while the delay
+arcs are at nominal delay. The chip must therefore derate the model's cell
+as it derates its own cells
+(``set_timing_derate -cell_delay -early 0.95`` and ``-late 1.05`` on the
+``shikra_iq`` cell), or its outputs read up to 5% early. The Liberty area
+is not the outline's, which the abstract gives.
+
+The read-back check times the model in a small instance and the block's own
+netlist with its SPEF, both from the functional constraints with every port
+budget replaced by zero, so that each side gives the figure that the model's
+arc stands for. The model may be optimistic by no more than 2 ps, a quarter
+of the hold uncertainty, and pessimistic by no more than 5% of the port
+clock's period, the share that the OCV derate already takes. The largest
+differences on the final layout (run r11) were +1.75 ps optimistic (SS,
+input setup at ``disp_valid[3]``) and 19.11 ps pessimistic (SS, input hold at
+``disp_src_c[8]``); at FF they were +0.83 and 10.20 ps.
+
+Two faults of the installed open timer affect a chip that times the block's
+netlist with the view SDCs. It does not stop ``test_clk`` at the AND gates
+of the root clock muxes, where the functional and capture constraints hold
+the ``tck`` side off by case analysis (``u_core_clock_control.u_tck_and/B``
+and ``u_fabric_clock_control.u_tck_and/B``), so the check disables the
+A-to-Y arc of both gates. It passes no clock edge through a clock gate whose
+enable or test enable the mode holds at 1. These are the always-on and fabric
+root gates in func and capture, and in shift every local gate through its
+test enable, and the registers behind them would go untimed. The check cuts
+those pins from their nets and sets the ports' case values again, which
+makes the timer find its constants afresh.
+
+Resets
+------
+
+Each reset acts alone, and the other domains keep running
+(*Interface*, section Resets). Assertion is asynchronous. Release is
+synchronized inside the block, so the chip may release a reset at any time
+while its clock runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - What the chip must do
+     - First access after the release
+   * - ``core_rst_n``
+     - Keep ``core_clk`` running. Reset the load pipe with the core, so that
+       no return arrives for a load issued before the reset, and send no
+       return while the core is in reset.
+     - The core leaves reset two ``core_clk`` cycles after the pin rises.
+       ``disp_ready`` stays low for at least four cycles after the release
+       and rises once the synchronized configuration has settled, and the
+       first transfer is the first cycle with ``disp_ready`` high. Counter
+       reads and SNAPSHOT writes return ERROR until STATUS.core_ready reads
+       1.
+   * - ``fabric_rst_n``
+     - Keep ``fabric_clk`` running. The master must drive IDLE while the pin
+       is low, and the slave answers OKAY with ``ahb_hreadyout`` high.
+     - The slave's internal reset lasts two ``fabric_clk`` cycles after the
+       pin rises. An address phase in that time is captured and its data
+       phase is held with ``ahb_hreadyout`` low until the reset has ended,
+       so a write in the first cycle after the release takes effect.
+   * - ``trst_n``
+     - Nothing beyond IEEE 1149.1. The TAP is reset directly.
+     - The TAP is in Test-Logic-Reset with IDCODE selected. A BIST run in
+       progress ends and reports not done.
+
+After scan test both ``core_rst_n`` and ``fabric_rst_n`` must be applied,
+because every flop outside the TAP holds scan data.
+
+Test interface
+--------------
+
+======= ============= =========== ===============================================
+Mode    ``test_mode`` ``scan_en`` Core and fabric roots
+======= ============= =========== ===============================================
+func    0             0           functional clocks
+shift   1             1           ``tck``, one clock group per rising edge
+capture 1             0           two pulses of each functional clock
+======= ============= =========== ===============================================
+
+Scan chains
+~~~~~~~~~~~
+
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Their lengths
+are 597 to 598 flops, and the chains pass through the scan flops'
+inverting outputs, so the parity of each chain is given by the netlist
+(``make check-views`` lists both). ``scan_out`` is zero in functional mode.
+The TAP, the shift phase register and the clock controllers' state are not
+on the chains.
+
+Shift
+~~~~~
+
+``tck`` runs at up to 200 MHz. Shift is entered by raising ``test_mode``
+and ``scan_en``, after a capture or together from functional mode. The
+first six rising edges of ``tck`` after ``scan_en`` rises clock no flop,
+and the seventh clocks slice 0. From then on one of six clock groups is
+clocked on each rising edge, in the order slice 0, slice 1, slice 2, slice
+3, shared datapath, always-on and fabric, so a chain moves one bit for
+every six edges. A chain of N bits takes 6 + 6N rising edges, and
+``scan_en`` must fall with ``tck`` low after edge 6 + 6N, so that shift
+ends on a complete rotation. On entry straight from functional mode,
+``core_clk`` and ``fabric_clk`` must run at their stated frequencies for the
+first two ``tck`` periods after ``test_mode`` rises, because the
+controllers stop the functional clocks before they select ``tck``.
+
+Capture
+~~~~~~~
+
+With ``test_mode`` high and ``scan_en`` low, each root clock controller
+waits at least four cycles of its functional clock for ``scan_en`` to
+settle at every flop and then passes exactly two pulses of that clock
+(launch and capture). Capture is therefore at speed, and ``core_clk`` and
+``fabric_clk`` must run at their stated frequencies. The payload SRAMs are neither written nor read
+while ``test_mode`` is high and give zero read data, so a capture never
+depends on their contents. The next shift then starts with the lead-in
+above.
+
+Exit
+~~~~
+
+Test mode ends when ``test_mode`` falls. The controllers return to the
+functional clocks at once, without a ``tck`` edge. The block must then be
+reset (see Resets).
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs March C- on all eight SRAMs in parallel in functional mode
+(``test_mode`` low), on ``core_clk``, with the core out of reset. It is
+started and read through the TAP (*Interface*, section TAP).
+
+=========== ====== ======================================================
+Instruction Code   Data register
+=========== ====== ======================================================
+IDCODE      0001   32 bits, 0x10A5_1001, selected after Test-Logic-Reset
+BIST        1000   BIST_STATUS, 17 bits; becoming current starts a run
+BYPASS      1111   1 bit; every code not listed also selects BYPASS
+=========== ====== ======================================================
+
+The instruction register has four bits and captures 0001. The manufacturer
+field of IDCODE is zero, and chip integration replaces it.
+
+A run starts at Update-IR when BIST becomes the current instruction. The
+start crosses to the core through a two-flop synchronizer. The core holds
+``disp_ready`` low, lets the queue drain (up to 8 cycles) and owns the SRAMs
+for 321 ``core_clk`` cycles, 377 ns at 850 MHz. Done returns to the
+``tck`` side through a two-flop synchronizer. The result is read with
+BIST still current: Capture-DR loads BIST_STATUS and Shift-DR returns bit 0
+first on ``tdo``.
+
+==== ==================================================================
+Bits Field
+==== ==================================================================
+0    done: the run has finished
+8:1  pass, one bit per SRAM (slice s, copy c at bit 1 + 2s + c)
+16:9 fail, in the same order
+==== ==================================================================
+
+The pass and fail bits are valid only while done is set, so the chip polls
+until done reads 1. Loading BIST again while it is current does not restart
+the run. Another instruction, or ``trst_n``, ends a run in progress and
+clears done, and a new run starts when BIST is loaded again. A core reset
+also ends a run, which starts again after the reset if BIST is still the
+current instruction. Dispatch resumes once done is set.
+
+Estimates from the SRAM model
+-----------------------------
+
+The kit gives the payload SRAM (``fakeregfile_32x46``) a typical view only.
+The block reads that one view at SS and FF with a derate of 10% each way on
+the SRAM's own delays, in place of the 5% on other cells. The following
+rest on it and are estimates:
+
+* every path into and out of the SRAMs at SS and FF, which are internal to
+  the block and set its minimum period where they are critical, and the
+  insertion delay to the SRAM clock pins;
+* the BIST run at speed;
+* the SRAM share of the supply current and of the IR drop, which counts each
+  SRAM at the specification's 1.2 mW rather than from a model;
+* the layout of the SRAMs, whose cells are empty in the GDS and must be
+  replaced by the real memory before the chip's DRC and LVS.
+
+No port path of the timing model passes through an SRAM, so its port arcs
+rest on the SRAM's view only through the shared clock tree. Its minimum
+period for ``core_clk`` includes the SRAM paths.
