@@ -7,7 +7,7 @@ slice, and the queue issues up to six micro-ops per cycle on four ALU ports
 and two load ports once their sources are ready. A fused compare-and-branch
 or load-op pair occupies one entry with three 8-bit physical source tags.
 The block is implemented flat, as one sign-off level, in ASAP7 at 850 MHz. It
-contains about 78,000 placed cells and eight two-port payload SRAMs
+contains about 79,000 placed cells and eight two-port payload SRAMs
 (``fakeregfile_32x46``, 32 words of 46 bits, one read and one write port).
 
 Ports, registers and the outcome of events that meet in one cycle are
@@ -119,15 +119,15 @@ as separate stages ahead of execution.
 ``ENTRIES`` is fixed once, after the first synthesis, at the value whose
 placed cell count comes nearest the planned 50,000. That figure was an
 estimate, and even the smallest legal size exceeds it. At 16 entries the
-block has 65,443 cells after synthesis and about 78,000 once placed, with the
+block has 65,730 cells after synthesis and 79,025 once placed (run r11), with the
 clock tree and repair buffers. The tag compare accounts for the difference.
 Each slice compares the three source tags of its 16 entries with all eight
 tags broadcast in every cycle, and the load tag of a load-op with three of
 them (432 comparators of 8 bits), and the dispatch history compares the 12
 incoming source tags with the 48 tags of its six recorded cycles (576
 comparators). Synthesized alone at the slow corner, one slice has 13,564
-cells and the history 9,628, so the four slices and the history hold 63,884
-of the 65,443 cells. No function was added or removed to meet the planned
+cells and the history 9,628, so the four slices and the history account for
+63,884 of the 65,730 cells. No function was added or removed to meet the planned
 size.
 
 Pipeline

@@ -119,3 +119,13 @@ fill.
      - 0
      - 78,658
      - 11,351.9
+   * - :doc:`r11_clean_signoff`
+     - 16 entries (7583c85)
+     - GDS, views, whole sign-off from a clean checkout (SIGNOFF PASS) and own checks
+     - +1.4 (flow); sign-off setup +36.8, slack PASS in every mode and corner
+     - 0
+     - +1.7 / +5.6 (flow); sign-off hold +2.0
+     - 0
+     - 0 (routing and drc PASS)
+     - 79,025
+     - 11,397.2
