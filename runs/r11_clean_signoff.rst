@@ -80,7 +80,7 @@ capture                          2 pulses per root at 7 phases; no SRAM
 unknown control outputs          0 of 1,366 samples on RTL and netlist;
                                  scan_out zero in functional mode
 SLVT share                       4.7% (3,577 of 76,043 standard cells)
-idle power                       2.8% (0.750 against 26.746 mW)
+idle power                       2.7% (0.750 against 28.085 mW)
 scan-shift IR drop               VDD 0.74%, VSS 1.02% at 1.25 times 11.27 mW
 BIST and TAP                     IDCODE 0x10A51001, bypass, March C- done
                                  with all 8 SRAMs passing
@@ -90,8 +90,14 @@ outline                          48.49% at the floorplan, aspect 1.2000,
 
 These ran as ``make own-checks`` on the same build of the clean clone while
 the sign-off run was in its timing audit, and ended ``own checks passed``.
-The copy that ``make signoff`` runs after the sign-off command was still
-running when this record was written.
+The idle power check then had no sign-off report yet and measured the full
+load itself (26.746 mW, 2.8%). In the copy that ``make signoff`` runs after
+the sign-off command, the report existed, and the check stopped with a Python
+error, because the report gives each figure as a record with its value rather
+than as a number. The check was mended to read both forms and run again on
+the same build with the report: 0.750 mW idle against 28.085 mW (sign-off
+power less the SRAMs), 2.7%. That copy's make therefore ended with an error,
+and its other checks were still running when this record was written.
 
 The whole run's slack agrees with the partial runs made on the same
 database before it (setup +36.8 ps in func at SS, hold +2.0 ps in shift at

@@ -13,6 +13,11 @@ IDLE_LIMIT = 0.15
 SCOPE = "check_activity/bench/dut"
 
 
+def figure_value(figure):
+    # the report gives each figure either as a number or as a record with its value
+    return float(figure["value"]) if isinstance(figure, dict) else float(figure)
+
+
 def signoff_full_load(path):
     """Standard-cell power of the workload from the sign-off report, or None with the reason."""
     if not path or not os.path.exists(path):
@@ -24,9 +29,9 @@ def signoff_full_load(path):
         return None, "the sign-off report %s has no power figures" % path
     for key in ("cell_power_mw", "cells_power_mw", "standard_cell_power_mw"):
         if key in figures:
-            return float(figures[key]), "sign-off report %s (%s)" % (path, key)
+            return figure_value(figures[key]), "sign-off report %s (%s)" % (path, key)
     if "power_mw" in figures and "macro_power_mw" in figures:
-        return float(figures["power_mw"]) - float(figures["macro_power_mw"]), \
+        return figure_value(figures["power_mw"]) - figure_value(figures["macro_power_mw"]), \
             "sign-off report %s (power_mw less macro_power_mw)" % path
     return None, "the sign-off report %s gives no standard-cell power" % path
 

@@ -44,7 +44,7 @@ figures in `runs/signoff.csv`.
 | Static IR drop, scan shift | at most 3% at 1.25 times the power | VDD 0.74%, VSS 1.02% at 1.25 times 11.27 mW | own shift IR check, run r11 |
 | Power grid layers | M1 to M7 signals, M8 and M9 power | only via stacks on M3 to M7 (17,460 from rails, 264 from SRAM pins) | floorplan check, CI run of 9693f7f |
 | SLVT share of cells | at most 35% | 4.7% (3,577 of 76,043 standard cells) | own SLVT check, run r11 |
-| Idle power against full load | at most 15% | 2.8% (0.750 mW idle, 26.746 mW at full load, standard cells, typical corner) | own idle power check, run r11 |
+| Idle power against full load | at most 15% | 2.7% (0.750 mW idle against 28.085 mW at full load, standard cells, typical corner) | own idle power check, run r11 |
 | Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%) | own scan check, run r11 |
 | Scan flops clocked on one tck edge | at most 25% | 20.0% (1,912 of 9,566), 7,230 edges (6 + 6 x 1,204) | own scan check, run r11 |
 | Capture with the SRAMs blocked | defined response | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | own capture check, run r11 |
