@@ -12,11 +12,11 @@ from pathlib import Path
 CONFIG = "signoff/shikra_iq.toml"
 PLACED_DEF = "build/flow/results/place.def"
 
-# three lanes of two threads: bench and mutants, the flow with its checks and proof, and the early run
+# three lanes sharing 15 cores: bench and mutants, the flow with its checks and proof, and the early run
 # every make call stays in the flow lane, because two makes at once race on the same input stamps
-FLOW_THREADS = 2
-BENCH_THREADS = 2
-EARLY_THREADS = 2
+FLOW_THREADS = 4
+BENCH_THREADS = 5
+EARLY_THREADS = 6
 
 # name, lane, steps it needs, command, time-out in seconds
 STEPS = [
