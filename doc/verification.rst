@@ -115,6 +115,14 @@ Checks
      - IR capture value 0001, IDCODE 0x10A5_1001, BYPASS, ``tdo`` low outside
        the shift states, BIST done with every pass bit set and no fail bit,
        and ``disp_ready`` low while a run is in progress.
+   * - BIST ownership
+     - After every BIST run that is polled to done, ``disp_ready`` returns at
+       least 323 cycles after the last cycle in which any issue port was
+       valid. If the last micro-op is on its port in cycle L, the run owns
+       the SRAMs from L+1 to L+321 at the earliest, so L+322 is the first
+       cycle without a run in progress. ``disp_ready`` is registered, so
+       L+323 is the first cycle in which it can be high. The gap of each run
+       is printed.
    * - age order
      - In the age run, the micro-ops that one broadcast wakes together are
        selected on each port in exactly their dispatch order, one select
@@ -135,6 +143,14 @@ Checks
        falls and both domains are reset, ``disp_ready`` rises within 60
        cycles, registers and counters read their reset values and traffic
        passes every check. ``scan_out`` is zero in every functional cycle.
+   * - fabric in shift
+     - In a shift with the fabric domain out of reset, the core in reset and
+       a counter read held on the bus, ``ahb_hreadyout`` and ``ahb_hresp``
+       change only after rising ``tck`` edge 12 and every sixth edge after
+       it, the edges that clock the always-on and fabric group. In the RTL
+       the repeated ERROR response changes at every clock of the slave, so
+       a clock of that group on any other edge is seen. The edges with a change are
+       printed (12, 18 and 24 in a shift of three rotations).
    * - capture pulses
      - In a capture entered straight from functional mode, a counter read is
        held on the bus while the core is in reset, so the two-cycle ERROR
@@ -200,7 +216,10 @@ Each run is one plusargs entry. The design review cases are those of the
        where both domains are reset and the block must work. Then three
        captures straight from functional mode, with ``test_mode`` raised at
        three phases against ``fabric_clk``, each followed by the same return
-       to functional mode.
+       to functional mode. Last, two shifts of three rotations with the
+       fabric domain out of reset, the core in reset and a counter read held
+       on the bus, one entered after a capture and one straight from
+       functional mode.
      - R6 (in part)
    * - ``+test=slices``
      - Slice 3 filled behind a missed load with lane 3 held, slice 3
@@ -228,7 +247,11 @@ Each run is one plusargs entry. The design review cases are those of the
        entries wait for a refill, ``trst_n`` during a run, and a core reset
        during a run, which must then run again and pass. Three BIST requests
        under the full workload, so that micro-ops are in flight as the queue
-       empties. Then ``trst_n`` during a DR shift under traffic, an IDCODE
+       empties. Twelve requests on a drained queue, each with a plain load
+       for each load port presented 0 to 11 cycles after the request, so that
+       in at least one of them the two loads are the last transfer and are
+       between select and port when their entries are freed (the run fails
+       otherwise). Then ``trst_n`` during a DR shift under traffic, an IDCODE
        shift from the first ``tck`` cycle after release, and the enables
        unchanged by ``trst_n``.
      - R2
@@ -273,7 +296,9 @@ discard, an inverted select order, a six-cycle bound of four, a lost
 observation, a miscount, an age order expected in reverse, enable bits
 compared with the wrong CTRL field, ``disp_ready`` expected high in capture,
 a load tag reader expected one cycle late, a shift lead-in of three edges,
-three capture pulses expected and others) and expects the named
+three capture pulses expected, SRAM ownership taken as six cycles longer,
+lone loads presented only after the drain has begun, the fabric group
+expected one edge early in shift and others) and expects the named
 run to fail. ``--build`` and ``--jobs`` act as for ``tb/run_bench.py``.
 
 Readings of the interface
@@ -296,10 +321,14 @@ The testbench takes the following readings where the *Interface* leaves room.
 * After a scan episode every scan flop holds pattern data, so the testbench
   resets the core and fabric domains before it judges any output again.
   Nothing is judged while ``test_mode`` is high, except ``disp_ready`` in the
-  first capture and the bus response in a capture entered from functional
-  mode.
+  first capture, the bus response in a capture entered from functional
+  mode, and the edges at which the bus response changes in a shift with the
+  fabric domain out of reset.
 * In capture the core receives two clock pulses, so a core reset released
   in capture leaves ``disp_ready`` low until functional mode returns.
+* A micro-op has left the queue once it is no longer on its port, so a BIST
+  run takes the SRAMs in the cycle after the last port cycle at the
+  earliest. A run is in progress in every cycle in which it owns the SRAMs.
 * When capture is entered straight from functional mode, the fabric clock
   runs on for a few cycles while its controller synchronizes ``test_mode``.
   The testbench takes every change of the bus response after the first pause
@@ -318,10 +347,18 @@ The following are not checked by this testbench.
   high bits never toggle in a run of this length.
 * The shift phase register, its lead-in count and the two controllers'
   ``tck_selected`` outputs act only on which clock group a ``tck`` edge
-  reaches in shift. In the RTL no port shows this, because ``scan_out`` is
-  zero and the chains do not exist yet. The design's own assertions on the
-  lead-in and on the end of a rotation are the only checks, and they are
-  removed in synthesis and in the mutant check.
+  reaches in shift. In the RTL only the always-on and fabric group is seen
+  at the ports, through the bus response in the fabric shifts of
+  ``+test=scan_modes``. The slice and shared groups are not seen, because
+  ``scan_out`` is zero and the chains do not exist yet. For them the
+  design's own assertions on the lead-in and on the end of a rotation are
+  the only checks, and they are removed in synthesis and in the mutant
+  check.
+* The length of the BIST drain is not checked. The *Interface* (section
+  Test, TAP) gives at least 8 cycles and no upper bound, because a run
+  requested while entries wait for a refill drains until the refill has
+  come and the woken micro-ops have issued. In ``+test=bist`` that request
+  came in cycle 1456 and ``disp_ready`` returned in 1901, 445 cycles later.
 * Bench case 13 of the *Replay Model* (a woken consumer held off its port
   through the shadow by older ready ALU operations) has no directed
   sequence. Only the shadow sequences and random traffic reach it.
@@ -353,7 +390,8 @@ rows below are not the same set of mutants.
        r06)
      - 25 of 30 (83.3%)
      - not recorded
-   * - six-edge lead-in, this testbench
+   * - six-edge lead-in, testbench before the BIST ownership and fabric
+       shift checks
        (``signoff run signoff/shikra_iq.toml --only bench,coverage,mutants``)
      - 26 of 30 (86.7%)
      - 20 of 20
@@ -362,8 +400,10 @@ In the second run one further mutant, of the configuration settle count, was
 proved equivalent and replaced by the check. The capture pulse check of
 ``+test=scan_modes`` catches the mutant that inverts bit 0 of the fabric
 controller's step count at its increment, which leaves the fabric root
-without capture pulses. Four mutants survive, and none of them can be caught
-by a run that passes on the design.
+without capture pulses. Four mutants survive that run. The fabric shift
+check, added since, catches the one of the phase register in a hand-made
+copy, and the sign-off mutant check has not been rerun with it. The other
+three cannot be caught by a run that passes on the design.
 
 .. list-table::
    :header-rows: 1
@@ -386,33 +426,79 @@ by a run that passes on the design.
        fabric controller selects ``tck`` before the lead-in ends. A run that
        showed the mutant would therefore fail on the design too. The
        clocking unit test in ``tests/periphery`` stops each functional clock
-       in turn and expects that assertion.
+       in turn and expects that assertion. ``+test=scan_modes`` passes on a
+       hand-made copy with this change, with the fabric response changing
+       after edges 12, 18 and 24 as on the design.
    * - Bit 5 of the phase register's next value stuck at 1 while the phase
        is zero (``iq_shift_phase``)
-     - The always-on and fabric group is clocked as soon as both roots run
-       on ``tck``, before the lead-in ends, and the rotation then runs ahead
-       of the count. The phase register only chooses which group a ``tck``
-       edge reaches. In the RTL no port shows this, because the chains do
-       not exist and ``scan_out`` is zero, and in a stitched netlist the
-       same ports carry scan data in shift. The design's assertion on the
-       end of a rotation reports it, but the mutant check removes
-       assertions. The clocking unit test in ``tests/periphery`` fails on
-       this change made by hand to a copy of the module (group 0 first on
-       ``tck`` edge 4 instead of 7) in the four-state simulator. The
-       sign-off command does not run that test.
+     - The always-on and fabric group is clocked once as soon as both roots
+       run on ``tck``, before the lead-in ends, and the rotation then runs
+       ahead of the count. In the RTL the fabric flops take their next
+       functional state on every clock of their group, so the bus response
+       shows the early clock. The fabric shift check of ``+test=scan_modes``
+       fails on this change made by hand to a copy of the module, with the
+       design's assertions removed as the mutant check removes them. The
+       response changed after edges 4, 10, 16 and 22 in the shift entered
+       after a capture and after edges 5, 11, 17 and 23 in the one entered
+       straight from functional mode, against 12, 18 and 24 on the design.
+       The testbench without that check passes the copy. The clocking unit
+       test in ``tests/periphery`` also fails on this change (group 0 first
+       on ``tck`` edge 4 instead of 7). In a stitched netlist the fabric
+       flops carry scan data in shift, so only the RTL and the synthesized
+       netlist show the mutant this way.
    * - ``~pipeline_live`` stuck at 1 in ``queue_empty`` (``iq_core``)
-     - The BIST drain then ignores micro-ops between grant and port. An
-       ALU-class micro-op broadcasts in the cycle after its grant and its
-       history record stays valid for six cycles, and a speculative micro-op
-       keeps its entry, so only a load selected with an empty vector is
-       left uncounted. Its entry is freed at the end of the cycle after its
-       select, and its speculative broadcast enters the delay line only after it has
-       left its port. In its SRAM-read and port cycles March C- may start
-       several cycles before the design would start it. The load's payload
-       has already been read, so the load reaches its port unchanged, and
-       the first March C- element only writes. The only effect is that done
-       and ``disp_ready`` return earlier, and the *Interface* (section Test,
-       TAP) does not give that time to the cycle.
+     - The term differs from the design's only in a cycle in which a load
+       selected with an empty vector is in its SRAM-read or port stage and
+       nothing else is live. Every wakeup is a broadcast, which stays in the
+       six-cycle history, and a load keeps the delay line, the history or its
+       miss message live from the fourth to at least the eighth cycle after
+       its select. Such a load therefore became ready at its allocation, and
+       at most one other load was selected ahead of it, so it was allocated
+       at most two cycles before its select. The last allocation comes in the
+       cycle after the last transfer, which is the first cycle of the drain,
+       so the load has left its port by the seventh cycle of the drain, and
+       its own broadcast keeps the queue live after that. The drain first
+       looks at ``queue_empty`` in its eighth cycle. March C- therefore never
+       starts earlier than in the design, and no port can show the mutant.
+       The BIST ownership check does not catch it either (see below).
 
-The reasons above come from reading the RTL. Beyond the mutant check, only
-the phase register mutant was simulated, in the clocking unit test.
+The reasons above come from reading the RTL. Beyond the mutant check, the
+phase register mutant was simulated in the clocking unit test, and three
+survivors were simulated on hand-made copies of the RTL in the four-state
+simulator, with this testbench and with the testbench before the BIST
+ownership and fabric shift checks. These were the phase register and
+``tck_selected`` mutants in ``+test=scan_modes`` and the ``queue_empty``
+mutant in ``+test=bist``. The copies with the ``queue_empty`` and phase
+register mutants also ran every run of the sign-off bench check in Verilator,
+with the same outcome. The sign-off mutant check has not been rerun with
+this testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - RTL, ``+test=bist +seed=8``
+     - Smallest gap (at least 323)
+     - This testbench
+     - Previous testbench
+   * - design
+     - 328
+     - pass
+     - pass
+   * - ``~pipeline_live`` dropped
+     - 328
+     - pass
+     - pass
+   * - ``~pipeline_live`` dropped, drain looks from its fifth cycle
+     - 322
+     - fail
+     - pass
+
+The gap is 328 cycles under traffic, where an ALU micro-op leaves last, and
+331 with the lone loads, so the design passes the ownership check by five
+cycles. With the term dropped, every line that the run prints is the same
+as on the design. A probe in a copy of the top counted 24 cycles in which
+only the issue pipeline kept the queue busy, 13 of them in a drain and none
+at the cycle in which the drain looks at ``queue_empty``. With the drain
+also shortened, the ownership check fails with the lone loads presented 5
+and 6 cycles after the request, as intended, and no other check fails.

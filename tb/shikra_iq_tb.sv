@@ -11,6 +11,8 @@ module shikra_iq_tb;
   localparam bit [3:0] IR_BIST = 4'b1000;
   localparam bit [3:0] IR_BYPASS = 4'b1111;
 
+  localparam int BIST_OWNERSHIP = 321;
+
   localparam bit [11:0] CTRL = 12'h000;
   localparam bit [11:0] STATUS = 12'h004;
   localparam bit [11:0] SNAPSHOT = 12'h008;
@@ -197,6 +199,19 @@ module shikra_iq_tb;
   bit ready_watch = 0;
   int ready_high[$];
 
+  int last_port_cycle = 0;
+  int last_ready_cycle = 0;
+  bit return_watch = 0;
+  int return_request = 0;
+  int return_cycle = 0;
+  int return_gap = 0;
+  int ready_before_return = 0;
+  string return_when;
+
+  stim_op lone_load[2];
+  int lone_offset = -1;
+  int lone_update = 0;
+
   int fabric_reset_age = 0;
   bit scan_active = 0;
   int tap_update_cycle = 0;
@@ -307,12 +322,34 @@ module shikra_iq_tb;
                                    iss_ld_vec[4*j +: 4], applied);
       if (load_id >= 0) pipe.load_left(cycle, j, load_id, iss_ld_tag[8*j +: 8]);
     end
+    if (iss_alu_valid !== '0 || iss_ld_valid !== '0) last_port_cycle = cycle;
+
+    // disp_ready after a BIST run
+    // the run owns the SRAMs for BIST_OWNERSHIP cycles from the cycle after the last port cycle at the
+    // earliest, and disp_ready is high only after a cycle without a run, hence the two extra cycles
+    if (return_watch && disp_ready === 1'b1 && cycle > return_request + 12) begin
+      return_watch = 0;
+      return_cycle = cycle;
+      return_gap = cycle - last_port_cycle;
+      ready_before_return = last_ready_cycle;
+      if (return_gap < BIST_OWNERSHIP + 2)
+        model.fail($sformatf("%s: disp_ready back in %0d, %0d cycles after a micro-op was on an issue port in %0d, so the SRAMs were taken before the queue had drained (at least %0d cycles)",
+                             return_when, cycle, return_gap, last_port_cycle, BIST_OWNERSHIP + 2));
+    end
+    if (disp_ready === 1'b1) last_ready_cycle = cycle;
 
     model.check_selects();
     model.check_dispatch();
     model.note_ready(disp_ready === 1'b1, release_age < 24 || bist_exempt);
 
     // dispatch
+    if (lone_offset >= 0 && tap_update_cycle != lone_update) begin
+      stim_group group = new_group(tap_update_cycle + lone_offset);
+      lone_load[1] = add(group, 2, KIND_LOAD);
+      lone_load[0] = add(group, 0, KIND_LOAD);
+      send(group);
+      lone_offset = -1;
+    end
     rename.prepare(cycle, disp_fusion_en === 1'b1, disp_slice_en);
     valid_bits = '0;
     ready_bits = '0;
@@ -631,6 +668,9 @@ module shikra_iq_tb;
     bit first = 1;
     ready_high.delete();
     ready_watch = 1;
+    return_watch = 1;
+    return_request = request;
+    return_when = when;
     forever begin
       dr_scan(17, 32'h0, status);
       if ($isunknown(status[16:0])) model.fail($sformatf("%s: BIST_STATUS %b has unknown bits", when, status[16:0]));
@@ -654,6 +694,13 @@ module shikra_iq_tb;
     wait_ready(60);
     select_instruction(IR_IDCODE);
     cycles(8);
+    if (return_watch) begin
+      model.fail($sformatf("%s: disp_ready did not return after the run", when));
+      return_watch = 0;
+    end else begin
+      $display("bist %s: requested in %0d, last issue in %0d, disp_ready back in %0d, %0d cycles later", when,
+               request, return_cycle - return_gap, return_cycle, return_gap);
+    end
     bist_exempt = 0;
   endtask
 
@@ -1013,6 +1060,27 @@ module shikra_iq_tb;
     expect_counters("back to back");
   endtask
 
+  // the offset is swept so that in some request the two loads are the last transfer, and are
+  // between select and port as their entries are freed
+  task automatic bist_lone_loads();
+    int last_transfers = 0;
+    string offsets = "";
+    for (int offset = 0; offset < 12; offset++) begin
+      drain();
+      lone_load[0] = null;
+      lone_update = tap_update_cycle;
+      lone_offset = offset;
+      bist_run($sformatf("lone loads at request + %0d", offset));
+      if (lone_load[0] != null && lone_load[0].transfer_cycle == ready_before_return) begin
+        last_transfers++;
+        offsets = {offsets, $sformatf(" %0d", offset)};
+      end
+    end
+    if (last_transfers == 0) model.fail("bench: no lone load was the last transfer before a BIST drain");
+    else $display("bist lone loads: last transfer before the drain at offset%s", offsets);
+    drain();
+  endtask
+
   task automatic test_bist();
     stim_op load;
     stim_group group;
@@ -1058,6 +1126,7 @@ module shikra_iq_tb;
       bist_run($sformatf("under full traffic, request %0d", n));
     end
     drain();
+    bist_lone_loads();
 
     // trst_n in the middle of a run
     bist_exempt = 1;
@@ -1616,6 +1685,53 @@ module shikra_iq_tb;
     leave_test_mode();
   endtask
 
+  // the always-on and fabric group is clocked on tck edge 12 and every sixth edge after it, so the
+  // bus response may change only after those edges. A counter read held while the core is in reset
+  // changes the response at every clock of the slave, which shows an early clock in the RTL.
+  task automatic shift_fabric_pulses(int rotations, bit direct);
+    logic [1:0] previous;
+    int edges = 0;
+    int early = 0;
+    string seen = "";
+    drain();
+    @(negedge fabric_clk);
+    scan_active = 1;
+    core_rst_n = 0;
+    repeat (8) @(negedge fabric_clk);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 0;
+    ahb_haddr = ISSUE_BASE;
+    repeat (4) @(negedge fabric_clk);
+
+    @(negedge tck);
+    test_mode = 1;
+    if (!direct) repeat (4) @(negedge tck);
+    scan_en = 1;
+    previous = {ahb_hreadyout, ahb_hresp};
+    while (edges < 6 + 6 * rotations) begin
+      @(posedge tck);
+      edges++;
+      @(negedge tck);
+      scan_in = 16'(rng.next());
+      if ({ahb_hreadyout, ahb_hresp} !== previous) begin
+        seen = {seen, $sformatf(" %0d", edges)};
+        if (edges < 12 || edges % 6 != 0) early++;
+      end
+      previous = {ahb_hreadyout, ahb_hresp};
+    end
+    scan_en = 0;
+    $display("shift with the fabric out of reset, direct %0d: fabric response changed after tck edges%s", direct, seen);
+    if (early > 0)
+      model.fail($sformatf("shift with the fabric out of reset, direct %0d: fabric response changed after tck edges%s, but the fabric is clocked only on edge 12 and every sixth edge after it",
+                           direct, seen));
+
+    @(negedge tck);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    leave_test_mode();
+  endtask
+
   task automatic test_scan_modes();
     real skews[5] = '{0.0, 0.9, 1.7, 0.4, 2.3};
     bit [31:0] values[5] = '{32'h50, 32'hA1, 32'h30, 32'hC0, 32'h61};
@@ -1650,6 +1766,10 @@ module shikra_iq_tb;
     capture_pulses(0.0);
     capture_pulses(0.9);
     capture_pulses(1.7);
+
+    // shift with the fabric domain running
+    shift_fabric_pulses(3, 0);
+    shift_fabric_pulses(3, 1);
 
     // the block works afterwards
     random_traffic(800, 150);
