@@ -392,8 +392,10 @@ field of IDCODE is zero, and chip integration replaces it.
 
 A run starts at Update-IR when BIST becomes the current instruction. The
 start crosses to the core through a two-flop synchronizer. The core holds
-``disp_ready`` low, lets the queue drain (up to 8 cycles) and owns the SRAMs
-for 321 ``core_clk`` cycles, 377 ns at 850 MHz. Done returns to the
+``disp_ready`` low, lets the queue drain and owns the SRAMs for 321
+``core_clk`` cycles, 377 ns at 850 MHz. The drain takes at least 8 cycles,
+and lasts until every micro-op in the queue has issued, which includes any
+refill that the queue waits for. Done returns to the
 ``tck`` side through a two-flop synchronizer. The result is read with
 BIST still current: Capture-DR loads BIST_STATUS and Shift-DR returns bit 0
 first on ``tdo``.

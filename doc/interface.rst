@@ -396,11 +396,14 @@ Bits Field
 A run starts when BIST becomes the current instruction (Update-IR). The start
 crosses to the core, which stops dispatch (``disp_ready`` low), waits for the
 queue to drain, runs March C- on all eight SRAMs in parallel, and sets done.
-Dispatch resumes after done. A run owns the SRAMs for 321 core cycles, after up to 8 cycles of drain. Leaving the
-BIST instruction, or ``trst_n``, ends a run in progress and clears done. A core reset
-also ends a run, and the run starts again after the reset if BIST is still the
-current instruction. SRAM
-copy 0 of slice s is the ALU copy, copy 1 the load copy.
+Dispatch resumes after done. The drain lasts at least 8 cycles and ends in the
+first cycle after them in which the queue is empty, with every micro-op past
+its port and no wakeup or miss pending, so a request made while entries wait
+for a refill waits for the refill. A run then owns the SRAMs for 321 core
+cycles. Leaving the BIST instruction, or ``trst_n``, ends a run in progress
+and clears done. A core reset also ends a run, and the run starts again after
+the reset if BIST is still the current instruction. SRAM copy 0 of slice s is
+the ALU copy, copy 1 the load copy.
 
 Scan
 ~~~~
