@@ -129,3 +129,13 @@ fill.
      - 0 (routing and drc PASS)
      - 79,025
      - 11,397.2
+   * - :doc:`r12_release`
+     - 16 entries (7583c85, database of r11)
+     - whole sign-off with the release bars (SIGNOFF PASS)
+     - sign-off setup +36.8, slack PASS in every mode and corner
+     - 0
+     - sign-off hold +2.0
+     - 0
+     - 0 (routing and drc PASS)
+     - 79,025
+     - 11,397.2
