@@ -392,8 +392,12 @@ rows below are not the same set of mutants.
      - not recorded
    * - six-edge lead-in, testbench before the BIST ownership and fabric
        shift checks
-       (``signoff run signoff/shikra_iq.toml --only bench,coverage,mutants``)
+       (``signoff run signoff/shikra_iq.toml --only bench,coverage,mutants``,
+       and run r12)
      - 26 of 30 (86.7%)
+     - 20 of 20
+   * - six-edge lead-in, this testbench (run r13)
+     - 27 of 30 (90.0%)
      - 20 of 20
 
 In the second run one further mutant, of the configuration settle count, was
@@ -401,15 +405,16 @@ proved equivalent and replaced by the check. The capture pulse check of
 ``+test=scan_modes`` catches the mutant that inverts bit 0 of the fabric
 controller's step count at its increment, which leaves the fabric root
 without capture pulses. Four mutants survive that run. The fabric shift
-check, added since, catches the one of the phase register in a hand-made
-copy, and the sign-off mutant check has not been rerun with it. The other
-three cannot be caught by a run that passes on the design.
+check, added since, catches the one of the phase register, first in a
+hand-made copy and then in the sign-off mutant check of run r13 (in
+``+test=scan_modes``). The other three survive run r13, and none of them can
+be caught by a run that passes on the design.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Survivor
+   * - Survivor of run r12
      - Reason
    * - Bit 28 of the REPLAY counter's adder (``iq_counters``) stuck at 0
      - The bit differs only once 2^28 misses have been applied. At two
@@ -470,8 +475,8 @@ ownership and fabric shift checks. These were the phase register and
 ``tck_selected`` mutants in ``+test=scan_modes`` and the ``queue_empty``
 mutant in ``+test=bist``. The copies with the ``queue_empty`` and phase
 register mutants also ran every run of the sign-off bench check in Verilator,
-with the same outcome. The sign-off mutant check has not been rerun with
-this testbench.
+with the same outcome. The sign-off mutant check of run r13 agrees: it
+catches the phase register mutant and leaves the other three.
 
 .. list-table::
    :header-rows: 1

@@ -139,3 +139,13 @@ fill.
      - 0 (routing and drc PASS)
      - 79,025
      - 11,397.2
+   * - :doc:`r13_testbench_checks`
+     - 16 entries (7583c85, database of r11), testbench of dee917a
+     - bench, coverage, mutants and gate-level simulation (27 of 30 mutants)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 79,025
+     - 11,397.2

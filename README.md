@@ -51,23 +51,22 @@ figures in `runs/signoff.csv`.
 | Memory BIST and TAP on the final netlist | pass | pass | own BIST and TAP check, run r11 |
 | DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, run r11 |
 | Equivalence of the placed netlist with the RTL | proved | proved in 33 s (the team's equivalence tool); sign-off equiv and rtl pass | runs/r07, CI, run r11 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20) | sign-off mutants, run r11 |
-| Coverage | 90% of lines and branches | lines 98.1%, branches 92.6% | sign-off coverage, run r11 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% (20 of 20) with the current testbench; 86.7% (26 of 30) before its BIST ownership and fabric shift checks | sign-off mutants, run r13 (run r11 before) |
+| Coverage | 90% of lines and branches | lines 98.1%, branches 92.6% | sign-off coverage, runs r11 and r13 |
 | Placed cells | about 50,000 planned | 79,025 with buffers, tree and repair (65,730 at synthesis); the tag compare needs them, see the specification | run r11 |
 
 ## Open items
 
-- **Release 1.0 has not been cut.** The release run (`signoff run
-  signoff/shikra_iq.toml --release`) was not made: the whole run takes about
-  90 minutes, 85 of them in its timing audit of clocks, SDC and exceptions,
-  and did not fit after the clean-checkout run. `signoff/pending` is empty, so
-  the release run is the next step, on the database of run r11.
+- **Release 1.0 has not been cut yet.** The release run (`signoff run
+  signoff/shikra_iq.toml --release`) passed on the database of run r11 with
+  the testbench of that run (run r12). The testbench has gained checks since
+  (run r13), so the release run is repeated on the current testbench.
 - Hold closes with a thin margin (+2.0 ps in shift at FF, +4.3 ps on the
   load-pipe return inputs in func at TT). The worst paths run from input ports
   into registers on the always-on subtree, whose clock arrives up to 55 ps
   after the mean arrival that the port budgets are referred to.
-- Four mutants survive (the bar is met); each is argued in the verification
-  plan.
+- Three mutants survive (the bar is met); each is argued in the verification
+  plan. A fourth, in the shift phase register, is caught since run r13.
 - The equivalence proof boxes the two clock-select OR cells, so their function
   is not proved there (the sign-off command's own equiv and rtl checks pass on
   the routed netlist). Scan shift and capture are outside that proof.
@@ -77,8 +76,6 @@ figures in `runs/signoff.csv`.
 - Figures that touch the SRAMs (timing, power, IR drop) rest on the kit's
   typical-only SRAM view and are estimates.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
-- CI from a clean clone took 28 minutes (9 of 9 steps passed on commit
-  9693f7f) while other runs shared the machine, against an aim of 20.
 
 ## Building and testing
 
@@ -86,7 +83,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, mutant and coverage checks beside synthesis,
 floorplan and placement, the floorplan and scan check, the early sign-off
 checks on the placed layout and the equivalence proof, and fails on any miss
-that `signoff/pending` does not list.
+that `signoff/pending` does not list. From a clean clone of commit 6c0f56d
+it passed 9 of 9 steps in 13 minutes 20 seconds, with its three lanes on 4, 5
+and 6 cores.
 
 | Command | What it does |
 |---|---|
