@@ -149,3 +149,13 @@ fill.
      - n/a
      - 79,025
      - 11,397.2
+   * - :doc:`r14_release`
+     - 16 entries (3dbaa72, database of r11)
+     - release 1.0: whole sign-off with the release bars (SIGNOFF PASS)
+     - sign-off setup +36.8, slack PASS in every mode and corner
+     - 0
+     - sign-off hold +2.0
+     - 0
+     - 0 (routing and drc PASS)
+     - 79,025
+     - 11,397.2

@@ -14,7 +14,11 @@ chains and an IEEE 1149.1 TAP.
 The picture shows the placed design of run r11 (166.2 by 138.5 um). The
 routed layout is in [runs/layout.png](runs/layout.png).
 
-**The design is signed off.** The whole sign-off run from a clean checkout
+**Release 1.0 is commit 3dbaa72, and the design is signed off.** The release
+run (`signoff run signoff/shikra_iq.toml --release`) on that commit ends
+`SIGNOFF PASS shikra_iq: 30 passed; not applicable: frozen, antenna, levels,
+faults` (run r14, [runs/r14_release.rst](runs/r14_release.rst)), with nothing
+listed in `signoff/pending`. The whole sign-off run from a clean checkout
 ends `SIGNOFF PASS shikra_iq: 29 passed; not applicable: frozen, antenna,
 levels, faults, record`, and every one of the project's own checks passes.
 The layout is built by `make signoff` from a clean checkout (run r11,
@@ -27,10 +31,12 @@ the scripted ECO stage (`make eco`) is not part of the run.
 ## Targets and results
 
 Figures come from commit 7583c85 (the design, flow and constraints; later
-commits change only documents and records) and the runs named in the last
-column. The whole sign-off run from a clean checkout is run r11, with its verdict
-lines in [runs/r11_clean_signoff.rst](runs/r11_clean_signoff.rst) and its
-figures in `runs/signoff.csv`.
+commits change the testbench, CI, documents and records) and the runs named
+in the last column. Every figure that the sign-off command measures was
+compared with the release run r14 and agrees with it. The whole sign-off
+run from a clean checkout is run r11, with its verdict lines in
+[runs/r11_clean_signoff.rst](runs/r11_clean_signoff.rst) and its figures in
+`runs/signoff.csv`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -51,16 +57,12 @@ figures in `runs/signoff.csv`.
 | Memory BIST and TAP on the final netlist | pass | pass | own BIST and TAP check, run r11 |
 | DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, run r11 |
 | Equivalence of the placed netlist with the RTL | proved | proved in 33 s (the team's equivalence tool); sign-off equiv and rtl pass | runs/r07, CI, run r11 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% (20 of 20) with the current testbench; 86.7% (26 of 30) before its BIST ownership and fabric shift checks | sign-off mutants, run r13 (run r11 before) |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% (20 of 20) with the current testbench; 86.7% (26 of 30) before its BIST ownership and fabric shift checks | sign-off mutants, runs r13 and r14 (run r11 before) |
 | Coverage | 90% of lines and branches | lines 98.1%, branches 92.6% | sign-off coverage, runs r11 and r13 |
 | Placed cells | about 50,000 planned | 79,025 with buffers, tree and repair (65,730 at synthesis); the tag compare needs them, see the specification | run r11 |
 
 ## Open items
 
-- **Release 1.0 has not been cut yet.** The release run (`signoff run
-  signoff/shikra_iq.toml --release`) passed on the database of run r11 with
-  the testbench of that run (run r12). The testbench has gained checks since
-  (run r13), so the release run is repeated on the current testbench.
 - Hold closes with a thin margin (+2.0 ps in shift at FF, +4.3 ps on the
   load-pipe return inputs in func at TT). The worst paths run from input ports
   into registers on the always-on subtree, whose clock arrives up to 55 ps
