@@ -85,9 +85,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, mutant and coverage checks beside synthesis,
 floorplan and placement, the floorplan and scan check, the early sign-off
 checks on the placed layout and the equivalence proof, and fails on any miss
-that `signoff/pending` does not list. From a clean clone of commit 6c0f56d
-it passed 9 of 9 steps in 13 minutes 20 seconds, with its three lanes on 4, 5
-and 6 cores.
+that `signoff/pending` does not list. From a clean clone of commit bfadac8,
+on an otherwise idle machine, it passed 9 of 9 steps in 11 minutes 6 seconds,
+with its three lanes on 4, 5 and 6 cores (13 minutes 20 seconds for commit
+6c0f56d while a sign-off check ran beside it).
 
 | Command | What it does |
 |---|---|
