@@ -123,26 +123,35 @@ endef
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/shikra_iq.lef: $(RESULTS_DIR)/final.odb flow/views.tcl
+# the views are redone when the content of the final database or of a script that writes
+# them changes, not their dates
+VIEWS_INPUTS := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/final.v $(BACKEND_COMMON) \
+  flow/views.tcl flow/timing_model.tcl
+VIEWS_STAMP := $(FLOW_DIR)/views.sha256
+
+$(VIEWS_STAMP): FORCE | $(RESULTS_DIR)/final.odb
+	$(call stamp,$@,$(PNR) -version,$(VIEWS_INPUTS))
+
+$(VIEWS_DIR)/shikra_iq.lef: $(VIEWS_STAMP)
 	$(call view_session,abstract)
 
 # each mode's constraints, and each corner's timing model, in a session of its own, so that
 # nothing of another mode or corner leaks into them
-$(VIEWS_DIR)/shikra_iq_%.sdc: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/views.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_DIR)/shikra_iq_%.sdc: $(VIEWS_STAMP)
 	$(call view_session,$*)
 
-$(VIEWS_DIR)/shikra_iq_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/timing_model.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_DIR)/shikra_iq_%.lib: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	$(VIEWS_ENV) VIEW_CORNER=$* $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/timing_model_$*.log flow/timing_model.tcl > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|Error' $(LOG_DIR)/timing_model_$*.log | tail -5; exit 1; }
 
-$(VIEWS_DIR)/shikra_iq.v: $(RESULTS_DIR)/final.v
+$(VIEWS_DIR)/shikra_iq.v: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $(RESULTS_DIR)/final.v $@
 
-$(VIEWS_DIR)/shikra_iq.spef: $(RESULTS_DIR)/final.spef
+$(VIEWS_DIR)/shikra_iq.spef: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $(RESULTS_DIR)/final.spef $@
 
 $(VIEWS_DIR)/shikra_iq.gds: $(GDS)
 	@mkdir -p $(VIEWS_DIR)
