@@ -235,6 +235,40 @@ hold check. The timing model nevertheless gives each reset a setup check
 against that clock, which a chip that releases its resets asynchronously
 leaves unconstrained.
 
+Hold margins
+~~~~~~~~~~~~
+
+Every input's minimum delay is 0 ps from the same mean arrival, so the hold
+margin at a port is what the chip gets when its launching register is
+clocked at the block's mean insertion delay and its wire is as short as
+possible. The margins are thin at the ports and larger inside the block.
+The worst hold slack of each kind of path over func, shift and capture at
+SS, TT and FF, beyond the 8 ps hold uncertainty of every clock, is this
+(release run r14, read from its per-endpoint timing by
+``scripts/hold_margins.py``):
+
+======================================= ========== ========================
+Path                                    Worst hold Where
+======================================= ========== ========================
+input port to register                  +2.0 ps    shift, FF:
+                                                   ``ahb_hwdata[5]``; func,
+                                                   FF +5.6 ps and TT
+                                                   +4.3 ps: ``lret_tag[6]``
+register to scan input                  +9.1 ps    FF, any mode
+register to register data or enable     +15.6 ps   func and capture, FF
+register to SRAM pin                    +31.7 ps   FF, BIST address
+======================================= ========== ========================
+
+The worst input paths end on registers of the always-on subtree, whose clock
+arrives up to 55 ps after the mean arrival to which the budgets refer. A
+chip that launches ``lret_*`` or ``ahb_*`` from registers clocked earlier
+than the block's mean insertion delay, or that drives them over a shorter
+path than a port buffer, loses that margin first; it should time those ports
+with the netlist and SPEF, or keep its launching registers' clock at or after
+the block's mean insertion delay. Paths inside the block have at least
+9.1 ps beyond the uncertainty. The block was not timed flat inside a chip
+here, so how much of that margin flat timing takes is not known.
+
 Timing model
 ~~~~~~~~~~~~
 
@@ -260,7 +294,7 @@ budget replaced by zero, so that each side gives the figure that the model's
 arc stands for. The model may be optimistic by no more than 2 ps, a quarter
 of the hold uncertainty, and pessimistic by no more than 5% of the port
 clock's period, the share that the OCV derate already takes. The largest
-differences on the final layout (run r11) were +1.75 ps optimistic (SS,
+differences on the final layout (runs r11 and r15) were +1.75 ps optimistic (SS,
 input setup at ``disp_valid[3]``) and 19.11 ps pessimistic (SS, input hold at
 ``disp_src_c[8]``); at FF they were +0.83 and 10.20 ps.
 
