@@ -159,3 +159,13 @@ fill.
      - 0 (routing and drc PASS)
      - 79,025
      - 11,397.2
+   * - :doc:`r15_release_checks`
+     - 16 entries (3dbaa72, database of r11)
+     - own checks and hand-off views with their read-back on the release commit (all pass)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 79,025
+     - 11,397.2

@@ -21,6 +21,9 @@ faults` (run r14, [runs/r14_release.rst](runs/r14_release.rst)), with nothing
 listed in `signoff/pending`. The whole sign-off run from a clean checkout
 ends `SIGNOFF PASS shikra_iq: 29 passed; not applicable: frozen, antenna,
 levels, faults, record`, and every one of the project's own checks passes.
+On the release commit itself, the own checks and the hand-off views with
+their read-back pass again with the same figures (run r15,
+[runs/r15_release_checks.rst](runs/r15_release_checks.rst)).
 The layout is built by `make signoff` from a clean checkout (run r11,
 commit 7583c85): synthesis, placement on the outline frozen
 at RTL freeze, clock trees, routing on M2 to M7 with the power grid on M8 and
@@ -47,14 +50,14 @@ run from a clean checkout is run r11, with its verdict lines in
 | Setup and hold in every mode | no negative slack | 69 of 69 items pass (func, shift, capture at SS, TT and FF) | sign-off slack, run r11 |
 | Die area (outline frozen at RTL freeze) | 23,021 to 23,023 um2 | 23,022 um2 (166.212 by 138.510 um) | sign-off goals, run r11 |
 | Static IR drop, functional peak | at most 3% at 1.25 times the power (2.4% at the power) | VDD 0.79%, VSS 1.20% at 37.73 mW; 0.99% and 1.50% at 1.25 times it | sign-off ir and power, run r11 |
-| Static IR drop, scan shift | at most 3% at 1.25 times the power | VDD 0.74%, VSS 1.02% at 1.25 times 11.27 mW | own shift IR check, run r11 |
+| Static IR drop, scan shift | at most 3% at 1.25 times the power | VDD 0.74%, VSS 1.02% at 1.25 times 11.27 mW | own shift IR check, runs r11 and r15 |
 | Power grid layers | M1 to M7 signals, M8 and M9 power | only via stacks on M3 to M7 (17,460 from rails, 264 from SRAM pins) | floorplan check, CI run of 9693f7f |
-| SLVT share of cells | at most 35% | 4.7% (3,577 of 76,043 standard cells) | own SLVT check, run r11 |
-| Idle power against full load | at most 15% | 2.7% (0.750 mW idle against 28.085 mW at full load, standard cells, typical corner) | own idle power check, run r11 |
-| Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%) | own scan check, run r11 |
-| Scan flops clocked on one tck edge | at most 25% | 20.0% (1,912 of 9,566), 7,230 edges (6 + 6 x 1,204) | own scan check, run r11 |
-| Capture with the SRAMs blocked | defined response | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | own capture check, run r11 |
-| Memory BIST and TAP on the final netlist | pass | pass | own BIST and TAP check, run r11 |
+| SLVT share of cells | at most 35% | 4.7% (3,577 of 76,043 standard cells) | own SLVT check, runs r11 and r15 |
+| Idle power against full load | at most 15% | 2.7% (0.750 mW idle against 28.085 mW at full load, standard cells, typical corner) | own idle power check, runs r11 and r15 |
+| Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%) | own scan check, runs r11 and r15 |
+| Scan flops clocked on one tck edge | at most 25% | 20.0% (1,912 of 9,566), 7,230 edges (6 + 6 x 1,204) | own scan check, runs r11 and r15 |
+| Capture with the SRAMs blocked | defined response | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | own capture check, runs r11 and r15 |
+| Memory BIST and TAP on the final netlist | pass | pass | own BIST and TAP check, runs r11 and r15 |
 | DRC and LVS | no error beyond a stock block's | pass | sign-off drc and lvs, run r11 |
 | Equivalence of the placed netlist with the RTL | proved | proved in 33 s (the team's equivalence tool); sign-off equiv and rtl pass | runs/r07, CI, run r11 |
 | Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% (20 of 20) with the current testbench; 86.7% (26 of 30) before its BIST ownership and fabric shift checks | sign-off mutants, runs r13 and r14 (run r11 before) |
@@ -66,7 +69,10 @@ run from a clean checkout is run r11, with its verdict lines in
 - Hold closes with a thin margin (+2.0 ps in shift at FF, +4.3 ps on the
   load-pipe return inputs in func at TT). The worst paths run from input ports
   into registers on the always-on subtree, whose clock arrives up to 55 ps
-  after the mean arrival that the port budgets are referred to.
+  after the mean arrival that the port budgets are referred to. Paths inside
+  the block keep at least +9.1 ps (scan inputs, FF) and +15.6 ps (data and
+  enable pins); the integration notes give the table and what the chip must
+  keep (run r14, `scripts/hold_margins.py`).
 - Three mutants survive (the bar is met); each is argued in the verification
   plan. A fourth, in the shift phase register, is caught since run r13.
 - The equivalence proof boxes the two clock-select OR cells, so their function
