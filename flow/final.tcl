@@ -19,6 +19,7 @@ set results $::env(RESULTS_DIR)
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+check_unloaded_cells $spare_cells
 check_supplies
 report_utilization final
 

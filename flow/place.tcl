@@ -31,6 +31,7 @@ optimize_mirroring
 
 estimate_parasitics -placement
 check_endpoints
+check_unloaded_cells $spare_cells
 check_macros
 check_supplies
 report_utilization place

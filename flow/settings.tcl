@@ -88,3 +88,4 @@ set sram_copies {
 set place_density 0.60
 set wakeup_loop_registers {u_core.u_issue.*grant_q*}
 set route_estimate_fanout 1000
+set spare_cells {spare_*}

@@ -131,10 +131,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $out disconnect
     if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
       set driver [net_driver $old]
-      if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$driver getInst]
-      }
       odb::dbNet_destroy $old
+
+      # synthesis buffers the constant output, so its buffer goes too, and the tie once it drives nothing else
+      while {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
+          odb::dbInst_destroy $inst
+          break
+        }
+        if {![string match BUF* $master]} {
+          break
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        if {$input eq "NULL" || [llength [$input getBTerms]] != 0 || [llength [$input getITerms]] != 1} {
+          break
+        }
+        set driver [net_driver $input]
+        odb::dbNet_destroy $input
+      }
     }
   }
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]

@@ -114,3 +114,33 @@ proc report_utilization {stage} {
   utl::info FLW 100 [format "%s: %d instances, %.1f um2 over a core of %.1f um2, utilization %.2f%%" \
     $stage $count $area $core_area [expr {100.0 * $area / $core_area}]]
 }
+
+# a cell whose outputs drive nothing is left over from an edit, spare cells aside
+proc check_unloaded_cells {allowed} {
+  set block [ord::get_db_block]
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [matches_any [$inst getName] $allowed]} {
+      continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        incr loaded
+      }
+    }
+    if {$outputs > 0 && $loaded == 0} {
+      lappend unloaded [$inst getName]
+    }
+  }
+  if {[llength $unloaded] > 0} {
+    utl::error FLW 101 "[llength $unloaded] cells drive nothing, such as [lindex $unloaded 0] ([[[$block findInst [lindex $unloaded 0]] getMaster] getName])"
+  }
+  utl::info FLW 102 "every cell drives a load"
+}
