@@ -344,7 +344,9 @@ as ``MISS``.
 The following are not checked by this testbench.
 
 * The 32-bit counters are never brought near their wrap at 2^32, and their
-  high bits never toggle in a run of this length.
+  high bits never toggle in a run of this length. The registers unit test in
+  ``tests/periphery`` covers the carry into bit 28 and the wrap with
+  deposited counts, in the RTL only.
 * The shift phase register, its lead-in count and the two controllers'
   ``tck_selected`` outputs act only on which clock group a ``tck`` edge
   reaches in shift. In the RTL only the always-on and fabric group is seen
@@ -419,7 +421,16 @@ be caught by a run that passes on the design.
    * - Bit 28 of the REPLAY counter's adder (``iq_counters``) stuck at 0
      - The bit differs only once 2^28 misses have been applied. At two
        misses per cycle this takes at least 2^27 core cycles (158 ms at
-       850 MHz), and the counters can be neither written nor preset.
+       850 MHz), and the counters can be neither written nor preset. The
+       registers unit test in ``tests/periphery`` reaches the bit instead. It
+       deposits counts just below 2^28, and then just below 2^32, into the
+       counter registers, drives traffic until every counter has passed the
+       boundary, and compares a snapshot read over AHB with its own count.
+       ``tests/periphery/run`` also builds it with this change made to a copy
+       of the module and expects it to fail (REPLAY read 71 where 268,435,527
+       was expected). The mutant check cannot use such a deposit, because
+       this testbench does not reach inside the design and the check
+       simulates a flattened netlist whose registers have generated names.
    * - The fabric controller's ``tck_selected`` stuck at 1 where it enters
        the phase register (``shikra_iq``)
      - The phase register then waits for the core controller alone. The two

@@ -225,6 +225,9 @@ module tb_registers;
   // next to the counters, and words whose low bits alias a counter
   localparam logic [11:0] OUTSIDE_COUNTERS [4] = '{12'h00C, 12'h02C, 12'h030, 12'h050};
 
+  // carry into bit 28, then the wrap at 2^32
+  localparam logic [31:0] COUNTER_BOUNDARIES [2] = '{32'h1000_0000, 32'h0000_0000};
+
   initial begin
     clear_expected();
 
@@ -323,6 +326,28 @@ module tb_registers;
       take_snapshot(result);
     end
     check_counters("four back-to-back snapshots: counters match");
+
+    // counters near bit 28 and near the wrap
+    // the counters have no write path, so a count is deposited into each
+    // register and traffic carries it past the boundary
+    foreach (COUNTER_BOUNDARIES[b]) begin
+      automatic logic [31:0] start [7];
+      automatic bit          crossed = 1'b1;
+      @(negedge core_clk);
+      for (int i = 0; i < 7; i++) begin
+        start[i] = COUNTER_BOUNDARIES[b] - 32'(3 + 2 * i);
+        u_counters.count[i] = start[i];
+        expected[i] = int'(start[i]);
+      end
+      run_traffic(80);
+      for (int i = 0; i < 7; i++) begin
+        if (32'(expected[i]) - start[i] < 32'(3 + 2 * i)) crossed = 1'b0;
+      end
+      check(crossed, $sformatf("traffic carries every counter past %08h", COUNTER_BOUNDARIES[b]));
+      take_snapshot(result);
+      check(!result.error_end, $sformatf("SNAPSHOT near %08h: OKAY", COUNTER_BOUNDARIES[b]));
+      check_counters($sformatf("counters through %08h match", COUNTER_BOUNDARIES[b]));
+    end
 
     // core in reset
     core_rst_n = 1'b0;
