@@ -126,7 +126,7 @@ views: $(VIEW_FILES)
 # the views are redone when the content of the final database or of a script that writes
 # them changes, not their dates
 VIEWS_INPUTS := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/final.v $(BACKEND_COMMON) \
-  flow/views.tcl flow/timing_model.tcl
+  flow/views.tcl flow/timing_model.tcl scripts/derate_model.py
 VIEWS_STAMP := $(FLOW_DIR)/views.sha256
 
 $(VIEWS_STAMP): FORCE | $(RESULTS_DIR)/final.odb
@@ -140,10 +140,15 @@ $(VIEWS_DIR)/shikra_iq.lef: $(VIEWS_STAMP)
 $(VIEWS_DIR)/shikra_iq_%.sdc: $(VIEWS_STAMP)
 	$(call view_session,$*)
 
+# The model writer leaves its delay arcs at nominal delay and derates only its checks, so the
+# arcs are scaled by the block's early and late derates afterwards.
+TIMING_MODEL_DIR := $(FLOW_DIR)/timing_model
+
 $(VIEWS_DIR)/shikra_iq_%.lib: $(VIEWS_STAMP)
-	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	$(VIEWS_ENV) VIEW_CORNER=$* $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/timing_model_$*.log flow/timing_model.tcl > /dev/null 2>&1 \
+	@mkdir -p $(VIEWS_DIR) $(TIMING_MODEL_DIR) $(LOG_DIR)
+	$(VIEWS_ENV) TIMING_MODEL_DIR=$(TIMING_MODEL_DIR) VIEW_CORNER=$* $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/timing_model_$*.log flow/timing_model.tcl > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|Error' $(LOG_DIR)/timing_model_$*.log | tail -5; exit 1; }
+	python3 scripts/derate_model.py --constraints constraints $(TIMING_MODEL_DIR)/shikra_iq_$*.lib $@
 
 $(VIEWS_DIR)/shikra_iq.v: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
@@ -166,16 +171,22 @@ VIEWS_CHECK = python3 scripts/compare_views.py --sources $(RESULTS_DIR)/power_so
 check-views: $(VIEW_FILES)
 	$(VIEWS_CHECK) $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
 
-# a copy of the views whose slow model asks 10 ps less hold of one input than the block does
-VIEWS_CASE_DIR = $(CASES_DIR)/views_model
+# a copy of the views with every file but the slow model; $(1): case
+define views_copy
+	@rm -rf $(CASES_DIR)/$(1)/views
+	@mkdir -p $(CASES_DIR)/$(1)/views
+	@for view in $(filter-out %_ss.lib,$(VIEW_FILES)); do ln -s $(abspath $$view) $(CASES_DIR)/$(1)/views/; done
+endef
 
+# a slow model that asks 10 ps less hold of one input than the block does, and the slow model
+# as the writer left it, with nominal delay arcs
 check-views-fail: $(VIEW_FILES)
-	@rm -rf $(VIEWS_CASE_DIR)/views
-	@mkdir -p $(VIEWS_CASE_DIR)/views
-	@for view in $(VIEW_FILES); do ln -s $(abspath $$view) $(VIEWS_CASE_DIR)/views/; done
-	@rm $(VIEWS_CASE_DIR)/views/shikra_iq_ss.lib
-	python3 tests/cases/views_model/edit.py $(VIEWS_DIR)/shikra_iq_ss.lib $(VIEWS_CASE_DIR)/views/shikra_iq_ss.lib
-	$(call expect_failure,views_model,$(VIEWS_CHECK) $(VIEWS_CASE_DIR)/views $(VIEWS_CASE_DIR)/check --corners ss --modes func)
+	$(call views_copy,views_model)
+	python3 tests/cases/views_model/edit.py $(VIEWS_DIR)/shikra_iq_ss.lib $(CASES_DIR)/views_model/views/shikra_iq_ss.lib
+	$(call expect_failure,views_model,$(VIEWS_CHECK) $(CASES_DIR)/views_model/views $(CASES_DIR)/views_model/check --corners ss --modes func)
+	$(call views_copy,views_nominal)
+	cp $(TIMING_MODEL_DIR)/shikra_iq_ss.lib $(CASES_DIR)/views_nominal/views/
+	$(call expect_failure,views_nominal,$(VIEWS_CHECK) $(CASES_DIR)/views_nominal/views $(CASES_DIR)/views_nominal/check --corners ss --modes func)
 
 # everything to GDS
 layout: $(GDS)

@@ -36,7 +36,8 @@ back in a fresh session of the open tools.
      - outline, signal pins, supply pins and obstructions
    * - timing model
      - ``shikra_iq_ss.lib``, ``shikra_iq_ff.lib``
-     - functional mode at SS (0.63 V, 100 °C) and FF (0.77 V, 0 °C)
+     - functional mode at SS (0.63 V, 100 °C) and FF (0.77 V, 0 °C), with
+       the block's OCV derate in its arcs and checks
    * - netlist
      - ``shikra_iq.v``
      - the routed netlist with its scan chains, without fill cells
@@ -281,22 +282,34 @@ input has setup and hold checks against its clock pin, each output a
 clock-to-output arc, and each clock pin its minimum pulse width, minimum
 period and clock-tree insertion arcs. ``fabric_rst_n`` also has
 combinational arcs to ``ahb_hreadyout`` and ``ahb_hresp``, which it forces
-while low. The checks contain the block's 5% OCV derate, while the delay
-arcs are at nominal delay. The chip must therefore derate the model's cell
-as it derates its own cells
-(``set_timing_derate -cell_delay -early 0.95`` and ``-late 1.05`` on the
-``shikra_iq`` cell), or its outputs read up to 5% early. The Liberty area
-is not the outline's, which the abstract gives.
+while low. The Liberty area is not the outline's, which the abstract gives.
+
+Both models contain the block's 5% OCV derate. The writer derates the setup,
+hold, pulse-width and period checks but leaves every delay arc at nominal
+delay, so the view build scales the delay tables of the written model as the
+timer scales the same paths inside the block. The late arcs and the maximum
+clock-tree insertion are multiplied by 1.05. The early arcs (the timing
+groups with an ``sdf_cond``) and the minimum clock-tree insertion are
+multiplied by 0.95. Transition tables are not scaled, because the derate
+does not apply to slews. This is exact where every cell and wire of a port
+path takes the design-wide derate, which holds because no port path passes
+through an SRAM (see Estimates from the SRAM model). The chip must keep its
+own derate off the model's cell
+(``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on the
+``shikra_iq`` cell), or the block's variation is counted twice.
 
 The read-back check times the model in a small instance and the block's own
 netlist with its SPEF, both from the functional constraints with every port
 budget replaced by zero, so that each side gives the figure that the model's
-arc stands for. The model may be optimistic by no more than 2 ps, a quarter
-of the hold uncertainty, and pessimistic by no more than 5% of the port
-clock's period, the share that the OCV derate already takes. The largest
-differences on the final layout (runs r11 and r15) were +1.75 ps optimistic (SS,
-input setup at ``disp_valid[3]``) and 19.11 ps pessimistic (SS, input hold at
-``disp_src_c[8]``); at FF they were +0.83 and 10.20 ps.
+arc stands for. The block is timed with its derates, and the model as it
+stands with the derate kept off its cell. The model may be optimistic by no
+more than 2 ps, a quarter of the hold uncertainty, and pessimistic by no
+more than 5% of the port clock's period, the share that the OCV derate
+already takes. The largest differences on the final layout (run r16) were
++0.98 ps optimistic (SS, input setup at ``disp_valid[3]``) and 19.73 ps
+pessimistic (SS, input hold at ``disp_src_c[8]``). At FF they were +0.47 ps
+(input setup at ``disp_valid[0]``) and 10.49 ps (input hold at
+``disp_src_c[8]``).
 
 Two faults of the installed open timer affect a chip that times the block's
 netlist with the view SDCs. It does not stop ``test_clk`` at the AND gates

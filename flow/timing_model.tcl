@@ -36,4 +36,4 @@ set ::clock_tree_built 1
 read_constraints $copy/func.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name shikra_iq_$corner -cell_name shikra_iq $views/shikra_iq_$corner.lib
+write_timing_model -library_name shikra_iq_$corner -cell_name shikra_iq $::env(TIMING_MODEL_DIR)/shikra_iq_$corner.lib

@@ -169,3 +169,13 @@ fill.
      - n/a
      - 79,025
      - 11,397.2
+   * - :doc:`r16_model_derate`
+     - 16 entries (database of r11 and r15)
+     - timing models with derated delay arcs, read back (pass)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 79,025
+     - 11,397.2

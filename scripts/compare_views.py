@@ -112,12 +112,15 @@ def write_port_constraints(view_sdc, ports, work):
             if not inner:
                 model.append(statement)
         elif command == "set_timing_derate":
-            # The model's checks carry the block's derates, its delay arcs do not, so a top derates
-            # the model's cell as the block derates its own cells.
+            # The model's arcs and checks already carry the block's derates. The chip's own derate
+            # is kept off the model's cell, so that the block's variation is not counted twice.
             block.append(statement)
             if not inner:
-                model.append(statement.replace("set_timing_derate", "set_timing_derate -cell_delay") +
-                             " [get_lib_cells */shikra_iq]")
+                side = re.search(r"-(early|late) ", statement)
+                if not side:
+                    raise ValueError("unparsed derate: %s" % statement[:120])
+                model.append(statement)
+                model.append("set_timing_derate -cell_delay -%s 1.0 [get_lib_cells */shikra_iq]" % side.group(1))
         elif command == "current_design":
             block.append(statement)
         else:
