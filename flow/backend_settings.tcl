@@ -7,6 +7,12 @@ set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_levels 3
 
+# clock pins moved up past the builder's delay buffers, by a number of buffers or all up to a branch
+set early_branches {
+  u_clocks.u_aon_gate.* CLK all
+  u_fabric_clock_control.u_tck_and A 2
+}
+
 # timing repair, in ps
 # the kit's delay cells fall under the bar on fractional drives and are freed for hold repair
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
