@@ -20,9 +20,9 @@ include tools/checks.mk
 
 .PHONY: own-checks own-checks-fail check-scan check-capture check-bist check-slvt check-outline \
   check-idle-power check-shift-ir check-scan-fail check-capture-fail check-bist-fail check-slvt-fail \
-  check-outline-fail check-idle-power-fail check-shift-ir-fail
+  check-outline-fail check-idle-power-fail check-shift-ir-fail check-spares check-spares-fail
 
-OWN_CHECKS := check-scan check-capture check-xprop check-slvt check-idle-power check-shift-ir check-bist check-outline
+OWN_CHECKS := check-scan check-capture check-xprop check-slvt check-idle-power check-shift-ir check-bist check-outline check-spares
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -57,6 +57,12 @@ check-slvt:
 # utilization, outline and aspect
 check-outline:
 	python3 $(CHECK_SCRIPTS)/outline.py $(CHECK_FLOORPLAN_DEF) $(CHECK_DEF)
+
+# spare cells fixed where the floorplan put them, on tie cells and clock nets only
+SPARE_STAGE_DEFS := $(foreach stage,place cts route final,$(RESULTS_DIR)/$(stage).def)
+
+check-spares:
+	python3 $(CHECK_SCRIPTS)/spares.py $(CHECK_FLOORPLAN_DEF) $(SPARE_STAGE_DEFS)
 
 # idle power against full load, from the bench's idle and workload runs on the netlist
 check-idle-power:
@@ -136,3 +142,12 @@ check-shift-ir-fail:
 	$(call expect_failure,checks_shift_ir,python3 $(CHECK_SCRIPTS)/shift_ir_drop.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SIM_DIR) \
 	  --viewer "$(VIEW)" --sources $(CASES_DIR)/checks_shift_ir/power_sources.toml --sdc constraints/shift.sdc \
 	  --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" --simulate "$(CHECK_SIMULATE)")
+
+check-spares-fail:
+	$(call edit_case,checks_spares_moved,$(FINAL_DEF),$(CASES_DIR)/checks_spares_moved/final.def)
+	$(call expect_failure,checks_spares_moved,python3 $(CHECK_SCRIPTS)/spares.py $(CHECK_FLOORPLAN_DEF) \
+	  $(CASES_DIR)/checks_spares_moved/final.def)
+
+	$(call edit_case,checks_spares_connected,$(FINAL_DEF),$(CASES_DIR)/checks_spares_connected/final.def)
+	$(call expect_failure,checks_spares_connected,python3 $(CHECK_SCRIPTS)/spares.py $(CHECK_FLOORPLAN_DEF) \
+	  $(CASES_DIR)/checks_spares_connected/final.def)

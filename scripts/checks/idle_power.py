@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 import netlist_sim
@@ -11,6 +12,31 @@ import power_run
 
 IDLE_LIMIT = 0.15
 SCOPE = "check_activity/bench/dut"
+DECAP_CELLS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "decap_cells.json")
+DECAP_COMPONENT = re.compile(r"^\s*-\s+\S+\s+(DECAPx\w+)\s")
+
+
+def decap_leakage(layout):
+    """Leakage of the layout's decap cells at the typical corner, in mW, which Liberty leaves out."""
+    try:
+        with open(DECAP_CELLS) as handle:
+            cells = json.load(handle)["cells"]
+    except (OSError, ValueError, KeyError) as error:
+        raise netlist_sim.CheckError("no decap figures in %s: %s" % (DECAP_CELLS, error))
+    counts = {}
+    with open(layout) as handle:
+        for line in handle:
+            match = DECAP_COMPONENT.match(line)
+            if match:
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+            elif line.startswith("END COMPONENTS"):
+                break
+    total = 0.0
+    for master, count in counts.items():
+        if master not in cells:
+            raise netlist_sim.CheckError("no leakage figure for %s in %s" % (master, DECAP_CELLS))
+        total += count * cells[master]["tt"]["leakage_nw"] * 1e-6
+    return total, sum(counts.values())
 
 
 def figure_value(figure):
@@ -69,6 +95,9 @@ def main():
             source = "own analysis of the workload run's activity (%s)" % reason
         if full_mw <= 0:
             raise netlist_sim.CheckError("full-load power of %.4f mW cannot be a reference" % full_mw)
+        decap_mw, decaps = decap_leakage(arguments.layout)
+        idle_mw += decap_mw
+        full_mw += decap_mw
     except netlist_sim.CheckError as error:
         print("FAIL idle power: %s" % error)
         return 1
@@ -78,6 +107,7 @@ def main():
     print("%s idle power: %.3f mW idle against %.3f mW at full load, standard cells only, %.1f%%, limit %.0f%%" % (
         verdict, idle_mw, full_mw, 100 * share, 100 * IDLE_LIMIT))
     print("  idle: bench idle run, typical corner, %s; full load: %s" % (parasitics, source))
+    print("  both include %.6f mW leakage of %d decap cells, from their simulated figures" % (decap_mw, decaps))
     print("FIGURE idle_power_pct %.2f" % (100 * share))
     return 0 if verdict == "PASS" else 1
 

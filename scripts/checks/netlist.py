@@ -6,6 +6,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rdata_out"}
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 SCAN_OUT_GATE = re.compile(r"^scan_out_gate_\d+$")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SPARE_PREFIX = "spare_"
 IDENTIFIER = r"(?:\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)"
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(.+)$")
 
@@ -145,7 +146,10 @@ class Netlist:
         return bits[0]
 
     def scan_flops(self):
-        return [i for i in self.instances.values() if "SI" in i.pins and "SE" in i.pins]
+        return [i for i in self.instances.values() if "SI" in i.pins and "SE" in i.pins and not i.name.startswith(SPARE_PREFIX)]
+
+    def spare_flops(self):
+        return [i for i in self.instances.values() if "SI" in i.pins and "SE" in i.pins and i.name.startswith(SPARE_PREFIX)]
 
 
 def scan_sinks(netlist, net, flops):

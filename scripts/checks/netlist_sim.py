@@ -109,6 +109,7 @@ def describe(path, folder):
     summary = {
         "netlist": path,
         "scan_flops": len(flops),
+        "spare_flops": len(design.spare_flops()),
         "clock_nets": len(nets),
         "chains": [{"chain": c["chain"], "length": len(c["flops"]), "inversions": c["inversions"],
                     "fault": c["fault"], "first": c["flops"][0].name if c["flops"] else None,

@@ -8,6 +8,9 @@ import sys
 
 UTILIZATION = 0.48
 UTILIZATION_TOLERANCE = 0.005
+# The outline was frozen from the design's own cells, so the spare cells that the layout adds
+# to it are counted beside the utilization, not in it.
+SPARE_PREFIX = "spare_"
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.005
 
@@ -62,13 +65,17 @@ def read_def(path, sizes, sites):
         raise OutlineError("%s has no COMPONENTS" % path)
     area = 0.0
     count = 0
-    for master in re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M):
+    spare_area = 0.0
+    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M):
         if master not in sizes:
             raise OutlineError("unknown master %s in %s" % (master, path))
         width, height = sizes[master]
+        if name.startswith(SPARE_PREFIX):
+            spare_area += width * height
+            continue
         area += width * height
         count += 1
-    return {"die": (x0, y0, x1, y1), "core": tuple(core), "area": area, "cells": count}
+    return {"die": (x0, y0, x1, y1), "core": tuple(core), "area": area, "cells": count, "spare_area": spare_area}
 
 
 def main():
@@ -100,9 +107,10 @@ def main():
     utilization = floorplan["area"] / core_area(floorplan)
     verdict = "PASS" if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE else "FAIL"
     failures += verdict == "FAIL"
-    print("%s utilization: %.2f%% of the core at the floorplan (%d cells, taps and macros, %.1f um2 of %.1f um2), target %.0f%% within %.1f points" % (
+    print("%s utilization: %.2f%% of the core at the floorplan (%d cells, taps and macros, %.1f um2 of %.1f um2), target %.0f%% within %.1f points; spare cells %.1f um2 beside it (%.2f%% with them)" % (
         verdict, 100 * utilization, floorplan["cells"], floorplan["area"], core_area(floorplan),
-        100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+        100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE, floorplan["spare_area"],
+        100 * (floorplan["area"] + floorplan["spare_area"]) / core_area(floorplan)))
     print("FIGURE utilization_floorplan_pct %.2f" % (100 * utilization))
     print("FIGURE utilization_placed_pct %.2f" % (100 * placed["area"] / core_area(placed)))
 

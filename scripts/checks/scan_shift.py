@@ -90,6 +90,7 @@ def main():
         failures += 1
     else:
         print("PASS chain coverage: all %d scan flops lie on the 16 chains" % scan_flops)
+    print("NOTE %d spare flops left out of the chains" % summary.get("spare_flops", 0))
 
     lengths = [c["length"] for c in summary["chains"]]
     print("FIGURE chain_length_min %d" % min(lengths))
