@@ -13,10 +13,10 @@ SIGNOFF_CONFIG := signoff/shikra_iq.toml
 
 FLOW_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
   PNR_HOOKS=$(PNR_HOOKS)
-LAYOUT_COMMON := flow/settings.tcl flow/read_kit.tcl flow/layer_rc.tcl flow/pins.tcl \
+LAYOUT_COMMON := flow/settings.tcl flow/read_kit.tcl flow/layer_rc.tcl flow/pins.tcl $(wildcard flow/pin_map.txt) \
   scripts/clock_groups.tcl scripts/stage_checks.tcl $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
-  flow/bumps.tcl scripts/scan_swap.tcl
+  flow/bumps.tcl flow/spares.tcl scripts/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl scripts/scan_stitch.tcl
 
 # run a layout stage, with its wall time and peak memory; $(1): stage name
@@ -28,7 +28,7 @@ define layout_stage
 	@cat $(LOG_DIR)/$(1).time
 endef
 
-.PHONY: floorplan place cts route final gds views eco layout layout-picture early check-floorplan check-floorplan-fail picture
+.PHONY: floorplan place cts route final clock-report gds views eco layout layout-picture early check-floorplan check-floorplan-fail picture
 
 # floorplan: outline, srams, taps, pins, grid and scan flops
 floorplan: $(RESULTS_DIR)/floorplan.odb
@@ -38,6 +38,13 @@ $(FLOW_DIR)/floorplan.sha256: FORCE | $(SYNTH_NETLIST)
 
 $(RESULTS_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	$(call layout_stage,floorplan)
+
+# pin map of the placed layout, committed as flow/pin_map.txt so that later floorplans keep it
+.PHONY: pin-map
+pin-map: $(RESULTS_DIR)/place.odb
+	PIN_MAP_DB=$< PIN_MAP=flow/pin_map.txt $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/pin_map.log \
+	  scripts/write_pin_map.tcl > /dev/null 2>&1 || { grep -E 'ERROR|Error' $(LOG_DIR)/pin_map.log | tail -5; exit 1; }
+	@grep FLW-0142 $(LOG_DIR)/pin_map.log
 
 # placement: global placement, scan stitching, repair and detailed placement
 place: $(RESULTS_DIR)/place.odb
@@ -54,7 +61,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(RESULTS_DIR)/place.odb
 # stages after placement, each restarted when its own inputs or the stage before it change
 BACKEND_COMMON := flow/settings.tcl flow/backend_settings.tcl flow/corners.tcl flow/layer_rc.tcl \
   scripts/clock_groups.tcl scripts/stage_checks.tcl scripts/stage_report.tcl $(wildcard constraints/*.sdc)
-CTS_INPUTS := $(RESULTS_DIR)/place.odb $(BACKEND_COMMON) flow/cts.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+CTS_INPUTS := $(RESULTS_DIR)/place.odb $(BACKEND_COMMON) flow/cts.tcl flow/clock_branches.tcl flow/decap.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 ROUTE_INPUTS := $(RESULTS_DIR)/cts.odb $(BACKEND_COMMON) flow/route.tcl
 FINAL_INPUTS := $(RESULTS_DIR)/route.odb $(BACKEND_COMMON) flow/final.tcl
 FINAL_DEF := $(RESULTS_DIR)/final.def
@@ -92,6 +99,17 @@ $(RESULTS_DIR)/final.odb: $(FLOW_DIR)/final.sha256
 	@cat $(REPORTS_DIR)/final_summary.txt
 
 $(FINAL_DEF) $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb
+
+# clock-report: nominal insertion delay and skew of the final layout, by root gate, in each mode
+CLOCK_REPORT_MODES := func shift
+clock-report: $(RESULTS_DIR)/final.spef
+	@for mode in $(CLOCK_REPORT_MODES); do \
+	  CLOCK_REPORT_DB=$(RESULTS_DIR)/final.odb CLOCK_REPORT_SPEF=$(RESULTS_DIR)/final.spef CLOCK_REPORT_SDC=constraints/$$mode.sdc \
+	  CLOCK_REPORT_OUT=$(REPORTS_DIR)/final_clock_$$mode.rpt \
+	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/clock_report_$$mode.log scripts/clock_report.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(LOG_DIR)/clock_report_$$mode.log | tail -5; exit 1; }; \
+	  echo "clock report: $(REPORTS_DIR)/final_clock_$$mode.rpt"; \
+	done
 
 # gds: routing merged with the kit's cell layouts, the srams left empty
 gds: $(GDS)

@@ -82,14 +82,15 @@ Pins).
      - Pins
    * - North
      - M5
-     - ``disp_*``, lane k above slice k, with ``disp_ready``,
-       ``disp_fusion_en``, ``disp_slice_en``, ``core_clk`` and
-       ``core_rst_n`` near the middle
+     - ``disp_*``, lanes 1, 0, 2 and 3 over the four quarters from west
+       to east, with ``disp_ready``, ``disp_fusion_en``,
+       ``disp_slice_en``, ``core_clk`` and ``core_rst_n`` near the middle
      - 376
    * - South
      - M5
-     - ``iss_alu_*`` port k below slice k, ``iss_ld_*`` port 0 below the
-       slice 0/1 boundary and port 1 below the 2/3 boundary
+     - ``iss_alu_*`` ports 0 and 1 and ``iss_ld_*`` port 0 in the west
+       half, ``iss_alu_*`` ports 2 and 3 and ``iss_ld_*`` port 1 in the
+       east half, clear of the corner SRAMs
      - 530
    * - East
      - M4
@@ -97,9 +98,10 @@ Pins).
      - 20
    * - West
      - M4
-     - ``ahb_*``, ``fabric_clk`` and ``fabric_rst_n`` in the upper half,
-       ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
-       ``scan_en``, ``scan_in`` and ``scan_out`` in the lower half
+     - ``ahb_*``, ``fabric_clk`` and ``fabric_rst_n`` in the upper
+       quarter, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` in the
+       lower half, clear of the SRAMs
      - 127
 
 Every input that the block reads is received by a buffer next to its pin,
@@ -158,6 +160,26 @@ against the 2.4% that *Shikra-IQ Specification*, section IR
 drop, derives from its limit of 3% at 1.25 times the power. That limit is
 spent on the block alone, so the drop of the package and bumps adds to the
 block's own and must be budgeted at the chip.
+
+The block carries its own decap cells, 57.8 pF at the typical corner and
+47.4 pF at the slow corner in the trial layout, with 0.24 uW of leakage
+that the block's Liberty power does not include. The chip's decap for the
+block's supply must be sized beyond this, because it holds only 6% of the
+charge of one cycle at the functional peak within a 10% droop
+(*Shikra-IQ Specification*, section Decoupling capacitance).
+
+Spare cells
+-----------
+
+The block holds 90 groups of spare cells for metal-only fixes, 990 cells and
+111.5 um² on a grid of 10 by 9 points at a pitch of 16.19 by 14.91 um. Each
+group contains two inverters, two NAND2, two NOR2, an AOI22, an OAI21, a
+buffer, a scan flop and the tie-low cell that holds the group's inputs. The
+cells are named ``spare_<column>_<row>_<role>`` and are fixed. Their outputs
+are open, and the spare flops are clocked from the shared root gate but lie
+on no scan chain, so an ECO that uses a flop must also stitch it. The
+group's contents and the reason for each cell are given in *Shikra-IQ
+Specification*, section Spare cells.
 
 Clocks
 ------

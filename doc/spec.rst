@@ -700,84 +700,87 @@ the shift lead-in raised it to 48.49%.
 Placement
 ~~~~~~~~~
 
-Data flows from north to south. The slices are four columns, slice 0 on the
-west and slice 3 on the east. A horizontal wakeup spine at mid-height holds
-each slice's select, grant registers and tag mux, the two load selects at the
-slice 0/1 and 2/3 boundaries, and the broadcast buses. Each slice's entries
-sit above and below the spine. Its dispatch registers are at the north edge,
-and its ALU issue register is near the south edge. The load issue register of
-a pair sits near the south edge in the pair's load channel, 14.04 um wide and
-centred on the pair boundary. The return registers are at the east edge,
-level with the spine. The AHB slave, TAP, BIST controller and the
-crossings form a strip along the west edge. The clock roots (controllers and
-root gates) are near the centre of the die.
+Data flows from north to south. The slices take the four quadrants of the
+core: slice 0 the south-west, slice 1 the north-west, slice 2 the south-east
+and slice 3 the north-east. This is the arrangement that global placement
+finds by itself, and the SRAMs and ports are placed to suit it. Each load pair
+(slices 0 and 1, slices 2 and 3) therefore fills one half of the die, and the
+boundary between its two slices runs across that half at mid-height. The
+dispatch registers lie along the north edge, with the broadcast history in
+the middle, where the four lanes meet. The load select of a pair and the
+grant registers of its two slices lie at the pair boundary next to the side
+edge, in front of the pair's load channel. The issue registers lie along the south edge by
+their ports, so the read data of every SRAM runs south to them. The return
+registers lie near the middle of the die, from where their broadcast reaches
+all four slices, and the returns run to them from the east load channel. The
+AHB slave and the counters take the north-west corner, and the TAP the west
+edge of the lower half. No placement region is set, because the SRAMs and
+the port order hold the slices in their quadrants.
 
 SRAM placement
 ~~~~~~~~~~~~~~
 
-The eight SRAMs stand on the south edge of the core. The macro has all its
-signal pins on one side edge, so it is placed in R0 (pins west) or MY (pins
-east) and faces the side of its pins. The ALU copy of a slice stands at the
-edge of its column away from the pair boundary and faces the middle of the
-column, where its ALU issue register and port are. The two load copies of a
-pair stand on either side of the pair's load channel and face it. Each load
-copy is placed across the channel from its own slice, in the column of the
-other slice of the pair.
+The eight SRAMs stand against the side edges of the core, each in the
+quadrant of its slice. The macro has all its signal pins on one long side, so
+it is placed in MY (pins east) on the west edge and in R0 (pins west) on the
+east edge, and always faces into the core. The ALU copies of the south slices
+take the two south corners. The load copies of a pair stand on either side of
+the pair boundary, the south slice's copy below it and the north slice's copy
+above it, and the gap between them is the pair's load channel. The west
+channel is two halos wide (3.24 um). The east channel also holds the
+load-pipe returns, so it is their 14 um stretch plus two halos. The ALU copy
+of a north slice stands two halos above its load copy. Every position is
+snapped to a row, and to the M4 and M5 tracks at the macro's pins. Both hold
+together every eight rows (2.16 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 36 10 38
+   :widths: 14 20 10 56
 
    * - SRAM
-     - Position
-     - Pins
+     - Origin (um)
+     - Orientation
      - Logic in front of the pins
    * - ALU copy 0
-     - west edge of column 0
-     - east
-     - ALU issue register 0, slice 0
-   * - load copy 1
-     - column 0, west side of load channel 0
-     - east
-     - load issue register 0, slice 1
+     - 2.200, 2.160
+     - MY
+     - slice 0 and ALU issue register 0
    * - load copy 0
-     - column 1, east side of load channel 0
-     - west
-     - load issue register 0, slice 0
+     - 2.200, 49.680
+     - MY
+     - slice 0, load grant and load issue register 0
+   * - load copy 1
+     - 2.200, 71.280
+     - MY
+     - slice 1 (write), load grant and load issue register 0 (read)
    * - ALU copy 1
-     - east edge of column 1
-     - west
-     - ALU issue register 1, slice 1
+     - 2.200, 92.880
+     - MY
+     - slice 1 and ALU issue register 1
    * - ALU copy 2
-     - west edge of column 2
-     - east
-     - ALU issue register 2, slice 2
-   * - load copy 3
-     - column 2, west side of load channel 1
-     - east
-     - load issue register 1, slice 3
+     - 157.968, 2.160
+     - R0
+     - slice 2 and ALU issue register 2
    * - load copy 2
-     - column 3, east side of load channel 1
-     - west
-     - load issue register 1, slice 2
+     - 157.968, 43.200
+     - R0
+     - slice 2, load grant and load issue register 1
+   * - load copy 3
+     - 157.968, 79.920
+     - R0
+     - slice 3 (write), load grant and load issue register 1 (read)
    * - ALU copy 3
-     - east edge of column 3
-     - west
-     - ALU issue register 3, slice 3
+     - 157.968, 101.520
+     - R0
+     - slice 3 and ALU issue register 3
 
-A load copy connects to logic in two places. Its write port (46 data bits,
-five address bits and the enable) is driven from its own slice's dispatch
-registers and allocation, through BIST multiplexers that it shares with the
-slice's ALU copy, and that logic is placed in the slice's column. Its read
-data feed the pair's load issue register in the channel, and its read address
-comes from the slice's load grant register. A load copy on its own slice's
-side of the channel, facing the channel, has its write logic behind it and
-its read logic in front, with 52 pins on each, so the side of its logic
-changes from one placement to the next. Across
-the channel both lie in front of its pins. Only the 52 write wires cross the
-channel, and they come down from the north edge in either arrangement. The
-BIST controller connects to all eight SRAMs and lies behind some of them in
-any arrangement.
+A load copy's write port (46 data bits, five address bits and the enable) is
+driven from its own slice, and its read address and read data belong to the
+pair's load pipeline, which the even slice holds. The load copy of a north
+slice therefore has its write logic above the channel and its read logic
+below it, and both lie in front of its pins. An SRAM against the core edge
+can have no logic behind it, so a mirrored macro is the only way for one to
+face away.
 
 An SRAM faces its logic when the mean position of the cells on its signal
 nets lies beyond its pin edge, measured at right angles to that edge. Clock
@@ -798,30 +801,94 @@ Pins
      - Pins
      - Mean pitch
    * - North
-     - ``disp_*`` lane k above slice k, with ``disp_ready``,
-       ``disp_fusion_en``, ``disp_slice_en``, ``core_clk`` and
-       ``core_rst_n`` near the middle
+     - ``disp_*`` lanes 1, 0, 2 and 3 over the four quarters from west to
+       east, so that the lanes of the north slices take the ends, with
+       ``disp_ready``, ``disp_fusion_en``, ``disp_slice_en``, ``core_clk``
+       and ``core_rst_n`` near the middle
      - 376
      - 0.39 um
    * - South
-     - ``iss_alu_*`` port k below slice k, ``iss_ld_*`` port 0 below the
-       slice 0/1 boundary and port 1 below the 2/3 boundary
+     - in each half, from its corner SRAM to the middle: the ALU port of the
+       south slice, the pair's load port and the ALU port of the north slice
+       (``iss_alu_*`` port 0, ``iss_ld_*`` port 0 and ``iss_alu_*`` port 1
+       in the west half, ports 2, 1 and 3 in the east half)
      - 530
      - 0.27 um
    * - East
-     - ``lret_*`` level with the spine
+     - ``lret_*`` at mid-height, in the east load channel
      - 20
      - 6 um
    * - West
-     - ``ahb_*``, ``fabric_clk`` and ``fabric_rst_n`` in the upper half,
-       ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
-       ``scan_en``, ``scan_in`` and ``scan_out`` in the lower half
+     - ``ahb_*``, ``fabric_clk`` and ``fabric_rst_n`` above the slice 1
+       SRAMs, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in`` and ``scan_out`` between the two slice 0
+       SRAMs
      - 127
      - 0.94 um
 
 Pins on the north and south edges are on M5 and those on the east and west
 edges on M4. The south edge is the densest, with between five and six M5
 tracks (48 nm pitch) per pin.
+
+Spare cells
+~~~~~~~~~~~
+
+The floorplan stage places 90 groups of spare cells on a regular grid of 10
+columns by 9 rows, one grid point every 16.19 um across and 14.91 um up the
+core, after the tap cells and before any other cell is placed. Each group
+lies in one row, as near its grid point as the taps and the SRAM halos allow.
+Its cells are fixed and marked untouchable, so that placement, repair and the
+tree builder leave them alone. The 90 groups hold 990 cells and 111.5 um²,
+1.0% of the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Cell
+     - Per group
+     - Late fix it serves
+   * - ``INVx2``
+     - 2
+     - polarity of an enable, a select or a valid bit
+   * - ``NAND2x1``
+     - 2
+     - one more qualifier on a grant, request or wakeup term
+   * - ``NOR2x1``
+     - 2
+     - the same in the other polarity, or a kill term such as a replay
+   * - ``AOI22x1``
+     - 1
+     - a two-way select, with one of the inverters (the kit has no multiplexer)
+   * - ``OAI21x1``
+     - 1
+     - an enable or clear added to an OR term
+   * - ``BUFx4``
+     - 1
+     - drive on a long net, such as a bit of the tag broadcast
+   * - ``SDFHx1``
+     - 1
+     - one more register stage or state bit
+   * - ``TIELOx1``
+     - 1
+     - holds the inputs of the group
+
+All spare cells are RVT to keep their leakage low in idle. Every input of a
+group is on the group's own tie-low net, except the clock of the spare flop,
+and every output is open. The spare flop is clocked from the shared root gate
+(``u_clocks.u_shared_gate``), because a register with a tied clock is an
+unclocked register to timing. That gate is closed while the queue is idle, so
+the spare flops draw no clock power in idle. Chain stitching leaves the spare
+flops out, and the scan shift check counts them apart from the scan flops.
+The cells are named ``spare_<column>_<row>_<role>`` (``spare_4_4_nand0``),
+and ``make check-spares`` holds them fixed at their floorplan places and off
+every functional net at each stage.
+
+The outline was frozen at RTL freeze from 48% utilization of the design's
+own cells, taps and SRAMs, and the spare cells are added to it afterwards.
+The floorplan and outline checks therefore hold that utilization to 48%
+within half a point without the spare cells, and give the spare area beside
+it. With the spare cells the floorplan is 0.51 points fuller.
 
 Power grid
 ----------
@@ -863,8 +930,8 @@ eleven supply pins of each net on M4, horizontal bars 5.888 um long, and every
 pin stacks up to each M8 strap of its net that crosses it. A strap of width w
 at pitch p always crosses such a bar in full when w + p is at most the bar's
 length, and 1.2 + 4.4 = 5.6 um meets this. The SRAM grid keeps a margin of
-only 0.2 um, because the slice 1 and slice 2 ALU copies stand back to back
-and a stack inside a neighbour's margin is dropped.
+only 0.2 um, because neighbouring SRAMs on a side edge stand only two halos
+apart and a stack inside a neighbour's margin is dropped.
 
 The rule deck sets the spacings. An M8 or M9 shape with an edge of 1 um or
 more needs 1.0 um to the next shape on its layer, so straps of a supply layer
@@ -908,6 +975,59 @@ SRAM pin stack of four cuts a level (10 ohm) drops 1.9 mV, 0.28% of the
 supply, and two cuts would double that. The rest of the drop lies in the
 straps between the bumps (0.4 ohm a square on M8 and M9) and is found by the
 static analysis. Run r08 gives the measured drop.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage fills the gaps between the placed cells with the kit's
+RVT decap cells (``DECAPx1`` to ``DECAPx10``) after the tree and its repair,
+so that the router sees them. Within 6 um of a clock root (the root gates in
+``u_clocks``, the clock controller ``u_core_clock_control`` and the buffers
+right below the root gates) or of a grant register of the wakeup spine, a gap
+is filled to one site from its neighbours. Elsewhere eight sites stay free at
+each end of a gap, so that repair after global routing can still resize cells
+and insert buffers. Detailed placement may shift a decap cell like any other
+cell. The fill stage fills the rest with plain filler, and the decap cells
+stay in the written netlist.
+
+The kit gives no Liberty view of the decap cells, so their capacitance and
+leakage come from ngspice runs of the kit's cell netlists with its BSIM-CMG
+models (``scripts/decap_spice.py``, which writes
+``scripts/checks/decap_cells.json``). The capacitance is taken from the
+reactive supply current at 100 MHz, and the leakage from the DC current. Both
+transistors of a cell are on with no voltage from drain to source, so the
+leakage is gate and junction leakage alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 18 18 32
+
+   * - Cell
+     - Fins
+     - C, typical (0.7 V)
+     - C, slow (0.63 V)
+     - Leakage, typical
+   * - ``DECAPx1_ASAP7_75t_R``
+     - 3 + 3
+     - 0.40 fF
+     - 0.32 fF
+     - 1.8 pW
+   * - ``DECAPx10_ASAP7_75t_R``
+     - 30 + 30
+     - 3.96 fF
+     - 3.25 fF
+     - 16.5 pW
+
+The trial layout holds 23,314 decap cells on 4,936 um² (10,692 of
+``DECAPx10``), 57.8 pF at the typical corner and 47.4 pF at the slow corner,
+with 0.24 uW of leakage. At the functional peak of 37.73 mW (run r11) and
+0.7 V the block draws 63.4 pC in each 1,176 ps cycle, a switched capacitance of
+90.6 pF, so the decap is 0.64 times the switched capacitance, or 1.5 nF per
+watt. Within a droop of 10% of the supply it holds 4.0 pC, 6% of the charge
+of one cycle. The grid and the capacitance of the cells that do not switch
+supply the rest. The idle power check adds the decap leakage to both its idle
+and its full-load figure. In the trial layout that is 0.24 uW against 0.764 mW
+of idle power (0.03%).
 
 Budgets
 -------

@@ -39,6 +39,7 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 }
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$cts_tool_options
+source flow/clock_branches.tcl
 
 # Each sram gets a buffer of its own beside its clock pins, fed from a net some levels above the
 # nearest leaf of its gate's tree, because a leaf net would also have to carry the 25 fF pins and a
@@ -135,6 +136,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+source flow/decap.tcl
 check_placement -verbose
 global_connect
 

@@ -57,6 +57,8 @@ source flow/macros.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+source flow/spares.tcl
+
 source flow/pins.tcl
 
 source flow/pdn.tcl

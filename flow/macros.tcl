@@ -4,10 +4,12 @@ set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
-set column [expr {($core_x1 - $core_x0) / 4.0}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
 
 set master [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
+set macro_height [expr {[$master getHeight] / double($dbu)}]
 set pin_box [[$master findMTerm {raddr_in[0]}] getBBox]
 set pin_offset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
@@ -32,6 +34,21 @@ proc snap_to_track {x orient direction} {
   return [expr {$track_origin + $steps * $track_pitch - $pin}]
 }
 
+# The pins sit on M4 tracks only when the macro's origin is a whole number of track pitches from
+# the core edge as well as on a row, which holds every eight rows (2.16 um).
+set row_step [expr {8 * $row_height}]
+
+proc snap_to_rows {y direction} {
+  global core_y0 row_step
+  set steps [expr {($y - $core_y0) / $row_step}]
+  if {$direction > 0} {
+    set steps [expr {ceil($steps - 1e-6)}]
+  } else {
+    set steps [expr {floor($steps + 1e-6)}]
+  }
+  return [expr {$core_y0 + $steps * $row_step}]
+}
+
 # slice of each sram from its clock, copy from its name
 set placed 0
 foreach inst [$block getInsts] {
@@ -53,29 +70,35 @@ foreach inst [$block getInsts] {
     utl::error FLW 11 "sram $name matches no copy pattern"
   }
 
-  # the alu copy faces the middle of its column
-  # a load copy stands across the load channel from its own slice and faces the channel, so that its write
-  # port from the slice and its read port into the load issue register both lie in front of its pins
-  set west [expr {$core_x0 + $slice * $column}]
-  set east [expr {$west + $column}]
-  set boundary [expr {$core_x0 + (2 * ($slice / 2) + 1) * $column}]
-  set even [expr {$slice % 2 == 0}]
-  if {$copy eq "load" && $even} {
+  # Slices 0 and 1 take the west half and slices 2 and 3 the east half, with the even slice
+  # in the south quadrant. Each sram stands on the side edge of its half and faces inwards,
+  # except the alu copy of an even slice, which takes the south corner. The load copies of a
+  # pair stand either side of the pair's load channel at mid-height, and the east channel
+  # also holds the load-pipe returns.
+  set east_half [expr {$slice >= 2}]
+  set north [expr {$slice % 2 == 1}]
+  if {$east_half} {
     set orient R0
-    set x [snap_to_track [expr {$boundary + $load_channel / 2.0}] $orient 1]
-  } elseif {$copy eq "load"} {
-    set orient MY
-    set x [snap_to_track [expr {$boundary - $load_channel / 2.0 - $macro_width}] $orient -1]
-  } elseif {$even} {
-    set orient MY
-    set x [snap_to_track $west $orient 1]
+    set x [snap_to_track [expr {$core_x1 - $macro_width}] $orient -1]
+    set half_channel [expr {$spine_pin_height / 2.0 + $macro_halo}]
   } else {
-    set orient R0
-    set x [snap_to_track [expr {$east - $macro_width}] $orient -1]
+    set orient MY
+    set x [snap_to_track $core_x0 $orient 1]
+    set half_channel $macro_halo
   }
-  place_macro -macro_name $name -location [list $x $core_y0] -orientation $orient
+  if {$copy eq "alu" && !$north} {
+    set y $core_y0
+  } elseif {$copy eq "load" && !$north} {
+    set y [snap_to_rows [expr {$middle_y - $half_channel - $macro_height}] -1]
+  } elseif {$copy eq "load"} {
+    set y [snap_to_rows [expr {$middle_y + $half_channel}] 1]
+  } else {
+    set load_y [snap_to_rows [expr {$middle_y + $half_channel}] 1]
+    set y [snap_to_rows [expr {$load_y + $macro_height + 2.0 * $macro_halo}] 1]
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  utl::info FLW 12 "sram $name: slice $slice $copy copy at [format %.3f $x] [format %.3f $core_y0] $orient"
+  utl::info FLW 12 "sram $name: slice $slice $copy copy at [format %.3f $x] [format %.3f $y] $orient"
   incr placed
 }
 if {$placed != 8} {

@@ -1,5 +1,35 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Where the pin map is committed, every pin is placed exactly from it and the rest of this
+# file is skipped, so that the arrangement no longer depends on a placement.
+if {[file exists $pin_map_file]} {
+  set in [open $pin_map_file]
+  set mapped 0
+  while {[gets $in line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 7} {
+      utl::error FLW 26 "pin map line not understood: $line"
+    }
+    lassign $line name edge layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      utl::error FLW 27 "pin map names $name, which is not a port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr mapped
+  }
+  close $in
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      utl::error FLW 24 "port [$bterm getName] is missing from the pin map"
+    }
+  }
+  utl::info FLW 25 "$mapped pins placed from $pin_map_file"
+  return
+}
+
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
@@ -11,7 +41,6 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set column [expr {($core_x1 - $core_x0) / 4.0}]
 set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
 set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
-set macro_height [expr {[[[ord::get_db] findMaster $macro_master] getHeight] / double($dbu)}]
 set macro_width [expr {[[[ord::get_db] findMaster $macro_master] getWidth] / double($dbu)}]
 
 # bus widths
@@ -70,34 +99,71 @@ proc constrain {key edge from to} {
   set_io_pin_constraint -pin_names $pins($key) -region $edge:[format %.3f $from]-[format %.3f $to]
 }
 
-# north: lane k over slice k, controls and clock in the middle
+# The placer puts slice 0 in the south-west quadrant, slice 1 in the north-west, slice 2 in
+# the south-east and slice 3 in the north-east, so the lanes of the north slices take the
+# ends of the north edge and those of the south slices the inner quarters.
 set gap [expr {$pin_middle_width / 2.0}]
-constrain north0 top [expr {$core_x0 + $pin_edge_margin}] [expr {$core_x0 + $column - 0.5}]
-constrain north1 top [expr {$core_x0 + $column + 0.5}] [expr {$middle_x - $gap}]
+constrain north1 top [expr {$core_x0 + $pin_edge_margin}] [expr {$core_x0 + $column - 0.5}]
+constrain north0 top [expr {$core_x0 + $column + 0.5}] [expr {$middle_x - $gap}]
 constrain north_middle top [expr {$middle_x - $gap + 0.5}] [expr {$middle_x + $gap - 0.5}]
 constrain north2 top [expr {$middle_x + $gap}] [expr {$core_x0 + 3 * $column - 0.5}]
 constrain north3 top [expr {$core_x0 + 3 * $column + 0.5}] [expr {$core_x1 - $pin_edge_margin}]
 
-# south: alu port k below slice k, load port p centred on its pair boundary
-set half_channel [expr {$load_channel / 2.0}]
-set edges [list [expr {$core_x0 + $pin_edge_margin}]]
-for {set port 0} {$port < 2} {incr port} {
-  set boundary [expr {$core_x0 + (2 * $port + 1) * $column}]
-  constrain load$port bottom [expr {$boundary - $half_channel + 0.5}] [expr {$boundary + $half_channel - 0.5}]
-  lappend edges [expr {$boundary - $half_channel}] [expr {$boundary + $half_channel}]
+# sram spans along the west edge, halo included
+set west_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set span [list [expr {[$box yMin] / double($dbu) - $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+  if {[$box xMin] / double($dbu) < $middle_x} {
+    lappend west_spans $span
+  }
 }
-lappend edges [expr {$core_x1 - $pin_edge_margin}]
-set middle [expr {$core_x0 + 2 * $column}]
-constrain alu0 bottom [lindex $edges 0] [lindex $edges 1]
-constrain alu1 bottom [lindex $edges 2] [expr {$middle - 0.25}]
-constrain alu2 bottom [expr {$middle + 0.25}] [lindex $edges 3]
-constrain alu3 bottom [lindex $edges 4] [lindex $edges 5]
 
-# east: load-pipe returns level with the wakeup spine
+# south: the alu copies of slices 0 and 2 hold the corners, and each half carries the port of its
+# south slice beside that sram, then the pair's load port, then the port of its north slice
+set corner [expr {$macro_width + $macro_halo + $pin_edge_margin}]
+set third [expr {($middle_x - 0.25 - $core_x0 - $corner) / 3.0}]
+set west_start [expr {$core_x0 + $corner}]
+set east_start [expr {$core_x1 - $corner}]
+constrain alu0 bottom $west_start [expr {$west_start + $third - 0.25}]
+constrain load0 bottom [expr {$west_start + $third + 0.25}] [expr {$west_start + 2 * $third - 0.25}]
+constrain alu1 bottom [expr {$west_start + 2 * $third + 0.25}] [expr {$middle_x - 0.25}]
+constrain alu3 bottom [expr {$middle_x + 0.25}] [expr {$east_start - 2 * $third - 0.25}]
+constrain load1 bottom [expr {$east_start - 2 * $third + 0.25}] [expr {$east_start - $third - 0.25}]
+constrain alu2 bottom [expr {$east_start - $third + 0.25}] $east_start
+
+# east: load-pipe returns level with the wakeup spine, in the channel between the east load copies
 constrain east right [expr {$middle_y - $spine_pin_height / 2.0}] [expr {$middle_y + $spine_pin_height / 2.0}]
 
-# west: bus interface above the middle, test below it and clear of the slice 0 srams
-constrain west_upper left [expr {$middle_y + $pin_edge_margin}] [expr {$core_y1 - $pin_edge_margin}]
-constrain west_lower left [expr {$core_y0 + $macro_height + $macro_halo + $pin_edge_margin}] [expr {$middle_y - $pin_edge_margin}]
+# west: bus interface above the srams of slice 1, test between the srams of slice 0
+set west_free {}
+set from $core_y0
+foreach span [lsort -real -index 0 $west_spans] {
+  lassign $span low high
+  if {$low - $from > 2.0 * $pin_edge_margin} {
+    lappend west_free [list [expr {$from + $pin_edge_margin}] [expr {$low - $pin_edge_margin}]]
+  }
+  set from [expr {max($from, $high)}]
+}
+lappend west_free [list [expr {$from + $pin_edge_margin}] [expr {$core_y1 - $pin_edge_margin}]]
+lassign [lindex $west_free end] from to
+if {$from < $middle_y} {
+  utl::error FLW 22 "no free stretch of the west edge above the middle for the bus interface"
+}
+constrain west_upper left $from $to
+set lower ""
+foreach span $west_free {
+  lassign $span from to
+  if {$to <= $middle_y && ($lower eq "" || $to - $from > [lindex $lower 1] - [lindex $lower 0])} {
+    set lower $span
+  }
+}
+if {$lower eq ""} {
+  utl::error FLW 23 "no free stretch of the west edge below the middle for the test ports"
+}
+constrain west_lower left {*}$lower
 
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer

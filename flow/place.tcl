@@ -10,9 +10,11 @@ source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# first placement, then pins next to their logic
+# first placement, then pins next to their logic unless the pin map holds them
 global_placement -density $place_density
-source flow/pins.tcl
+if {![file exists $pin_map_file]} {
+  source flow/pins.tcl
+}
 
 # scan chains by location, then place again with them
 source scripts/scan_stitch.tcl

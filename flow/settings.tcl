@@ -22,8 +22,8 @@ set core_margin 2.16
 set row_height 0.27
 set site_width 0.054
 set macro_halo 1.62
-set load_channel 14.04
 set tap_distance 25
+set spare_prefix spare_
 
 # pins
 set pin_hor_layer M4
@@ -31,6 +31,7 @@ set pin_ver_layer M5
 set pin_edge_margin 3.0
 set pin_middle_width 10.0
 set spine_pin_height 14.0
+set pin_map_file flow/pin_map.txt
 
 # routing
 set signal_layers M2-M7
@@ -88,4 +89,4 @@ set sram_copies {
 set place_density 0.60
 set wakeup_loop_registers {u_core.u_issue.*grant_q*}
 set route_estimate_fanout 1000
-set spare_cells {spare_*}
+set spare_cells [list ${spare_prefix}*]

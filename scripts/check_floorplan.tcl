@@ -10,6 +10,14 @@ set target_signal_top M7
 set target_supply_layers {M8 M9}
 set target_stack_width 1.0
 
+# bounds of the placement plan, the check's own
+set plan_dispatch_band 30.0
+set plan_issue_band 20.0
+set plan_spine_half 15.0
+set plan_west_strip 20.0
+set plan_slice_share 0.95
+set plan_shared_share 0.80
+
 read_lef $tech_lef
 foreach tag $vt_tags {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -52,19 +60,26 @@ set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
 
 # utilization of the floorplan, read from its DEF
 set text [read [open $::env(FLOORPLAN_DEF)]]
+# the outline was frozen from the design's own cells, so spare cells are counted beside it
 set area 0.0
-foreach {- master} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)\s*[;+]} [lindex [regexp -inline {COMPONENTS.*END COMPONENTS} $text] 0]] {
+set spare_area 0.0
+foreach {- name master} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)\s*[;+]} [lindex [regexp -inline {COMPONENTS.*END COMPONENTS} $text] 0]] {
   set cell [$db findMaster $master]
   if {$cell eq "NULL"} {
     verdict 0 utilization "unknown master $master in the floorplan"
     continue
   }
-  set area [expr {$area + [microns [$cell getWidth]] * [microns [$cell getHeight]]}]
+  set cell_area [expr {[microns [$cell getWidth]] * [microns [$cell getHeight]]}]
+  if {[string match ${spare_prefix}* $name]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+  } else {
+    set area [expr {$area + $cell_area}]
+  }
 }
 set floorplan_core [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {$area / $floorplan_core}]
 verdict [expr {abs($utilization - $target_utilization) <= 0.005}] utilization \
-  [format "%.2f%% of the core at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  [format "%.2f%% of the core at the floorplan, target %.0f%%; spare cells %.1f um2 beside it" [expr {100 * $utilization}] [expr {100 * $target_utilization}] $spare_area]
 
 # outline
 set aspect [expr {$die_width / $die_height}]
@@ -107,6 +122,38 @@ proc lane {name lanes} {
   }
   return [expr {$bit * $lanes / $::width($base)}]
 }
+
+# slices by quadrant: lanes of the north slices 1 and 3 at the ends of the north edge, and along
+# the south edge from each corner sram to the middle the ports of the south slice, the pair's
+# load port and the north slice
+set lane_quarter {1 0 2 3}
+set corner [expr {[microns [[$db findMaster $macro_master] getWidth]] + $macro_halo + $pin_edge_margin}]
+set third [expr {($middle_x - $core_x0 - $corner) / 3.0}]
+set west_start [expr {$core_x0 + $corner - 0.5}]
+set east_start [expr {$core_x1 - $corner + 0.5}]
+set alu_stretch [list \
+  [list $west_start [expr {$west_start + $third + 0.5}]] \
+  [list [expr {$west_start + 2 * $third}] [expr {$middle_x + 0.5}]] \
+  [list [expr {$east_start - $third - 0.5}] $east_start] \
+  [list [expr {$middle_x - 0.5}] [expr {$east_start - 2 * $third}]]]
+set load_stretch [list \
+  [list [expr {$west_start + $third}] [expr {$west_start + 2 * $third + 0.5}]] \
+  [list [expr {$east_start - 2 * $third - 0.5}] [expr {$east_start - $third}]]]
+
+# no side pin in front of an sram
+proc blocked_by_sram {edge along} {
+  foreach macro $::macros {
+    set box [$macro getBBox]
+    set west [expr {[microns [$box xMin]] < $::middle_x}]
+    if {($edge eq "left" && $west) || ($edge eq "right" && !$west)} {
+      if {$along > [microns [$box yMin]] - $::macro_halo && $along < [microns [$box yMax]] + $::macro_halo} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set misplaced {}
 set counted 0
 foreach bterm [$block getBTerms] {
@@ -130,17 +177,14 @@ foreach bterm [$block getBTerms] {
     set high [expr {$middle_x + $pin_middle_width / 2.0 + 0.5}]
   } elseif {[string match disp_* $name]} {
     set want top
-    set low [expr {$core_x0 + [lane $name 4] * $column}]
+    set low [expr {$core_x0 + [lindex $lane_quarter [lane $name 4]] * $column}]
     set high [expr {$low + $column}]
   } elseif {[string match iss_alu_* $name]} {
     set want bottom
-    set low [expr {$core_x0 + [lane $name 4] * $column}]
-    set high [expr {$low + $column}]
+    lassign [lindex $alu_stretch [lane $name 4]] low high
   } elseif {[string match iss_ld_* $name]} {
     set want bottom
-    set boundary [expr {$core_x0 + (2 * [lane $name 2] + 1) * $column}]
-    set low [expr {$boundary - $load_channel / 2.0}]
-    set high [expr {$boundary + $load_channel / 2.0}]
+    lassign [lindex $load_stretch [lane $name 2]] low high
   } elseif {[string match lret_* $name]} {
     set want right
     set low [expr {$middle_y - $spine_pin_height / 2.0 - 0.5}]
@@ -160,6 +204,8 @@ foreach bterm [$block getBTerms] {
   incr counted
   if {$edge ne $want || $along < $low || $along > $high} {
     lappend misplaced [format "%s on the %s edge at %.2f, wanted %s %.2f to %.2f" $name $edge $along $want $low $high]
+  } elseif {[blocked_by_sram $edge $along]} {
+    lappend misplaced [format "%s on the %s edge at %.2f, in front of an sram" $name $edge $along]
   }
 }
 verdict [expr {[llength $misplaced] == 0}] "pin sides" "$counted ports checked, [llength $misplaced] misplaced [lrange $misplaced 0 2]"
@@ -285,9 +331,16 @@ proc net_sinks {net} {
   return $sinks
 }
 
+# spare flops stay off the chains and the scan_en tree
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -340,7 +393,7 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
 verdict [expr {[llength $lengths] == $target_chains && $spread <= $target_balance && $seen == $scan_flops && $scan_chains == $target_chains}] "chain balance" \
-  [format "%d chains of %d to %d flops (spread %.2f%%), %d of %d scan flops on them" [llength $lengths] $shortest $longest [expr {100 * $spread}] $seen $scan_flops]
+  [format "%d chains of %d to %d flops (spread %.2f%%), %d of %d scan flops on them, %d spare flops left out" [llength $lengths] $shortest $longest [expr {100 * $spread}] $seen $scan_flops $spare_flops]
 verdict [expr {[llength $chain_faults] == 0}] "chain order" "[llength $chain_faults] faults [lrange $chain_faults 0 2]"
 
 # scan_en reaches every scan flop through a buffer tree
@@ -517,6 +570,53 @@ foreach base $stack_bases {
 }
 verdict [expr {[llength $grid_faults] == 0 && [info exists stacks(2)]}] "power layers" \
   "[llength $grid_faults] supply shapes on M3 to $target_signal_top other than via stacks; stacks [join $counts {, }] [lrange $grid_faults 0 2]"
+
+# placement plan: each slice's registers in its quadrant, reaching over the spine, with the dispatch
+# band on the north edge and its issue registers on the south edge of its half; shared registers
+# in the dispatch band, the spine and the west strip; spare flops aside
+foreach group {slice0 slice1 slice2 slice3 shared} {
+  set plan_inside($group) 0
+  set plan_total($group) 0
+}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [[$inst getMaster] isBlock] || [string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
+  set group [clock_group $clock]
+  if {![info exists plan_total($group)]} {
+    continue
+  }
+  incr plan_total($group)
+  set box [$inst getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set north_band [expr {$y > $core_y1 - $plan_dispatch_band}]
+  if {[regexp {^slice([0-3])$} $group -> slice]} {
+    set own_half [expr {($x < $middle_x) == ($slice < 2)}]
+    if {$slice % 2} {
+      set own_quadrant [expr {$y >= $middle_y - $plan_spine_half}]
+    } else {
+      set own_quadrant [expr {$y <= $middle_y + $plan_spine_half}]
+    }
+    set south_band [expr {$y < $core_y0 + $plan_issue_band}]
+    set planned [expr {$north_band || ($own_half && ($own_quadrant || $south_band))}]
+  } else {
+    set planned [expr {$north_band || abs($y - $middle_y) <= $plan_spine_half || $x < $core_x0 + $plan_west_strip}]
+  }
+  incr plan_inside($group) $planned
+}
+set plan_faults {}
+set plan_shares {}
+foreach {group least} [list slice0 $plan_slice_share slice1 $plan_slice_share slice2 $plan_slice_share \
+    slice3 $plan_slice_share shared $plan_shared_share] {
+  set share [expr {$plan_total($group) > 0 ? double($plan_inside($group)) / $plan_total($group) : 0.0}]
+  lappend plan_shares [format "%s %d of %d (%.1f%%)" $group $plan_inside($group) $plan_total($group) [expr {100 * $share}]]
+  if {$share < $least} {
+    lappend plan_faults [format "%s %.1f%% in its area, at least %.0f%%" $group [expr {100 * $share}] [expr {100 * $least}]]
+  }
+}
+verdict [expr {[llength $plan_faults] == 0}] "placement plan" "registers in their planned areas: [join $plan_shares {, }]; [llength $plan_faults] faults [lrange $plan_faults 0 2]"
 
 if {$failures > 0} {
   puts "floorplan check: $failures failed"

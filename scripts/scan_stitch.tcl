@@ -31,8 +31,13 @@ proc output_net {inst} {
 # scan flops with their shift group and place
 set band [expr {10.0 * $dbu}]
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set group [clock_group [$inst findITerm CLK]]
@@ -166,4 +171,4 @@ set lengths {}
 foreach members $chains {
   lappend lengths [llength $members]
 }
-utl::info FLW 54 "stitched $total scan flops into $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+utl::info FLW 54 "stitched $total scan flops into $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $spare_flops spare flops left out"
