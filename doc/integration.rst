@@ -104,6 +104,15 @@ Pins).
        lower half, clear of the SRAMs
      - 127
 
+The position of every pin is fixed by the pin map, which the floorplan
+reads, so that a later layout or ECO of the block keeps the chip's routes to
+it. The map was written from the placed layout of release 1.1 by
+``make pin-map``. It gives each port's edge, layer, centre and size in um,
+edge by edge from west to east or from south to north:
+
+.. literalinclude:: ../flow/pin_map.txt
+   :lines: 3-
+
 Every input that the block reads is received by a buffer next to its pin,
 and every output is driven by one, so the chip's wire at each port sees one
 cell. ``ahb_haddr[1:0]`` and ``ahb_hsize`` are not read and have no load.

@@ -179,3 +179,23 @@ fill.
      - n/a
      - 79,025
      - 11,397.2
+   * - :doc:`r17_early_port_branches`
+     - 16 entries (placement of r11)
+     - final, with the port capture branches moved up; sign-off slack
+     - +14.0 (sign-off +72.5)
+     - 0
+     - +9.4 / +9.7 (sign-off ports +9.8)
+     - 0
+     - 0
+     - 78,926
+     - 11,419.4
+   * - :doc:`r18_placement_trials`
+     - 16 entries
+     - global route: trial a (columns, fences) and trial b (quadrants, SRAMs and ports re-planned)
+     - a: -161.3; b: +0.2
+     - not recorded
+     - b: +16.8 at the return capture
+     - a: 631 to 3,131; b: 0
+     - b: 0
+     - not recorded
+     - not recorded
