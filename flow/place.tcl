@@ -19,6 +19,18 @@ if {![file exists $pin_map_file]} {
 # scan chains by location, then place again with them
 source scripts/scan_stitch.tcl
 
+# Timing repair may rebuffer a crossing's net and move the first stage onto an inverter pair,
+# which breaks the synchronizer's structure, so the nets into the first stages are left alone.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set data [$inst findITerm D]
+  if {$data ne "NULL" && [$data getNet] ne "NULL" && [matches_any [$inst getName] $crossing_first_stages]} {
+    [$data getNet] setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 56 "$held nets into synchronizer first stages left untouched"
+
 # a buffer between each port and its logic
 buffer_ports
 global_placement -density $place_density -timing_driven -incremental

@@ -65,6 +65,7 @@ set scan_twins {
 }
 set scan_exclude {u_tap.* u_shift_phase.* u_core_clock_control.* u_fabric_clock_control.* u_core_reset_sync.* u_fabric_reset_sync.*}
 set sync_first_stages {*.meta*}
+set crossing_first_stages {*.meta* *_sync_meta.g_bit?0?.* u_core_clock_control.u_tck_sync.g_bit?0?.* u_fabric_clock_control.u_tck_sync.g_bit?0?.*}
 set scan_en_fanout 32
 set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_out_enable scan_out_enable
