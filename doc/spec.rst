@@ -715,7 +715,20 @@ registers lie near the middle of the die, from where their broadcast reaches
 all four slices, and the returns run to them from the east load channel. The
 AHB slave and the counters take the north-west corner, and the TAP the west
 edge of the lower half. No placement region is set, because the SRAMs and
-the port order hold the slices in their quadrants.
+the port order hold the slices in their quadrants. The floorplan check holds
+the arrangement: at least 95% of each slice's registers must lie in its
+quadrant (reaching 15 um over the mid-height), in the 30 um dispatch band on
+the north edge or, for the issue registers, in the 20 um band on the south
+edge of its half, and at least 80% of the shared registers in the dispatch
+band, within 15 um of mid-height or in the 20 um strip on the west edge. In
+the layout of release 1.1 the shares are 99.2% to 99.6% for the slices and
+83.9% for the shared registers.
+
+The clock tree builder places each slice's root gate in the middle of its
+quadrant and the always-on and shared gates near the centre of the die. The
+two clock controllers, which select ``tck`` for shift, stand on the west
+edge beside the test ports, about 60 um west of the ``core_clk`` pin, so
+``core_clk`` reaches the root gates through them.
 
 SRAM placement
 ~~~~~~~~~~~~~~
