@@ -447,8 +447,15 @@ Exit
 ~~~~
 
 Test mode ends when ``test_mode`` falls. The controllers return to the
-functional clocks at once, without a ``tck`` edge. The block must then be
-reset (see Resets).
+functional clocks at once, without a ``tck`` edge. Every scan flop then holds
+pattern data, and the payload SRAMs are no longer held off, so the first
+functional edge could write and read them as the pattern dictates, one word
+at the same edge included. The block must therefore be reset before
+``test_mode`` falls: assert ``core_rst_n`` and ``fabric_rst_n``, raise
+``scan_en`` for at least twelve ``tck`` edges and lower it, so that the
+capture that follows loads the reset values, wait for the two capture
+pulses (40 ``core_clk`` cycles are enough), lower ``test_mode`` and then
+release the resets (see Resets).
 
 Memory BIST
 ~~~~~~~~~~~

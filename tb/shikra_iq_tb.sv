@@ -1617,13 +1617,19 @@ module shikra_iq_tb;
     leave_test_mode();
   endtask
 
-  // functional mode, then reset of both domains, because every scan flop holds pattern data
+  // Every scan flop holds pattern data, and the srams are no longer held off once test_mode
+  // falls, so both domains are reset by a capture before test mode ends.
   task automatic leave_test_mode();
-    test_mode = 0;
-    scan_in = '0;
-    cycles(4);
+    @(negedge tck);
     core_rst_n = 0;
     fabric_rst_n = 0;
+    scan_in = '0;
+    scan_en = 1;
+    repeat (12) @(negedge tck);
+    scan_en = 0;
+    repeat (40) @(negedge core_clk);
+    test_mode = 0;
+    cycles(4);
     scan_active = 0;
     cycles(12);
     @(negedge fabric_clk);
