@@ -721,7 +721,7 @@ quadrant (reaching 15 um over the mid-height), in the 30 um dispatch band on
 the north edge or, for the issue registers, in the 20 um band on the south
 edge of its half, and at least 80% of the shared registers in the dispatch
 band, within 15 um of mid-height or in the 20 um strip on the west edge. In
-the layout of release 1.1 the shares are 99.2% to 99.6% for the slices and
+the layout of release 1.1 the shares are 99.1% to 99.6% for the slices and
 83.9% for the shared registers.
 
 The clock tree builder places each slice's root gate in the middle of its
