@@ -162,11 +162,16 @@ $(VIEWS_DIR)/shikra_iq_%.sdc: $(VIEWS_STAMP)
 # arcs are scaled by the block's early and late derates afterwards.
 TIMING_MODEL_DIR := $(FLOW_DIR)/timing_model
 
+# The writer's setup check at a port into a register clocked ahead of the mean arrival (the
+# return and dispatch valid capture) came out 4 ps looser than the block, so every setup and
+# hold check of the model carries a guard band.
+MODEL_CHECK_GUARD := 5
+
 $(VIEWS_DIR)/shikra_iq_%.lib: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR) $(TIMING_MODEL_DIR) $(LOG_DIR)
 	$(VIEWS_ENV) TIMING_MODEL_DIR=$(TIMING_MODEL_DIR) VIEW_CORNER=$* $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/timing_model_$*.log flow/timing_model.tcl > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|Error' $(LOG_DIR)/timing_model_$*.log | tail -5; exit 1; }
-	python3 scripts/derate_model.py --constraints constraints $(TIMING_MODEL_DIR)/shikra_iq_$*.lib $@
+	python3 scripts/derate_model.py --constraints constraints --check-guard $(MODEL_CHECK_GUARD) $(TIMING_MODEL_DIR)/shikra_iq_$*.lib $@
 
 $(VIEWS_DIR)/shikra_iq.v: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)

@@ -8,10 +8,8 @@ set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_levels 3
 
 # clock pins moved up past the builder's delay buffers, by a number of buffers or all up to a branch
-# The always-on gate is left where the builder put it: moved up, it clocks the return and
-# dispatch valid capture 32 ps ahead of the mean, and the timing model then promises 4 ps
-# more setup at disp_valid than the block has.
 set early_branches {
+  u_clocks.u_aon_gate.* CLK all
   u_fabric_clock_control.u_tck_and A 2
 }
 

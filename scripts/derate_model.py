@@ -14,6 +14,8 @@ DELAY_TYPES = {"rising_edge", "falling_edge", "combinational", "combinational_ri
 CHECK_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising",
                "recovery_falling", "removal_rising", "removal_falling", "min_pulse_width", "minimum_period"}
 DELAY_TABLES = ("cell_rise", "cell_fall")
+GUARDED_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling"}
+CHECK_TABLES = ("rise_constraint", "fall_constraint")
 
 
 def block_derates(paths):
@@ -47,9 +49,9 @@ def number(value):
     return "0" if text == "-0" else text
 
 
-def scale_values(table, factor):
+def scale_values(table, factor, offset=0.0):
     def scaled(match):
-        return number(float(match.group(0)) * factor)
+        return number(float(match.group(0)) * factor + offset)
 
     head, _, rest = table.partition("values(")
     body, _, tail = rest.partition(");")
@@ -61,12 +63,13 @@ def main():
     parser.add_argument("source", help="model as the writer left it")
     parser.add_argument("target", help="model with derated delay arcs")
     parser.add_argument("--constraints", required=True, help="folder of the block's SDC files")
+    parser.add_argument("--check-guard", type=float, default=0.0, help="added to every setup and hold check, in ps")
     arguments = parser.parse_args()
 
     factors, scoped = block_derates(sorted(glob.glob(arguments.constraints + "/*.sdc")))
     with open(arguments.source) as handle:
         text = handle.read()
-    counts = {"early": 0, "late": 0, "check": 0}
+    counts = {"early": 0, "late": 0, "check": 0, "guarded": 0}
     sides = {}
     pin = [None]
 
@@ -79,7 +82,14 @@ def main():
         kind = kind.group(1) if kind else "combinational"
         if kind in CHECK_TYPES:
             counts["check"] += 1
-            return group
+            if kind not in GUARDED_TYPES or not arguments.check_guard:
+                return group
+            pattern = r"(%s)\(\w+\) \{.*?\}" % "|".join(CHECK_TABLES)
+            guarded = re.sub(pattern, lambda table: scale_values(table.group(0), 1.0, arguments.check_guard), group, flags=re.S)
+            if guarded == group:
+                sys.exit("%s: a %s check without a constraint table" % (arguments.source, kind))
+            counts["guarded"] += 1
+            return guarded
         if kind not in DELAY_TYPES:
             sys.exit("%s: no rule for timing_type %s" % (arguments.source, kind))
         side = "early" if "sdf_cond" in group or kind == "min_clock_tree_path" else "late"
@@ -104,15 +114,16 @@ def main():
         sys.exit("%s: %d arcs without one early and one late group, such as %s to %s (%s)" % (
             (arguments.source, len(unpaired)) + unpaired[0][1::-1] + unpaired[0][2:]))
 
-    note = "  /* Delay arcs carry the block's OCV derate, early %g and late %g. */\n" % (
-        factors["early"], factors["late"])
+    note = "  /* Delay arcs carry the block's OCV derate, early %g and late %g; setup and hold checks carry %g ps of guard band. */\n" % (
+        factors["early"], factors["late"], arguments.check_guard)
     head, mark, rest = text.partition("{\n")
     if not head.startswith(("library", "/*")) or not mark:
         sys.exit("%s: no library group" % arguments.source)
     with open(arguments.target, "w") as handle:
         handle.write(head + mark + note + rest)
-    print("%s: %d early arcs at %g, %d late arcs at %g, %d checks as written" % (
-        arguments.target, counts["early"], factors["early"], counts["late"], factors["late"], counts["check"]))
+    print("%s: %d early arcs at %g, %d late arcs at %g, %d checks, %d of them with %g ps of guard band" % (
+        arguments.target, counts["early"], factors["early"], counts["late"], factors["late"], counts["check"],
+        counts["guarded"], arguments.check_guard))
     for line in scoped:
         print("left to the cells that it names: " + line)
     return 0
