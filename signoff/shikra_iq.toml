@@ -1,6 +1,10 @@
 include = ["signoff/shikra_iq.limits.toml", "signoff/shikra_iq.power.toml"]
 design = "design.json"
 
+# the timing audit of func at SS took 55 of its 60 minutes in the release 1.0 run, and the
+# decap and spare cells add to the netlist
+patience = 2
+
 # layout folder, so that a trial layout can be judged in a folder of its own
 [vars]
 flow = "build/flow"
