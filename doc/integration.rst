@@ -154,24 +154,24 @@ VSS.
      - Current at 0.7 V
      - Source
    * - functional peak (all six ports issuing dependent chains)
-     - 37.73 mW
-     - 53.9 mA
-     - sign-off power, typical corner (run r11)
+     - 38.26 mW
+     - 54.7 mA
+     - sign-off power, typical corner (run r19)
    * - scan shift
-     - 11.27 mW
+     - 11.26 mW
      - 16.1 mA
-     - the project's shift IR-drop check (run r11)
+     - the project's shift IR-drop check (run r19)
 
 Both figures count each SRAM at 1.2 mW. The static drop inside the block,
-from its M9 pins to the cells at the functional peak, is 0.79% of the supply
-on VDD and 1.20% on VSS (0.99% and 1.50% at 1.25 times the power, run r11),
+from its M9 pins to the cells at the functional peak, is 0.87% of the supply
+on VDD and 1.06% on VSS (run r19),
 against the 2.4% that *Shikra-IQ Specification*, section IR
 drop, derives from its limit of 3% at 1.25 times the power. That limit is
 spent on the block alone, so the drop of the package and bumps adds to the
 block's own and must be budgeted at the chip.
 
-The block carries its own decap cells, 57.8 pF at the typical corner and
-47.4 pF at the slow corner in the trial layout, with 0.24 uW of leakage
+The block carries its own decap cells, 55.3 pF at the typical corner and
+45.4 pF at the slow corner (run r19), with 0.23 uW of leakage
 that the block's Liberty power does not include. The chip's decap for the
 block's supply must be sized beyond this, because it holds only 6% of the
 charge of one cycle at the functional peak within a 10% droop
@@ -214,22 +214,22 @@ skew of the tree.
      - ``core_clk``
      - north, M5
      - 1.176 ns
-     - 294.6 to 405.1 ps (110.6)
-     - 178.5 to 247.2 ps (68.7)
+     - 286.1 to 400.1 ps (114.0)
+     - 169.3 to 237.2 ps (67.9)
    * - ``fabric_clk``
      - ``fabric_clk``
      - west, M4
      - 2.5 ns
-     - 159.3 to 191.3 ps (32.0)
-     - 95.0 to 111.9 ps (16.9)
+     - 184.5 to 214.5 ps (30.0)
+     - 106.7 to 123.9 ps (17.2)
    * - ``test_clk``
      - ``tck``
      - west, M4
      - 5.0 ns
-     - 300.9 to 344.5 ps (43.6)
-     - 174.6 to 199.9 ps (25.3)
+     - 325.7 to 372.2 ps (46.5)
+     - 189.4 to 215.0 ps (25.6)
 
-The figures are those of ``make check-views``, from the functional SDC with
+The figures are those of ``make check-views`` on the layout of run r19, from the functional SDC with
 the extracted parasitics. ``core_clk`` and ``fabric_clk`` pass the root
 clock controllers, which select ``tck`` only in shift (see Test interface).
 
@@ -273,33 +273,45 @@ Hold margins
 Every input's minimum delay is 0 ps from the same mean arrival, so the hold
 margin at a port is what the chip gets when its launching register is
 clocked at the block's mean insertion delay and its wire is as short as
-possible. The margins are thin at the ports and larger inside the block.
-The worst hold slack of each kind of path over func, shift and capture at
-SS, TT and FF, beyond the 8 ps hold uncertainty of every clock, is this
-(release run r14, read from its per-endpoint timing by
-``scripts/hold_margins.py``):
+possible. The worst hold slack of each kind of path over func, shift and
+capture at SS, TT and FF, beyond the 8 ps hold uncertainty of every clock,
+is this (run r19, read from its per-endpoint timing by
+``scripts/hold_margins.py``; release 1.0 from run r14):
 
-======================================= ========== ========================
-Path                                    Worst hold Where
-======================================= ========== ========================
-input port to register                  +2.0 ps    shift, FF:
-                                                   ``ahb_hwdata[5]``; func,
-                                                   FF +5.6 ps and TT
-                                                   +4.3 ps: ``lret_tag[6]``
-register to scan input                  +9.1 ps    FF, any mode
-register to register data or enable     +15.6 ps   func and capture, FF
-register to SRAM pin                    +31.7 ps   FF, BIST address
-======================================= ========== ========================
+======================================= =========== =========== =====================
+Path                                    Release 1.1 Release 1.0 Where (release 1.1)
+======================================= =========== =========== =====================
+input port to register                  +3.7 ps     +2.0 ps     shift, FF:
+                                                                ``lret_tag[7]``; func
+                                                                FF +4.2 ps, TT +9.2 ps
+register to scan input                  +10.5 ps    +9.1 ps     FF, any mode
+register to register data or enable     +16.2 ps    +15.6 ps    FF, any mode
+register to SRAM pin                    +31.8 ps    +31.7 ps    FF, lane payload
+======================================= =========== =========== =====================
 
-The worst input paths end on registers of the always-on subtree, whose clock
-arrives up to 55 ps after the mean arrival to which the budgets refer. A
-chip that launches ``lret_*`` or ``ahb_*`` from registers clocked earlier
-than the block's mean insertion delay, or that drives them over a shorter
-path than a port buffer, loses that margin first; it should time those ports
-with the netlist and SPEF, or keep its launching registers' clock at or after
-the block's mean insertion delay. Paths inside the block have at least
-9.1 ps beyond the uncertainty. The block was not timed flat inside a chip
-here, so how much of that margin flat timing takes is not known.
+The worst input paths end on the return capture registers, which the
+always-on root gate clocks. Nominally, with the derates unset, they were
+clocked within a few ps of the mean arrival in release 1.0. A port's hold is
+taken from the early arrival of the register at the mean, to which the
+budget refers, to the late arrival of the capture register, and the two
+clock paths share only about half of the 350 ps insertion delay, so the 5%
+derates took about 36 ps of the margin. The tree builder had also padded the
+always-on gate's shallow branch with a buffer, and the ``tck`` side of the
+fabric clock mux with a chain of buffers. In release 1.1 both clock pins are
+moved up past that padding, so the return and dispatch valid capture
+registers are clocked 19 to 32 ps ahead of the mean at SS and 12 to 20 ps
+ahead at FF (``make clock-report``), which is within the 58.8 ps that the
+sign-off clocks check allows. The margin at these ports grew less than the
+clock moved, because the flow's hold repair works to its own 10 ps margin
+in the flow's timing, which gives these paths about 6 ps more at FF than the
+sign-off timing does, and no longer pads them.
+
+A chip that launches ``lret_*`` from registers clocked earlier than the
+block's mean insertion delay, or that drives them over a shorter path than a
+port buffer, loses that margin first. It should time those ports with the
+netlist and SPEF, or keep its launching registers' clock at or after the
+block's mean insertion delay. The block was not timed flat inside a chip
+here, so how much of the margin flat timing takes is not known.
 
 Timing model
 ~~~~~~~~~~~~
@@ -329,6 +341,13 @@ own derate off the model's cell
 (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on the
 ``shikra_iq`` cell), or the block's variation is counted twice.
 
+Every setup and hold check of both models also carries a guard band of 5 ps.
+The return and dispatch valid capture registers are clocked ahead of the
+mean arrival (see Hold margins), and for an input into such a register the
+writer's setup check came out 4.01 ps looser than the block's own timing
+(``disp_valid[1]``, SS). The guard band keeps the model on the safe side of
+the block at every port, at the cost of 5 ps of pessimism at the others.
+
 The read-back check times the model in a small instance and the block's own
 netlist with its SPEF, both from the functional constraints with every port
 budget replaced by zero, so that each side gives the figure that the model's
@@ -336,11 +355,11 @@ arc stands for. The block is timed with its derates, and the model as it
 stands with the derate kept off its cell. The model may be optimistic by no
 more than 2 ps, a quarter of the hold uncertainty, and pessimistic by no
 more than 5% of the port clock's period, the share that the OCV derate
-already takes. The largest differences on the final layout (run r16) were
-+0.98 ps optimistic (SS, input setup at ``disp_valid[3]``) and 19.73 ps
-pessimistic (SS, input hold at ``disp_src_c[8]``). At FF they were +0.47 ps
-(input setup at ``disp_valid[0]``) and 10.49 ps (input hold at
-``disp_src_c[8]``).
+already takes. The largest differences on the final layout of release 1.1
+(run r19) were +0.27 ps optimistic (SS, output hold at ``ahb_hrdata[27]``)
+and 23.78 ps pessimistic (SS, input hold at ``disp_src_b[16]``). At FF they
+were +0.36 ps (output hold at ``ahb_hrdata[27]``) and 14.28 ps (input hold
+at ``disp_src_a[14]``).
 
 Two faults of the installed open timer affect a chip that times the block's
 netlist with the view SDCs. It does not stop ``test_clk`` at the AND gates

@@ -1031,16 +1031,16 @@ leakage is gate and junction leakage alone.
      - 3.25 fF
      - 16.5 pW
 
-The trial layout holds 23,314 decap cells on 4,936 um² (10,692 of
-``DECAPx10``), 57.8 pF at the typical corner and 47.4 pF at the slow corner,
-with 0.24 uW of leakage. At the functional peak of 37.73 mW (run r11) and
-0.7 V the block draws 63.4 pC in each 1,176 ps cycle, a switched capacitance of
-90.6 pF, so the decap is 0.64 times the switched capacitance, or 1.5 nF per
-watt. Within a droop of 10% of the supply it holds 4.0 pC, 6% of the charge
-of one cycle. The grid and the capacitance of the cells that do not switch
-supply the rest. The idle power check adds the decap leakage to both its idle
-and its full-load figure. In the trial layout that is 0.24 uW against 0.764 mW
-of idle power (0.03%).
+The layout of release 1.1 (run r19) holds 22,009 decap cells on 4,720.5 um²
+(10,342 of ``DECAPx10``), 55.3 pF at the typical corner and 45.4 pF at the
+slow corner, with 0.23 uW of leakage. At the functional peak of 38.26 mW and
+0.7 V the block draws 64.3 pC in each 1,176 ps cycle, a switched capacitance
+of 91.9 pF, so the decap is 0.60 times the switched capacitance, or 1.4 nF
+per watt. Within a droop of 10% of the supply it holds 3.9 pC, 6% of the
+charge of one cycle. The grid and the capacitance of the cells that do not
+switch supply the rest. The idle power check adds the decap leakage to both
+its idle and its full-load figure: 0.23 uW against 0.778 mW of idle power
+(0.03%, run r19).
 
 Budgets
 -------

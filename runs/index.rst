@@ -199,3 +199,13 @@ fill.
      - b: 0
      - not recorded
      - not recorded
+   * - :doc:`r19_clean_signoff`
+     - 16 entries (fb35ec8, clean checkout)
+     - release 1.1: make signoff, whole sign-off (SIGNOFF PASS), own checks and views read-back
+     - +23.7 (sign-off +81.9)
+     - 0
+     - +26.0 / +10.8 (sign-off +3.7)
+     - 0
+     - 0
+     - 77,782 (sign-off, without decap)
+     - 10,666.4 (sign-off)
