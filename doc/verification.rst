@@ -319,7 +319,11 @@ The testbench takes the following readings where the *Interface* leaves room.
 * ``ENTRIES`` is taken as 16, the default of the top, unless ``+entries``
   gives another value.
 * After a scan episode every scan flop holds pattern data, so the testbench
-  resets the core and fabric domains before it judges any output again.
+  resets the core and fabric domains before it judges any output again. It
+  applies both resets by a capture before ``test_mode`` falls, as the
+  integration notes require, because the SRAMs are released when
+  ``test_mode`` falls and pattern data could otherwise read and write one
+  word at the same edge, which the SRAM model stops on.
   Nothing is judged while ``test_mode`` is high, except ``disp_ready`` in the
   first capture, the bus response in a capture entered from functional
   mode, and the edges at which the bus response changes in a shift with the
