@@ -209,3 +209,13 @@ fill.
      - 0
      - 77,782 (sign-off, without decap)
      - 10,666.4 (sign-off)
+   * - :doc:`r20_release`
+     - 16 entries (c55732c, database of r19)
+     - release 1.1: whole sign-off with the release bars
+     - sign-off +81.9
+     - 0
+     - sign-off +3.7
+     - 0
+     - 0
+     - 77,782
+     - 10,666.4

@@ -17,17 +17,18 @@ on the side edge of its quadrant, the dispatch registers and history along
 the north edge and the issue registers along the south edge. The routed
 layout is in [runs/layout.png](runs/layout.png).
 
-**Release 1.1 is commit c55732c.** The whole sign-off run from a clean
-checkout of commit fb35ec8 ends `SIGNOFF PASS shikra_iq: 29 passed; not
-applicable: frozen, antenna, levels, faults, record`, every one of the
-project's own checks passes, and the hand-off views pass their read-back on
-the same build (run r19,
-[runs/r19_clean_signoff.rst](runs/r19_clean_signoff.rst)). The release
-commit differs from fb35ec8 only in the recorded figures and the sign-off
-command's patience. The release run (`signoff run signoff/shikra_iq.toml
---release`) on that commit had not ended when this was written, so the
-release is not yet marked signed off. Release 1.0 is commit 3dbaa72 (runs
-r11 and r14) and stays buildable from it.
+**Release 1.1 is commit c55732c, and the design is signed off.** The release
+run (`signoff run signoff/shikra_iq.toml --release`) on that commit ends
+`SIGNOFF PASS shikra_iq: 30 passed; not applicable: frozen, antenna, levels,
+faults` (run r20, [runs/r20_release.rst](runs/r20_release.rst)), with nothing
+listed in `signoff/pending`. The whole sign-off run from a clean checkout of
+commit fb35ec8 ends `SIGNOFF PASS shikra_iq: 29 passed; not applicable:
+frozen, antenna, levels, faults, record`, every one of the project's own
+checks passes, and the hand-off views pass their read-back on the same build
+(run r19, [runs/r19_clean_signoff.rst](runs/r19_clean_signoff.rst)). The
+release commit differs from fb35ec8 only in the recorded figures and the
+sign-off command's patience. Release 1.0 is commit 3dbaa72 (runs r11 and
+r14) and stays buildable from it.
 
 ## Targets and results
 
