@@ -44,12 +44,18 @@ proc box_select {text instance cell_name where} {
   return [list $text $master]
 }
 
+proc cell_function {master} {
+  regsub {x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master {} function
+  return $function
+}
+
 set reference $work/in/ref.v
 set golden [read_file $reference]
 foreach instance $selects {
   lassign [box_select $golden $instance clock_select $reference] golden master
   lassign [box_select $text $instance clock_select $netlist] text net_master
-  if {$master ne $net_master} {
+  # a layout netlist may hold the select at another drive or threshold voltage
+  if {[cell_function $master] ne [cell_function $net_master]} {
     error "$instance is $master in the reference and $net_master in $netlist"
   }
 }

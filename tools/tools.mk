@@ -23,7 +23,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth equiv equiv-synth FORCE
+.PHONY: synth equiv equiv-synth equiv-eco FORCE
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -70,3 +70,7 @@ equiv: $(EQUIV_DIR)/equiv/passed
 # the synthesized netlist
 $(eval $(call equivalence,equiv_synth,SYNTH_NETLIST))
 equiv-synth: $(EQUIV_DIR)/equiv_synth/passed
+
+# release 1.1's layout netlist with the release 1.2 ECO on its spare cells, set by the flow
+$(eval $(call equivalence,equiv_eco,ECO_NETLIST))
+equiv-eco: $(EQUIV_DIR)/equiv_eco/passed
