@@ -1,8 +1,17 @@
 FLOW_DIR := build/flow
 RESULTS_DIR := $(FLOW_DIR)/results
 PLACED_NETLIST := $(RESULTS_DIR)/place.v
+ECO_NETLIST := $(RESULTS_DIR)/metal_eco_patch.v
 
 include tools/tools.mk
+
+# Release 1.2 is release 1.1's layout with a metal-only ECO on its spare cells. The layout starts
+# from release 1.1's synthesis netlist, committed, and synthesis of the current RTL serves the
+# equivalence proofs. The signed-off and handed-off layout is the ECO stage's.
+BASE_NETLIST := eco/release_1_1.synth.v
+BASE_DIGEST := eco/release_1_1.digest
+ECO_SCRIPT := flow/eco_release_1_2.tcl
+SIGNED := $(RESULTS_DIR)/metal_eco
 
 REPORTS_DIR := $(FLOW_DIR)/reports
 LOG_DIR := $(FLOW_DIR)/logs
@@ -11,11 +20,11 @@ PLACED_DEF := $(RESULTS_DIR)/place.def
 PICTURE := $(REPORTS_DIR)/place.png
 SIGNOFF_CONFIG := signoff/shikra_iq.toml
 
-FLOW_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+FLOW_ENV := SYNTH_NETLIST=$(BASE_NETLIST) SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
   PNR_HOOKS=$(PNR_HOOKS)
 LAYOUT_COMMON := flow/settings.tcl flow/read_kit.tcl flow/layer_rc.tcl flow/pins.tcl $(wildcard flow/pin_map.txt) \
   scripts/clock_groups.tcl scripts/stage_checks.tcl $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := $(BASE_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
   flow/bumps.tcl flow/spares.tcl scripts/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl scripts/scan_stitch.tcl
 
@@ -33,7 +42,7 @@ endef
 # floorplan: outline, srams, taps, pins, grid and scan flops
 floorplan: $(RESULTS_DIR)/floorplan.odb
 
-$(FLOW_DIR)/floorplan.sha256: FORCE | $(SYNTH_NETLIST)
+$(FLOW_DIR)/floorplan.sha256: FORCE
 	$(call stamp,$@,$(PNR) -version,$(FLOORPLAN_INPUTS))
 
 $(RESULTS_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha256
@@ -66,7 +75,7 @@ ROUTE_INPUTS := $(RESULTS_DIR)/cts.odb $(BACKEND_COMMON) flow/route.tcl
 FINAL_INPUTS := $(RESULTS_DIR)/route.odb $(BACKEND_COMMON) flow/final.tcl
 FINAL_DEF := $(RESULTS_DIR)/final.def
 GDS := $(RESULTS_DIR)/shikra_iq.gds
-GDS_INPUTS := $(FINAL_DEF) scripts/gds_merge.py
+GDS_INPUTS := $(SIGNED).def scripts/gds_merge.py
 
 # clock tree: sram clocks, tree, constraints again, setup and hold repair
 cts: $(RESULTS_DIR)/cts.odb
@@ -100,11 +109,50 @@ $(RESULTS_DIR)/final.odb: $(FLOW_DIR)/final.sha256
 
 $(FINAL_DEF) $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb
 
+# base-digest: the rebuilt layout against the digests recorded from the release 1.1 build
+.PHONY: base-digest eco-patch metal-eco
+base-digest: $(FINAL_DEF)
+	@set -o pipefail; python3 scripts/layout_digest.py $(FINAL_DEF) --expect $(BASE_DIGEST) | tee $(REPORTS_DIR)/base_digest.txt
+
+# the ECO's edits alone, and the edits with the touched nets routed again
+METAL_ECO_INPUTS := $(RESULTS_DIR)/final.odb $(BACKEND_COMMON) flow/metal_eco.tcl $(ECO_SCRIPT)
+
+# $(1): stage name, $(2): 1 to route
+define eco_stage
+	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	$(FLOW_ENV) ECO_STAGE=$(1) ECO_ROUTE=$(2) ECO_SCRIPT=$(ECO_SCRIPT) /usr/bin/time -f '$(1): %e s, %M kB' -o $(LOG_DIR)/$(1).time \
+	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/$(1).log flow/metal_eco.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(LOG_DIR)/$(1).log | tail -5; exit 1; }
+	@cat $(LOG_DIR)/$(1).time
+endef
+
+eco-patch: $(RESULTS_DIR)/metal_eco_patch.odb
+
+$(FLOW_DIR)/metal_eco_patch.sha256: FORCE | $(RESULTS_DIR)/final.odb
+	$(call stamp,$@,$(PNR) -version,$(METAL_ECO_INPUTS))
+
+$(RESULTS_DIR)/metal_eco_patch.odb: $(FLOW_DIR)/metal_eco_patch.sha256
+	$(call eco_stage,metal_eco_patch,0)
+	@grep -E 'FLW-0138' $(LOG_DIR)/metal_eco_patch.log
+
+$(RESULTS_DIR)/metal_eco_patch.v $(RESULTS_DIR)/metal_eco_patch.def: $(RESULTS_DIR)/metal_eco_patch.odb
+
+metal-eco: $(SIGNED).odb
+
+$(FLOW_DIR)/metal_eco.sha256: FORCE | $(RESULTS_DIR)/final.odb
+	$(call stamp,$@,$(PNR) -version,$(METAL_ECO_INPUTS))
+
+$(SIGNED).odb: $(FLOW_DIR)/metal_eco.sha256 | base-digest
+	$(call eco_stage,metal_eco,1)
+	@cat $(REPORTS_DIR)/metal_eco_summary.txt
+
+$(SIGNED).def $(SIGNED).v $(SIGNED).spef: $(SIGNED).odb
+
 # clock-report: nominal insertion delay and skew of the final layout, by root gate, in each mode
 CLOCK_REPORT_MODES := func shift
-clock-report: $(RESULTS_DIR)/final.spef
+clock-report: $(SIGNED).spef
 	@for mode in $(CLOCK_REPORT_MODES); do \
-	  CLOCK_REPORT_DB=$(RESULTS_DIR)/final.odb CLOCK_REPORT_SPEF=$(RESULTS_DIR)/final.spef CLOCK_REPORT_SDC=constraints/$$mode.sdc \
+	  CLOCK_REPORT_DB=$(SIGNED).odb CLOCK_REPORT_SPEF=$(SIGNED).spef CLOCK_REPORT_SDC=constraints/$$mode.sdc \
 	  CLOCK_REPORT_OUT=$(REPORTS_DIR)/final_clock_$$mode.rpt \
 	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/clock_report_$$mode.log scripts/clock_report.tcl > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|Error' $(LOG_DIR)/clock_report_$$mode.log | tail -5; exit 1; }; \
@@ -114,12 +162,12 @@ clock-report: $(RESULTS_DIR)/final.spef
 # gds: routing merged with the kit's cell layouts, the srams left empty
 gds: $(GDS)
 
-$(FLOW_DIR)/gds.sha256: FORCE | $(FINAL_DEF)
+$(FLOW_DIR)/gds.sha256: FORCE | $(SIGNED).def
 	$(call stamp,$@,klayout -v,$(GDS_INPUTS))
 
 $(GDS): $(FLOW_DIR)/gds.sha256
 	@mkdir -p $(LOG_DIR)
-	DEF=$(FINAL_DEF) GDS=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 /usr/bin/time -f 'gds: %e s, %M kB' -o $(LOG_DIR)/gds.time \
+	DEF=$(SIGNED).def GDS=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 /usr/bin/time -f 'gds: %e s, %M kB' -o $(LOG_DIR)/gds.time \
 	  klayout -zz -r scripts/gds_merge.py > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/gds.log
 	@cat $(LOG_DIR)/gds.time
@@ -130,7 +178,7 @@ VIEW_MODES := func shift capture
 VIEW_FILES := $(VIEWS_DIR)/shikra_iq.lef $(VIEWS_DIR)/shikra_iq_ss.lib $(VIEWS_DIR)/shikra_iq_ff.lib \
   $(VIEWS_DIR)/shikra_iq.v $(VIEWS_DIR)/shikra_iq.spef $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/shikra_iq_$(mode).sdc) \
   $(VIEWS_DIR)/shikra_iq.gds
-VIEWS_ENV := RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_ENV := LAYOUT=$(SIGNED) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) VIEWS_DIR=$(VIEWS_DIR)
 
 # $(1): abstract or a mode
 define view_session
@@ -143,11 +191,11 @@ views: $(VIEW_FILES)
 
 # the views are redone when the content of the final database or of a script that writes
 # them changes, not their dates
-VIEWS_INPUTS := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/final.v $(BACKEND_COMMON) \
+VIEWS_INPUTS := $(SIGNED).odb $(SIGNED).spef $(SIGNED).v $(BACKEND_COMMON) \
   flow/views.tcl flow/timing_model.tcl scripts/derate_model.py
 VIEWS_STAMP := $(FLOW_DIR)/views.sha256
 
-$(VIEWS_STAMP): FORCE | $(RESULTS_DIR)/final.odb
+$(VIEWS_STAMP): FORCE | $(SIGNED).odb
 	$(call stamp,$@,$(PNR) -version,$(VIEWS_INPUTS))
 
 $(VIEWS_DIR)/shikra_iq.lef: $(VIEWS_STAMP)
@@ -175,11 +223,11 @@ $(VIEWS_DIR)/shikra_iq_%.lib: $(VIEWS_STAMP)
 
 $(VIEWS_DIR)/shikra_iq.v: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS_DIR)/final.v $@
+	cp $(SIGNED).v $@
 
 $(VIEWS_DIR)/shikra_iq.spef: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS_DIR)/final.spef $@
+	cp $(SIGNED).spef $@
 
 $(VIEWS_DIR)/shikra_iq.gds: $(GDS)
 	@mkdir -p $(VIEWS_DIR)
@@ -193,6 +241,31 @@ VIEWS_CHECK = python3 scripts/compare_views.py --sources $(RESULTS_DIR)/power_so
 
 check-views: $(VIEW_FILES)
 	$(VIEWS_CHECK) $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
+
+# release 1.2's abstract and pin map against release 1.1's, which must be the same
+.PHONY: check-handoff check-handoff-fail
+BASE_VIEWS_DIR := $(FLOW_DIR)/views_release_1_1
+HANDOFF_DIFF = diff -u $(BASE_VIEWS_DIR)/shikra_iq.lef $(VIEWS_DIR)/shikra_iq.lef && diff -u -I '^\#' flow/pin_map.txt
+
+$(BASE_VIEWS_DIR)/shikra_iq.lef: $(RESULTS_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(BASE_VIEWS_DIR) $(LOG_DIR)
+	$(VIEWS_ENV) LAYOUT=$(RESULTS_DIR)/final VIEWS_DIR=$(BASE_VIEWS_DIR) VIEW=abstract $(PNR) -exit -no_splash \
+	  -threads $(TOOL_THREADS) -log $(LOG_DIR)/views_abstract_release_1_1.log flow/views.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(LOG_DIR)/views_abstract_release_1_1.log | tail -5; exit 1; }
+
+$(FLOW_DIR)/pin_map_metal_eco.txt: $(SIGNED).odb scripts/write_pin_map.tcl
+	PIN_MAP_DB=$< PIN_MAP=$@ $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/pin_map_metal_eco.log \
+	  scripts/write_pin_map.tcl > /dev/null 2>&1 || { grep -E 'ERROR|Error' $(LOG_DIR)/pin_map_metal_eco.log | tail -5; exit 1; }
+
+check-handoff: $(BASE_VIEWS_DIR)/shikra_iq.lef $(VIEWS_DIR)/shikra_iq.lef $(FLOW_DIR)/pin_map_metal_eco.txt
+	$(HANDOFF_DIFF) $(FLOW_DIR)/pin_map_metal_eco.txt
+	@echo "check-handoff: the abstract and the pin map are release 1.1's"
+
+# a pin map with two pins swapped
+check-handoff-fail: $(BASE_VIEWS_DIR)/shikra_iq.lef $(VIEWS_DIR)/shikra_iq.lef $(FLOW_DIR)/pin_map_metal_eco.txt
+	@mkdir -p $(CASES_DIR)/handoff_pin_map
+	python3 tests/cases/handoff_pin_map/edit.py $(FLOW_DIR)/pin_map_metal_eco.txt $(CASES_DIR)/handoff_pin_map/pin_map.txt
+	$(call expect_failure,handoff_pin_map,$(HANDOFF_DIFF) $(CASES_DIR)/handoff_pin_map/pin_map.txt)
 
 # a copy of the views with every file but the slow model; $(1): case
 define views_copy
@@ -250,9 +323,9 @@ runs/floorplan.png: $(PLACED_DEF) scripts/floorplan_picture.tcl scripts/clock_gr
 # picture of the final layout for the README
 layout-picture: runs/layout.png
 
-runs/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
+runs/layout.png: $(SIGNED).def scripts/layout_picture.tcl
 	@mkdir -p runs $(LOG_DIR) $(REPORTS_DIR)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE=$(abspath $(REPORTS_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(SIGNED).def PICTURE=$(abspath $(REPORTS_DIR))/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  $(VIEW) -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/layout_picture.log; exit 1; }
 	convert $(REPORTS_DIR)/layout_full.png -resize 720x -colors 64 $@
@@ -276,7 +349,7 @@ SIGNOFF_FLAGS ?=
 # the whole sign-off run, then the project's own checks on the same layout; both always run
 signoff: layout views $(SRAM_LIBERTY)
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks CHECK_NETLIST=$(RESULTS_DIR)/final.v CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(RESULTS_DIR)/final.spef || status=1; \
+	$(MAKE) own-checks CHECK_NETLIST=$(SIGNED).v CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef || status=1; \
 	exit $$status
 
 # floorplan and scan targets

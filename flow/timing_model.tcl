@@ -13,8 +13,8 @@ foreach vt $vt_names {
   }
 }
 read_liberty $macro_lib
-read_db $::env(RESULTS_DIR)/final.odb
-read_spef $::env(RESULTS_DIR)/final.spef
+read_db $::env(LAYOUT).odb
+read_spef $::env(LAYOUT).spef
 
 # A copy of the constraints without set_driving_cell is read, because the model would
 # otherwise count the clock port's driver into every arc.

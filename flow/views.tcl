@@ -4,14 +4,14 @@ source flow/corners.tcl
 source scripts/clock_groups.tcl
 source scripts/stage_checks.tcl
 
-read_db $::env(RESULTS_DIR)/final.odb
+read_db $::env(LAYOUT).odb
 set views $::env(VIEWS_DIR)
 set view $::env(VIEW)
 
 # constraints of one mode, with port budgets resolved against the built tree and the extracted wires
 if {$view ne "abstract"} {
   foreach scene {ss ff} {
-    read_spef -corner $scene $::env(RESULTS_DIR)/final.spef
+    read_spef -corner $scene $::env(LAYOUT).spef
   }
   set ::clock_tree_built 1
   read_constraints constraints/$view.sdc

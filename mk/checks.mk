@@ -58,11 +58,15 @@ check-slvt:
 check-outline:
 	python3 $(CHECK_SCRIPTS)/outline.py $(CHECK_FLOORPLAN_DEF) $(CHECK_DEF)
 
-# spare cells fixed where the floorplan put them, on tie cells and clock nets only
+# spare cells fixed where the floorplan put them, on tie cells and clock nets only, and after the
+# ECO on exactly the nets that its script lists
 SPARE_STAGE_DEFS := $(foreach stage,place cts route final,$(RESULTS_DIR)/$(stage).def)
+SPARE_ECO_DEFS ?= $(RESULTS_DIR)/metal_eco_patch.def $(SIGNED).def
+SPARE_CASE_DEF ?= $(SIGNED).def
+SPARES_CHECK = python3 $(CHECK_SCRIPTS)/spares.py $(CHECK_FLOORPLAN_DEF) --used $(ECO_SCRIPT)
 
 check-spares:
-	python3 $(CHECK_SCRIPTS)/spares.py $(CHECK_FLOORPLAN_DEF) $(SPARE_STAGE_DEFS)
+	$(SPARES_CHECK) $(SPARE_STAGE_DEFS) --eco-stages $(SPARE_ECO_DEFS)
 
 # idle power against full load, from the bench's idle and workload runs on the netlist
 check-idle-power:
@@ -144,10 +148,14 @@ check-shift-ir-fail:
 	  --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" --simulate "$(CHECK_SIMULATE)")
 
 check-spares-fail:
-	$(call edit_case,checks_spares_moved,$(FINAL_DEF),$(CASES_DIR)/checks_spares_moved/final.def)
-	$(call expect_failure,checks_spares_moved,python3 $(CHECK_SCRIPTS)/spares.py $(CHECK_FLOORPLAN_DEF) \
-	  $(CASES_DIR)/checks_spares_moved/final.def)
+	$(call edit_case,checks_spares_moved,$(SPARE_CASE_DEF),$(CASES_DIR)/checks_spares_moved/eco.def)
+	$(call expect_failure,checks_spares_moved,$(SPARES_CHECK) \
+	  --eco-stages $(CASES_DIR)/checks_spares_moved/eco.def)
 
-	$(call edit_case,checks_spares_connected,$(FINAL_DEF),$(CASES_DIR)/checks_spares_connected/final.def)
-	$(call expect_failure,checks_spares_connected,python3 $(CHECK_SCRIPTS)/spares.py $(CHECK_FLOORPLAN_DEF) \
-	  $(CASES_DIR)/checks_spares_connected/final.def)
+	$(call edit_case,checks_spares_connected,$(SPARE_CASE_DEF),$(CASES_DIR)/checks_spares_connected/eco.def)
+	$(call expect_failure,checks_spares_connected,$(SPARES_CHECK) \
+	  --eco-stages $(CASES_DIR)/checks_spares_connected/eco.def)
+
+	$(call edit_case,checks_spares_unlisted,$(SPARE_CASE_DEF),$(CASES_DIR)/checks_spares_unlisted/eco.def)
+	$(call expect_failure,checks_spares_unlisted,$(SPARES_CHECK) \
+	  --eco-stages $(CASES_DIR)/checks_spares_unlisted/eco.def)

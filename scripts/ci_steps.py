@@ -14,9 +14,10 @@ PLACED_DEF = "build/flow/results/place.def"
 
 # three lanes sharing 15 cores: bench and mutants, the flow with its checks and proof, and the early run
 # every make call stays in the flow lane, because two makes at once race on the same input stamps
-FLOW_THREADS = 4
-BENCH_THREADS = 5
-EARLY_THREADS = 6
+# The layout repeats release 1.1's exactly only at the thread count that built it, 8.
+FLOW_THREADS = 8
+BENCH_THREADS = 4
+EARLY_THREADS = 3
 
 # name, lane, steps it needs, command, time-out in seconds
 STEPS = [
@@ -24,12 +25,16 @@ STEPS = [
      ["signoff", "run", CONFIG, "--only", "lock,design,bench,mutants,coverage", "-j", str(BENCH_THREADS),
       "--out", "build/ci/bench"], 3600),
     ("synth", "flow", [], ["make", "synth", f"TOOL_THREADS={FLOW_THREADS}"], 1200),
-    ("floorplan", "flow", ["synth"], ["make", "floorplan", f"TOOL_THREADS={FLOW_THREADS}"], 1200),
+    ("floorplan", "flow", [], ["make", "floorplan", f"TOOL_THREADS={FLOW_THREADS}"], 1200),
     ("place", "flow", ["floorplan"], ["make", "place", f"TOOL_THREADS={FLOW_THREADS}"], 1800),
     ("check-floorplan", "flow", ["place"], ["make", "check-floorplan", f"TOOL_THREADS={FLOW_THREADS}"], 900),
     ("check-floorplan-fail", "flow", ["place"], ["make", "check-floorplan-fail"], 900),
     ("ci-fail", "flow", [], ["make", "ci-fail"], 120),
-    ("equiv", "flow", ["place"], ["make", "equiv", f"TOOL_THREADS={FLOW_THREADS}"], 3600),
+    ("base-digest", "flow", ["place"], ["make", "base-digest", f"TOOL_THREADS={FLOW_THREADS}"], 3600),
+    ("metal-eco", "flow", ["base-digest"], ["make", "eco-patch", "metal-eco", f"TOOL_THREADS={FLOW_THREADS}"], 1800),
+    ("check-spares", "flow", ["metal-eco"], ["make", "check-spares"], 900),
+    ("check-spares-fail", "flow", ["metal-eco"], ["make", "check-spares-fail"], 900),
+    ("equiv-eco", "flow", ["synth", "metal-eco"], ["make", "equiv-eco", f"TOOL_THREADS={FLOW_THREADS}"], 3600),
     ("early", "early", ["place"],
      ["signoff", "run", CONFIG, "--early", PLACED_DEF, "-j", str(EARLY_THREADS), "--out", "build/ci/early"], 3600),
 ]

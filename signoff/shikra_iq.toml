@@ -11,8 +11,16 @@ flow = "build/flow"
 
 [files]
 synth = "build/synth/shikra_iq.synth.v"
-def = "$flow/results/final.def"
+def = "$flow/results/metal_eco.def"
 gds = "$flow/results/shikra_iq.gds"
+
+# release 1.2: a metal-only ECO on the spare cells of release 1.1, whose layout is rebuilt from
+# its committed synthesis netlist and checked against the digests recorded from its build
+[frozen]
+start = "$flow/results/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 1.2 changes only metal and via layers: unlisted AHB offsets answer ERROR and the IDCODE version becomes 2, on spare cells that release 1.1 placed"
 
 # bump feed points, written by the floorplan stage
 [[rebuilt]]

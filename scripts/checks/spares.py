@@ -56,11 +56,46 @@ def read_def(path):
     return components, nets
 
 
+ECO_SPARE = re.compile(r"^\s*eco_spare\s+(\S+)\s+\{([^}]*)\}\s*$")
+
+
+def read_used(path):
+    """Spare pins that an ECO script connects, with their nets."""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip().startswith("eco_spare"):
+                continue
+            match = ECO_SPARE.match(line)
+            words = match.group(2).split() if match else []
+            if not match or not words or len(words) % 2:
+                raise ValueError("%s line %d: unread eco_spare line" % (path, number))
+            for pin, net in zip(words[::2], words[1::2]):
+                used[(match.group(1), pin)] = net
+    if not used:
+        raise ValueError("%s connects no spare" % path)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", help="DEF in which the spares were placed")
-    parser.add_argument("stages", nargs="+", help="DEFs of the later stages")
-    arguments = parser.parse_args()
+    parser.add_argument("stages", nargs="*", help="DEFs of the later stages")
+    parser.add_argument("--used", help="ECO script whose eco_spare lines connect spares")
+    parser.add_argument("--eco-stages", nargs="+", default=[], help="DEFs after that ECO")
+    arguments = parser.parse_intermixed_args()
+
+    used = {}
+    if arguments.used:
+        try:
+            used = read_used(arguments.used)
+        except (OSError, ValueError) as error:
+            print("FAIL spares: %s" % error)
+            return 1
+        print("ECO %s uses %d spares, %d pins" % (arguments.used, len({inst for inst, _ in used}), len(used)))
+    elif arguments.eco_stages:
+        print("FAIL spares: DEFs after an ECO need the ECO script (--used)")
+        return 1
 
     try:
         components, _ = read_def(arguments.reference)
@@ -83,7 +118,8 @@ def main():
         print("FAIL placement status: %d spares not fixed in %s, such as %s" % (len(unfixed), arguments.reference, unfixed[0]))
         failures += 1
 
-    for path in [arguments.reference] + arguments.stages:
+    for path in [arguments.reference] + arguments.stages + arguments.eco_stages:
+        listed = used if path in arguments.eco_stages else {}
         try:
             stage_components, nets = read_def(path)
         except (OSError, ValueError) as error:
@@ -113,9 +149,19 @@ def main():
         faults = []
         tie_nets = 0
         clock_pins = 0
+        seen = set()
         for name, net in nets.items():
             on_spares = [(inst, pin) for inst, pin in net["pins"] if inst.startswith(PREFIX)]
+            for inst, pin in on_spares:
+                if (inst, pin) in listed:
+                    seen.add((inst, pin))
+                    if listed[(inst, pin)] != name:
+                        faults.append("%s/%s is on %s, the ECO puts it on %s" % (inst, pin, name, listed[(inst, pin)]))
+            on_spares = [(inst, pin) for inst, pin in on_spares if (inst, pin) not in listed]
             if not on_spares:
+                continue
+            if any((inst, pin) in listed for inst, pin in net["pins"]):
+                faults.append("%s joins %s/%s, which the ECO does not list, to an ECO net" % (name, on_spares[0][0], on_spares[0][1]))
                 continue
             others = [(inst, pin) for inst, pin in net["pins"] if not inst.startswith(PREFIX)]
             clock_loads = [(inst, pin) for inst, pin in on_spares if pin == "CLK"]
@@ -142,6 +188,10 @@ def main():
                 faults.append("%s has %d tie outputs on spare pins %s" % (name, len(ties), on_spares[0]))
             else:
                 tie_nets += 1
+        missing = sorted(set(listed) - seen)
+        faults += ["%s/%s is on no net, the ECO puts it on %s" % (inst, pin, listed[(inst, pin)]) for inst, pin in missing]
+        if listed and not faults:
+            print("PASS %s: %d spare pins on the nets that the ECO lists" % (path, len(listed)))
         if faults:
             print("FAIL %s: %d spare nets joined to other logic, such as %s" % (path, len(faults), faults[0]))
             failures += 1
