@@ -3,7 +3,32 @@ RESULTS_DIR := $(FLOW_DIR)/results
 PLACED_NETLIST := $(RESULTS_DIR)/place.v
 ECO_NETLIST := $(RESULTS_DIR)/metal_eco_patch.v
 
+# release 1.2 sources: release 1.1's with the ECO's patch, in a copy of their own, since rtl/,
+# the testbench and the checks keep release 1.1
+ECO_PATCH := eco/release_1_2.patch
+ECO_SOURCES := build/release_1_2
+ECO_SOURCE_PATHS := design.json rtl tb model tests sim scripts/checks
+ECO_DESIGN := $(ECO_SOURCES)/signoff_design.json
+RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
 include tools/tools.mk
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_SOURCES).sha256: FORCE
+	$(call stamp,$@,patch --version | head -1,$(ECO_PATCH) scripts/eco_design.py \
+	  $(shell find $(ECO_SOURCE_PATHS) -type f -not -name '*.pyc' | sort))
+
+$(ECO_DESIGN): $(ECO_SOURCES).sha256
+	@rm -rf $(ECO_SOURCES)
+	@mkdir -p $(ECO_SOURCES)
+	cp -r --parents $(ECO_SOURCE_PATHS) $(ECO_SOURCES)/
+	patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SOURCES) > $@
+
+# synthesis and the equivalence proofs read the patched RTL
+$(SYNTH_DIR)/inputs.sha256 $(EQUIV_DIR)/equiv_eco/inputs.sha256: $(ECO_DESIGN)
 
 # Release 1.2 is release 1.1's layout with a metal-only ECO on its spare cells. The layout starts
 # from release 1.1's synthesis netlist, committed, and synthesis of the current RTL serves the
@@ -110,7 +135,7 @@ $(RESULTS_DIR)/final.odb: $(FLOW_DIR)/final.sha256
 $(FINAL_DEF) $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb
 
 # base-digest: the rebuilt layout against the digests recorded from the release 1.1 build
-.PHONY: base-digest eco-patch metal-eco
+.PHONY: base-digest eco-patch metal-eco eco-picture eco-wires
 base-digest: $(FINAL_DEF)
 	@set -o pipefail; python3 scripts/layout_digest.py $(FINAL_DEF) --expect $(BASE_DIGEST) | tee $(REPORTS_DIR)/base_digest.txt
 
@@ -147,6 +172,10 @@ $(SIGNED).odb: $(FLOW_DIR)/metal_eco.sha256 | base-digest
 	@cat $(REPORTS_DIR)/metal_eco_summary.txt
 
 $(SIGNED).def $(SIGNED).v $(SIGNED).spef: $(SIGNED).odb
+
+# routed length of each net that the ECO touched, and the farthest spare from its logic
+eco-wires: $(SIGNED).def
+	python3 scripts/eco_wires.py $(SIGNED).def $(REPORTS_DIR)/metal_eco_nets.txt $(ECO_SCRIPT) | tee $(REPORTS_DIR)/metal_eco_wires.txt
 
 # clock-report: nominal insertion delay and skew of the final layout, by root gate, in each mode
 CLOCK_REPORT_MODES := func shift
@@ -331,6 +360,22 @@ runs/layout.png: $(SIGNED).def scripts/layout_picture.tcl
 	convert $(REPORTS_DIR)/layout_full.png -resize 720x -colors 64 $@
 	@test -s $@
 
+# the ECO's two areas, with the nets that it routed again drawn over release 1.1's cells
+ECO_PICTURE_AREAS := ahb {2 110 15 131} tap {6 22 15 31}
+
+eco-picture: runs/eco_area.png
+
+runs/eco_area.png: $(SIGNED).def scripts/eco_picture.tcl $(ECO_SCRIPT)
+	@mkdir -p runs $(LOG_DIR) $(REPORTS_DIR)/eco_picture
+	PICTURE_DEF=$(SIGNED).def ECO_NETS=$(REPORTS_DIR)/metal_eco_nets.txt ECO_SCRIPT=$(ECO_SCRIPT) \
+	  PICTURE_DIR=$(abspath $(REPORTS_DIR))/eco_picture PICTURE_AREAS='$(ECO_PICTURE_AREAS)' QT_QPA_PLATFORM=offscreen \
+	  $(VIEW) -gui -exit -no_splash scripts/eco_picture.tcl > $(LOG_DIR)/eco_picture.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/eco_picture.log; exit 1; }
+	@grep 'eco picture:' $(LOG_DIR)/eco_picture.log
+	convert $(REPORTS_DIR)/eco_picture/eco_ahb.png $(REPORTS_DIR)/eco_picture/eco_tap.png -background black -gravity north \
+	  +append -resize 900x -colors 64 $@
+	@test -s $@
+
 # the kit's sram view without its power tables, read by sign-off and the power checks
 SRAM_LIBERTY := build/synth/kit/fakeregfile_32x46.lib
 
@@ -347,7 +392,7 @@ early: $(PLACED_DEF) $(SRAM_LIBERTY)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 # the whole sign-off run, then the project's own checks on the same layout; both always run
-signoff: layout views $(SRAM_LIBERTY)
+signoff: layout views $(SYNTH_NETLIST) $(ECO_DESIGN) $(SRAM_LIBERTY)
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECK_NETLIST=$(SIGNED).v CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef || status=1; \
 	exit $$status

@@ -286,8 +286,11 @@ Registers
 ---------
 
 The AHB-Lite slave has a 32-bit data bus and decodes ``ahb_haddr[11:2]``. It
-accepts word accesses. Addresses that are not listed read as zero and ignore
-writes, with an OKAY response. Writes to read-only registers are ignored.
+accepts word accesses. Writes to read-only registers are ignored, and a read
+of SNAPSHOT returns zero. An offset that the table does not list (word 3 and
+words 11 to 1023, byte offsets 0x00C and 0x02C to 0xFFC) is a decode error.
+It gets the two-cycle ERROR response whether the core is in reset or not, a
+read of it returns zero, and a write of it changes no register.
 
 =========== ======= ==== ========== =============================================================
 Name        Offset  Acc  Reset      Fields
@@ -328,12 +331,22 @@ Response rules:
 ================================================= ==========================================
 Access                                            Response
 ================================================= ==========================================
-read or write of CTRL, STATUS, unlisted offsets   OKAY, zero wait states
+read or write of CTRL or STATUS                   OKAY, zero wait states
+SNAPSHOT read or counter write                    OKAY, zero wait states; read data zero,
+                                                  write ignored
 counter read or SNAPSHOT write, core out of reset OKAY (SNAPSHOT with wait states)
 counter read or SNAPSHOT write, core in reset     two-cycle ERROR
+read or write of an unlisted offset               two-cycle ERROR with no wait state before
+                                                  it; read data zero
 core reset asserted while a SNAPSHOT waits        two-cycle ERROR; the read registers keep
                                                   their previous values
 ================================================= ==========================================
+
+In the first cycle of an ERROR response ``ahb_hreadyout`` is low and
+``ahb_hresp`` is high, and in the second both are high. An address phase that
+the master keeps on the bus through the first cycle is taken in the second
+and answered by the rules above, as is an address phase held while a SNAPSHOT
+write waits.
 
 A core reset that is asserted in the cycle in which the acknowledge is seen
 completes the write with OKAY and the counts taken before the reset.
@@ -380,8 +393,10 @@ BIST        1000   BIST_STATUS, 17 bits; the instruction starts a BIST run
 BYPASS      1111   1 bit; every code not listed also selects BYPASS
 =========== ====== ======================================================================
 
-The IDCODE value is 0x10A5_1001: version 1, part number 0x0A51, and a
-manufacturer field of zero that chip integration replaces.
+The IDCODE value is 0x20A5_1001: version 2 in bits 31:28, part number 0x0A51
+in bits 27:12, a manufacturer field of zero in bits 11:1 that chip integration
+replaces, and bit 0 set. Release 1.1 returns version 1 (0x10A5_1001), so a
+tester and software can tell the two metal revisions apart.
 
 BIST_STATUS, captured in Capture-DR, bit 0 first out of ``tdo``:
 

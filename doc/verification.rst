@@ -21,11 +21,13 @@ The testbench has three active parts and a scoreboard.
   hit or a miss exactly four cycles later, discards port copies whose
   ``vec`` names a miss, and sends one refill for every miss on a free
   channel at a later cycle.
-* An AHB-Lite master and a TAP controller driver run the register and test
-  sequences.
+* An AHB-Lite master, which runs single transfers or transfers back to
+  back, and a TAP controller driver run the register and test sequences.
 * The reference model (``iq_model_pkg``) tracks each transferred macro-op
   from dispatch to issue, together with every broadcast that the interface
-  rules imply, and checks each port observation.
+  rules imply, and checks each port observation. It also holds the register
+  rules that give the expected response of an AHB access, and the IDCODE
+  value.
 
 Inputs are driven and outputs sampled at the falling edge of their own
 clock, so every value belongs to exactly one cycle. All three clocks run at
@@ -107,12 +109,25 @@ Checks
        ``disp_ready`` stays low for four cycles after the release. In fabric
        reset ``ahb_hreadyout`` is high with OKAY.
    * - registers
-     - Reset values, read-only and unlisted offsets, two-cycle ERROR
-       responses, snapshot counts equal to the bench's own count of port
-       valids and applied misses, and the enables seen at
-       ``disp_fusion_en`` and ``disp_slice_en`` 12 cycles after a write.
+     - Reset values, read-only offsets, two-cycle ERROR responses, snapshot
+       counts equal to the bench's own count of port valids and applied
+       misses, and the enables seen at ``disp_fusion_en`` and
+       ``disp_slice_en`` 12 cycles after a write.
+   * - decode errors
+     - Every unlisted offset tried answers with exactly the two cycles of
+       the ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high,
+       then both high), with no wait state before it, and reads as zero.
+       The offsets are word 3, words 11 to 16, words 0x100 and 0x200, whose
+       low bits alias CTRL, word 0x3F5, whose low bits alias ISSUE_ALU1, and
+       word 1023. Each is written and read alone, and unlisted accesses run
+       back to back with listed ones, behind a SNAPSHOT write that holds
+       ``ahb_hreadyout`` low, and while the core is in reset. CTRL and the
+       enables keep their values after every unlisted write. The expected
+       response of each access comes from the register rules of the
+       reference model.
    * - TAP and BIST
-     - IR capture value 0001, IDCODE 0x10A5_1001, BYPASS, ``tdo`` low outside
+     - IR capture value 0001, IDCODE 0x20A5_1001 in a register of exactly 32
+       bits, BYPASS, ``tdo`` low outside
        the shift states, BIST done with every pass bit set and no fail bit,
        and ``disp_ready`` low while a run is in progress.
    * - BIST ownership
@@ -193,13 +208,17 @@ Each run is one plusargs entry. The design review cases are those of the
    * - ``+test=core_reset``
      - Core reset asserted during a snapshot's data phase under traffic
        (ERROR, registers kept), STATUS, counter reads and SNAPSHOT during
-       reset, dispatch presented from the first cycle after release, a
+       reset, then CTRL, STATUS, a counter, SNAPSHOT and unlisted offsets
+       back to back during reset, dispatch presented from the first cycle after release, a
        three-cycle pulse with CTRL at 0x60, and a one-cycle pulse while
        every port issues.
      - R7, S3
    * - ``+test=registers``
      - Register map, snapshots at rest, during traffic and back to back, and
-       reads that must not change without a snapshot. All 32 values of the
+       reads that must not change without a snapshot. At rest, with the read
+       registers holding non-zero counts, the unlisted offsets are written
+       and read alone and back to back with CTRL and STATUS, and three of
+       them are taken behind SNAPSHOT writes. All 32 values of the
        enables are written in Gray order under traffic, before and after a
        fabric reset during a snapshot under traffic. The fabric reset is
        followed by the CTRL defaults seen by the core, a CTRL write in the
@@ -243,7 +262,7 @@ Each run is one plusargs entry. The design review cases are those of the
        held 16 of 16 entries at all seven wakes at the default size).
      - R3
    * - ``+test=bist``
-     - IDCODE and BYPASS, BIST from an idle queue, BIST requested while
+     - IDCODE, its register length and BYPASS, BIST from an idle queue, BIST requested while
        entries wait for a refill, ``trst_n`` during a run, and a core reset
        during a run, which must then run again and pass. Three BIST requests
        under the full workload, so that micro-ops are in flight as the queue
@@ -290,6 +309,13 @@ then the known misses below, printing ``N passed, N failed`` last.
 ``ENTRIES`` default and passes ``+entries`` to the bench, since the bench
 cannot override the parameter. ``+trace`` prints one line per core cycle.
 
+``+test=decode`` runs the decode and IDCODE cases of the registers,
+core_reset and bist runs on their own, after a short stretch of random
+traffic and a snapshot. It is not a sign-off run. It takes about a thousand
+core cycles, so it is the run used on a netlist in the four-state simulator,
+with ``scripts/checks/activity_tb.sv`` around the testbench as the idle
+power check uses it.
+
 ``tb/check_faults.py`` shows that the checks fail. Each entry edits a copy of
 the bench or the model (a payload bit, a wakeup one cycle late, a missing
 discard, an inverted select order, a six-cycle bound of four, a lost
@@ -298,8 +324,9 @@ compared with the wrong CTRL field, ``disp_ready`` expected high in capture,
 a load tag reader expected one cycle late, a shift lead-in of three edges,
 three capture pulses expected, SRAM ownership taken as six cycles longer,
 lone loads presented only after the drain has begun, the fabric group
-expected one edge early in shift and others) and expects the named
-run to fail. ``--build`` and ``--jobs`` act as for ``tb/run_bench.py``.
+expected one edge early in shift, the IDCODE of release 1.1 expected,
+unlisted offsets expected to answer OKAY in the registers and core_reset
+runs, and others) and expects the named run to fail. ``--build`` and ``--jobs`` act as for ``tb/run_bench.py``.
 
 Readings of the interface
 -------------------------
@@ -337,6 +364,86 @@ The testbench takes the following readings where the *Interface* leaves room.
   runs on for a few cycles while its controller synchronizes ``test_mode``.
   The testbench takes every change of the bus response after the first pause
   as a capture pulse.
+
+Decode errors and IDCODE of release 1.2
+---------------------------------------
+
+Release 1.2 answers every unlisted register offset with the ERROR response
+and returns IDCODE version 2. Its RTL, reference model, testbench, periphery
+unit tests and BIST and TAP check are those of release 1.1 with the ECO's
+patch (``eco/release_1_2.patch``), which ``make eco-sources`` applies to a
+copy in ``build/release_1_2``, so that ``rtl/`` and ``tb/`` keep release
+1.1. The decode error and IDCODE cases were run on the RTL and the final
+netlist of release 1.1 (commit c55732c), where they must fail, and on the
+RTL and the ECO netlist of release 1.2, where they must pass. For the RTL of
+release 1.1, ``rtl/iq_ahb_slave.sv`` and ``rtl/iq_tap.sv`` of the copy were
+taken from c55732c, the only RTL files in which the two releases differ.
+The netlist runs use the file list of the idle power check and its
+simulator command (``make check-decode``, which runs
+``bench_activity.py NETLIST FOLDER --runs decode``); ``make
+check-decode-fail`` runs it on release 1.1's final netlist and expects it
+to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Design
+     - Run
+     - Result
+   * - RTL of release 1.2
+     - ``signoff run signoff/shikra_iq.toml --only lock,design,bench``
+     - ``PASS bench 17 of 17 items passed``
+   * - RTL of release 1.2
+     - ``+test=decode`` in Verilator and in the four-state simulator;
+       ``build/release_1_2/tests/periphery/run``
+     - ``BENCH PASS``; ``periphery: 19 passed, 0 failed``
+   * - RTL of release 1.1
+     - the same sign-off command with ``--only design,bench``
+     - ``FAIL bench 13 of 17 items passed``. The registers run fails first
+       on ``unlisted offset alone: AHB write 00c answered 1/0
+       (ahb_hreadyout/ahb_hresp in each data-phase cycle), expected the
+       two-cycle ERROR``, the core_reset run on ``core in reset: AHB read
+       00c answered 1/0``, and the bist and scan_modes runs on ``IDCODE
+       10a51001, expected 20a51001``. The other eight runs pass.
+   * - RTL of release 1.1
+     - ``+test=decode``
+     - ``BENCH FAIL`` with 36 errors: the IDCODE, 22 accesses alone, 6 back
+       to back, 3 behind a SNAPSHOT wait and 4 in core reset. Every unlisted
+       access answered ``1/0`` (OKAY with no wait state).
+   * - RTL of release 1.1
+     - ``build/release_1_2/tests/periphery/run registers bist``
+     - The registers test fails 10 checks, from ``FAIL unlisted writes:
+       two-cycle ERROR`` to ``FAIL core reset: STATUS, counter read and
+       unlisted write back to back``. The BIST test fails its 5 IDCODE
+       checks (``FAIL IDCODE instruction``), which also fails the two stuck
+       SRAM cases that share them.
+   * - final netlist of release 1.1
+     - ``make check-decode-fail``
+     - ``FAIL bench activity: bench run decode on the netlist did not
+       pass``, with the same 36 errors as on its RTL.
+   * - final netlist of release 1.1
+     - ``make check-bist CHECK_NETLIST=...``
+     - ``FAIL tap idcode: read 0x10a51001 after reset and 0x10a51001 after
+       the BIST run, expected 0x20A51001``. BYPASS and the memory BIST pass.
+       ``make check-bist-fail`` still rejects its SRAM model with stuck bits
+       (``FAIL memory bist``).
+   * - netlist of release 1.2 from ``make synth``
+     - ``+test=decode``, and the registers, core_reset and bist runs with
+       their seeds, through ``bench_activity.py``
+     - ``bench run decode passed on the netlist``, and the same line for
+       the other three runs.
+
+Four faults of the slave, each made by hand in a copy of the RTL of release
+1.2, were run in the four-state simulator with ``+test=registers`` and
+``+test=decode``, and with the registers unit test. All three fail on each
+of them: word 3 decoded as listed, an ERROR response of one cycle, read data
+decoded from the low four bits of the word address (word 0x3F5 read the
+count of ISSUE_ALU1), and CTRL written through an unlisted word whose low
+eight bits are zero. No final netlist of release 1.2 exists yet, so these
+cases have run only on its synthesized netlist, which is not the netlist of
+the metal change. Until the final netlist exists, the sign-off gatesim check
+and the own BIST and TAP check fail on the layout of release 1.1.
 
 Known misses and limits
 -----------------------
@@ -382,8 +489,8 @@ Mutants
 The mutant check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic, and runs every sign-off run on each. A mutant
 is caught when a run fails or hangs, and the bars are 85% of the first 30
-and 70% of the other 20. The draw follows the text of the RTL, so the two
-rows below are not the same set of mutants.
+and 70% of the other 20. The draw follows the text of the RTL, so the rows
+below are not the same set of mutants.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +509,12 @@ rows below are not the same set of mutants.
        and run r12)
      - 26 of 30 (86.7%)
      - 20 of 20
-   * - six-edge lead-in, this testbench (run r13)
+   * - six-edge lead-in, testbench with the BIST ownership and fabric
+       shift checks (run r13)
+     - 27 of 30 (90.0%)
+     - 20 of 20
+   * - RTL of release 1.2, this testbench
+       (``signoff run signoff/shikra_iq.toml --only coverage,mutants``)
      - 27 of 30 (90.0%)
      - 20 of 20
 
@@ -481,6 +593,11 @@ be caught by a run that passes on the design.
        looks at ``queue_empty`` in its eighth cycle. March C- therefore never
        starts earlier than in the design, and no port can show the mutant.
        The BIST ownership check does not catch it either (see below).
+
+The run on the RTL of release 1.2 leaves the same three survivors, and one
+mutant of its draw was proved equivalent and replaced by the check. Its
+coverage check gave 98.1% of lines (465 of 474) and 92.6% of branches (212 of
+229), with no line of the decode error uncovered.
 
 The reasons above come from reading the RTL. Beyond the mutant check, the
 phase register mutant was simulated in the clocking unit test, and three

@@ -14,24 +14,25 @@ CHECK_BENCH_PLUSARGS ?=
 CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
 CHECK_SIM_DIR = $(CHECKS_DIR)/$(CHECK_NAME)
 CASES_DIR := $(CHECKS_DIR)/cases
-CHECK_SCRIPTS := scripts/checks
+CHECK_SCRIPTS := $(ECO_SOURCES)/scripts/checks
 
 include tools/checks.mk
 
 .PHONY: own-checks own-checks-fail check-scan check-capture check-bist check-slvt check-outline \
-  check-idle-power check-shift-ir check-scan-fail check-capture-fail check-bist-fail check-slvt-fail \
+  check-idle-power check-shift-ir check-scan-fail check-capture-fail check-bist-fail check-decode check-decode-fail check-slvt-fail \
   check-outline-fail check-idle-power-fail check-shift-ir-fail check-spares check-spares-fail
 
-OWN_CHECKS := check-scan check-capture check-xprop check-slvt check-idle-power check-shift-ir check-bist check-outline check-spares
+OWN_CHECKS := check-scan check-capture check-xprop check-slvt check-idle-power check-shift-ir check-bist check-decode check-outline \
+  check-spares
 
 # every check runs, and the target fails if any of them failed
-own-checks:
+own-checks: $(ECO_DESIGN)
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-own-checks-fail:
+own-checks-fail: $(ECO_DESIGN)
 	@failed=""; for check in $(addsuffix -fail,$(OWN_CHECKS)); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
@@ -48,6 +49,11 @@ check-capture:
 # memory bist and tap
 check-bist:
 	python3 $(CHECK_SCRIPTS)/bist_tap.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)"
+
+# the decode error and IDCODE cases of release 1.2 on the netlist
+check-decode:
+	python3 $(CHECK_SCRIPTS)/bench_activity.py $(CHECK_NETLIST) $(CHECK_SIM_DIR)/decode --simulate "$(BENCH_SIMULATE)" \
+	  --runs decode
 
 # slvt share
 check-slvt:
@@ -126,6 +132,11 @@ check-capture-fail:
 check-bist-fail:
 	$(call expect_failure,checks_bist,python3 $(CHECK_SCRIPTS)/bist_tap.py $(CHECK_NETLIST) $(CASES_DIR)/checks_bist/sim \
 	  --simulate "$(CHECK_SIMULATE)" --sram-model tests/cases/checks_bist/fakeregfile_32x46.v)
+
+# release 1.1's final netlist
+check-decode-fail:
+	$(call expect_failure,checks_decode,python3 $(CHECK_SCRIPTS)/bench_activity.py $(RESULTS_DIR)/final.v \
+	  $(CASES_DIR)/checks_decode/sim --simulate "$(BENCH_SIMULATE)" --runs decode)
 
 check-slvt-fail:
 	$(call edit_case,checks_slvt,$(CHECK_NETLIST),$(CASES_DIR)/checks_slvt/slvt.v)
