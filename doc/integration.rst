@@ -486,13 +486,14 @@ started and read through the TAP (*Interface*, section TAP).
 =========== ====== ======================================================
 Instruction Code   Data register
 =========== ====== ======================================================
-IDCODE      0001   32 bits, 0x10A5_1001, selected after Test-Logic-Reset
+IDCODE      0001   32 bits, 0x20A5_1001, selected after Test-Logic-Reset
 BIST        1000   BIST_STATUS, 17 bits; becoming current starts a run
 BYPASS      1111   1 bit; every code not listed also selects BYPASS
 =========== ====== ======================================================
 
-The instruction register has four bits and captures 0001. The manufacturer
-field of IDCODE is zero, and chip integration replaces it.
+The instruction register has four bits and captures 0001. The version field
+of IDCODE is 2 (release 1.1 returns 1). The manufacturer field is zero, and
+chip integration replaces it.
 
 A run starts at Update-IR when BIST becomes the current instruction. The
 start crosses to the core through a two-flop synchronizer. The core holds
@@ -539,3 +540,49 @@ rest on it and are estimates:
 No port path of the timing model passes through an SRAM, so its port arcs
 rest on the SRAM's view only through the shared clock tree. Its minimum
 period for ``core_clk`` includes the SRAM paths.
+
+Revision 1.2
+------------
+
+Release 1.2 is a metal-only revision of release 1.1. Its cells and their
+places (spare, decap and fill cells included), the clock tree, the pins and
+the outline are those of release 1.1, and the change is made on 14 of the
+spare cells. Both changes were requested for the chip after release 1.1 was
+frozen.
+
+* An AHB access to an offset that the register table does not list (word 3
+  and words 11 to 1023 of ``ahb_haddr[11:2]``) gets the two-cycle ERROR
+  response that a counter read gets while the core is in reset. The read
+  data is zero and a write has no effect. In release 1.1 such an access
+  completed with OKAY.
+* The IDCODE is 0x20A5_1001 (version 2) in place of 0x10A5_1001. The part
+  number and the manufacturer field are unchanged.
+
+The chip tells the revisions apart by the version field of the IDCODE (bits
+31 to 28), read through the TAP after Test-Logic-Reset. Software can also
+read an unlisted offset such as 0x00C, which release 1.2 answers with ERROR
+and release 1.1 with OKAY.
+
+The masks that change are M1, V1, M2, V2, M3, V3 and M4. Every base layer,
+V4 to V9 and M5 to M9 are those of release 1.1. M1 and V1 change because
+each new connection lands on a cell pin through a V1 via, and M4 because
+some of the release 1.1 nets that the ECO routed again had M4 segments; the
+ECO itself routes on M2 to M4 (run r21).
+
+============== ==========================================================
+View           Change from release 1.1
+============== ==========================================================
+GDS            M1 to M4 and V1 to V3
+LEF            none (compared line by line)
+Pin map        none
+Netlist        14 spare cells connected, four connections moved to new nets
+SPEF           the 31 nets routed again, and the coupling near them
+Liberty        at SS, ``ahb_hresp`` switches up to 57 ps later at the
+               table's largest load (13.5 ps at the smallest), ``ahb_hrdata``
+               up to 11 ps, the ``disp_payload`` checks move by up to 6 ps,
+               and the minimum period of ``tck`` rises from 1,566 to
+               1,622 ps; every other arc moves by less than 2 ps
+SDC            in func and capture, the register at the mean ``tck``
+               arrival, to which the TAP inputs' delays refer, is
+               ``idcode_shift[22]`` in place of ``[24]``; shift is unchanged
+============== ==========================================================

@@ -71,7 +71,7 @@ SPARE_ECO_DEFS ?= $(RESULTS_DIR)/metal_eco_patch.def $(SIGNED).def
 SPARE_CASE_DEF ?= $(SIGNED).def
 SPARES_CHECK = python3 $(CHECK_SCRIPTS)/spares.py $(CHECK_FLOORPLAN_DEF) --used $(ECO_SCRIPT)
 
-check-spares:
+check-spares: $(RESULTS_DIR)/metal_eco_patch.odb
 	$(SPARES_CHECK) $(SPARE_STAGE_DEFS) --eco-stages $(SPARE_ECO_DEFS)
 
 # idle power against full load, from the bench's idle and workload runs on the netlist
