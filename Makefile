@@ -135,7 +135,7 @@ $(RESULTS_DIR)/final.odb: $(FLOW_DIR)/final.sha256
 $(FINAL_DEF) $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb
 
 # base-digest: the rebuilt layout against the digests recorded from the release 1.1 build
-.PHONY: base-digest eco-patch metal-eco eco-picture eco-wires
+.PHONY: base-digest eco-patch metal-eco eco-picture eco-wires eco-timing
 base-digest: $(FINAL_DEF)
 	@set -o pipefail; python3 scripts/layout_digest.py $(FINAL_DEF) --expect $(BASE_DIGEST) | tee $(REPORTS_DIR)/base_digest.txt
 
@@ -172,6 +172,18 @@ $(SIGNED).odb: $(FLOW_DIR)/metal_eco.sha256 | base-digest
 	@cat $(REPORTS_DIR)/metal_eco_summary.txt
 
 $(SIGNED).def $(SIGNED).v $(SIGNED).spef: $(SIGNED).odb
+
+# worst setup at SS and hold at FF through each output of a used spare, in each mode
+ECO_TIMING_MODES := func shift capture
+
+eco-timing: $(SIGNED).spef scripts/eco_timing.tcl
+	@for mode in $(ECO_TIMING_MODES); do \
+	  ECO_TIMING_DB=$(SIGNED).odb ECO_TIMING_SPEF=$(SIGNED).spef ECO_TIMING_SDC=constraints/$$mode.sdc ECO_SCRIPT=$(ECO_SCRIPT) \
+	  ECO_TIMING_OUT=$(REPORTS_DIR)/metal_eco_timing_$$mode.txt \
+	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/eco_timing_$$mode.log scripts/eco_timing.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(LOG_DIR)/eco_timing_$$mode.log | tail -5; exit 1; }; \
+	  echo "== $$mode"; cat $(REPORTS_DIR)/metal_eco_timing_$$mode.txt; \
+	done
 
 # routed length of each net that the ECO touched, and the farthest spare from its logic
 eco-wires: $(SIGNED).def
