@@ -897,6 +897,13 @@ The cells are named ``spare_<column>_<row>_<role>`` (``spare_4_4_nand0``),
 and ``make check-spares`` holds them fixed at their floorplan places and off
 every functional net at each stage.
 
+Release 1.2 uses 14 of them, in groups (0, 7), (0, 8) and (0, 1) next to the
+AHB slave and the TAP: four inverters, three NAND2, four NOR2, two AOI22 and
+the OAI21 of group (0, 7). A NOR2 with both inputs on one net and an AOI22
+with its inputs joined in pairs stand in for an inverter and a NOR2 where a
+group had run out of them. After that ECO, ``make check-spares`` accepts on
+those spares exactly the connections that the ECO script lists.
+
 The outline was frozen at RTL freeze from 48% utilization of the design's
 own cells, taps and SRAMs, and the spare cells are added to it afterwards.
 The floorplan and outline checks therefore hold that utilization to 48%

@@ -219,3 +219,13 @@ fill.
      - 0
      - 77,782
      - 10,666.4
+   * - :doc:`r21_metal_eco`
+     - 16 entries (release 1.1 base, release 1.2 ECO on 14 spares)
+     - metal-only ECO, views, hand-off comparison
+     - +23.7 (flow); paths through the spares +764.8 or more
+     - 0
+     - +26.0 / +10.8 (spares +40.7 or more at FF)
+     - 0
+     - 0
+     - 77,782 (sign-off, without decap)
+     - 10,666.4 (sign-off)
