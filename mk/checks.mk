@@ -14,7 +14,11 @@ CHECK_BENCH_PLUSARGS ?=
 CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
 CHECK_SIM_DIR = $(CHECKS_DIR)/$(CHECK_NAME)
 CASES_DIR := $(CHECKS_DIR)/cases
-CHECK_SCRIPTS := $(ECO_SOURCES)/scripts/checks
+CHECK_SCRIPTS := scripts/checks
+
+# Checks that hold a release 1.2 expectation (the IDCODE, the bench) run the patched copy's
+# script. Such a script runs its simulation from the copy, so its paths are given whole.
+ECO_CHECK_SCRIPTS := $(ECO_SOURCES)/scripts/checks
 
 include tools/checks.mk
 
@@ -48,12 +52,12 @@ check-capture:
 
 # memory bist and tap
 check-bist:
-	python3 $(CHECK_SCRIPTS)/bist_tap.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)"
+	python3 $(ECO_CHECK_SCRIPTS)/bist_tap.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR)) --simulate "$(CHECK_SIMULATE)"
 
 # the decode error and IDCODE cases of release 1.2 on the netlist
 check-decode:
-	python3 $(CHECK_SCRIPTS)/bench_activity.py $(CHECK_NETLIST) $(CHECK_SIM_DIR)/decode --simulate "$(BENCH_SIMULATE)" \
-	  --runs decode
+	python3 $(ECO_CHECK_SCRIPTS)/bench_activity.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR))/decode \
+	  --simulate "$(BENCH_SIMULATE)" --runs decode
 
 # slvt share
 check-slvt:
@@ -76,7 +80,8 @@ check-spares: $(RESULTS_DIR)/metal_eco_patch.odb
 
 # idle power against full load, from the bench's idle and workload runs on the netlist
 check-idle-power:
-	python3 $(CHECK_SCRIPTS)/bench_activity.py $(CHECK_NETLIST) $(CHECK_SIM_DIR)/bench --simulate "$(BENCH_SIMULATE)" \
+	python3 $(ECO_CHECK_SCRIPTS)/bench_activity.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR))/bench \
+	  --simulate "$(BENCH_SIMULATE)" \
 	  --plusargs "$(CHECK_BENCH_PLUSARGS)"
 	python3 $(CHECK_SCRIPTS)/idle_power.py $(CHECK_DEF) $(CHECK_SIM_DIR)/bench --viewer "$(VIEW)" \
 	  --sdc constraints/func.sdc --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" \
@@ -130,13 +135,14 @@ check-capture-fail:
 	  $(CASES_DIR)/checks_capture_unknown/floating.v $(CASES_DIR)/checks_capture_unknown/sim --simulate "$(CHECK_SIMULATE)")
 
 check-bist-fail:
-	$(call expect_failure,checks_bist,python3 $(CHECK_SCRIPTS)/bist_tap.py $(CHECK_NETLIST) $(CASES_DIR)/checks_bist/sim \
-	  --simulate "$(CHECK_SIMULATE)" --sram-model tests/cases/checks_bist/fakeregfile_32x46.v)
+	$(call expect_failure,checks_bist,python3 $(ECO_CHECK_SCRIPTS)/bist_tap.py $(abspath $(CHECK_NETLIST)) \
+	  $(abspath $(CASES_DIR))/checks_bist/sim --simulate "$(CHECK_SIMULATE)" \
+	  --sram-model $(abspath tests/cases/checks_bist/fakeregfile_32x46.v))
 
 # release 1.1's final netlist
 check-decode-fail:
-	$(call expect_failure,checks_decode,python3 $(CHECK_SCRIPTS)/bench_activity.py $(RESULTS_DIR)/final.v \
-	  $(CASES_DIR)/checks_decode/sim --simulate "$(BENCH_SIMULATE)" --runs decode)
+	$(call expect_failure,checks_decode,python3 $(ECO_CHECK_SCRIPTS)/bench_activity.py $(abspath $(RESULTS_DIR))/final.v \
+	  $(abspath $(CASES_DIR))/checks_decode/sim --simulate "$(BENCH_SIMULATE)" --runs decode)
 
 check-slvt-fail:
 	$(call edit_case,checks_slvt,$(CHECK_NETLIST),$(CASES_DIR)/checks_slvt/slvt.v)
