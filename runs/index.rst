@@ -229,3 +229,13 @@ fill.
      - 0
      - 77,782 (sign-off, without decap)
      - 10,666.4 (sign-off)
+   * - :doc:`r22_clean_signoff`
+     - 16 entries (301c99e, clean checkout)
+     - release 1.2: whole sign-off SIGNOFF PASS with frozen (30 passed); five own checks failed on paths
+     - sign-off +81.9
+     - 0
+     - sign-off +3.7
+     - 0
+     - 0
+     - 77,782
+     - 10,666.4

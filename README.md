@@ -11,134 +11,127 @@ chains and an IEEE 1149.1 TAP.
 
 ![floorplan: the slices in four quadrants, the SRAMs on the side edges, cells coloured by slice and shared unit, pins by edge](runs/floorplan.png)
 
-The picture shows the placed design of release 1.1 (166.2 by 138.5 um): the
-slices in the four quadrants that placement finds, each with its two SRAMs
-on the side edge of its quadrant, the dispatch registers and history along
-the north edge and the issue registers along the south edge. The routed
-layout is in [runs/layout.png](runs/layout.png).
+The picture shows the placed design (166.2 by 138.5 um), which releases 1.1
+and 1.2 share: the slices in the four quadrants that placement finds, each
+with its two SRAMs on the side edge of its quadrant, the dispatch registers
+and history along the north edge and the issue registers along the south
+edge. The routed layout is in [runs/layout.png](runs/layout.png), and the
+areas of the release 1.2 ECO in [runs/eco_area.png](runs/eco_area.png).
 
-**Release 1.1 is commit c55732c, and the design is signed off.** The release
-run (`signoff run signoff/shikra_iq.toml --release`) on that commit ends
-`SIGNOFF PASS shikra_iq: 30 passed; not applicable: frozen, antenna, levels,
-faults` (run r20, [runs/r20_release.rst](runs/r20_release.rst)), with nothing
-listed in `signoff/pending`. The whole sign-off run from a clean checkout of
-commit fb35ec8 ends `SIGNOFF PASS shikra_iq: 29 passed; not applicable:
-frozen, antenna, levels, faults, record`, every one of the project's own
-checks passes, and the hand-off views pass their read-back on the same build
-(run r19, [runs/r19_clean_signoff.rst](runs/r19_clean_signoff.rst)). The
-release commit differs from fb35ec8 only in the recorded figures and the
-sign-off command's patience. Release 1.0 is commit 3dbaa72 (runs r11 and
-r14) and stays buildable from it.
+**Release 1.2 is in sign-off.** It is release 1.1 with a metal-only ECO on
+14 of its spare cells: unlisted AHB offsets answer ERROR, and the IDCODE is
+0x20A5_1001 (version 2). The whole sign-off run from a clean checkout and
+the release run are recorded below as they end. Release 1.1 is commit
+c55732c and stays signed off and buildable from it (runs r19 and r20);
+release 1.0 is commit 3dbaa72.
+
+## What builds which release
+
+- At this commit, `make signoff` rebuilds release 1.1's layout from its
+  committed synthesis netlist (`eco/release_1_1.synth.v`) with release
+  1.1's flow, checks it against the digests of release 1.1's netlist,
+  placement and wiring (`eco/release_1_1.digest`), applies the ECO
+  (`flow/eco_release_1_2.tcl`, on release 1.1's net and cell names) and
+  routes the touched nets again, then writes the GDS and views of the ECO
+  database and signs it off with `signoff/shikra_iq.toml`, whose `[frozen]`
+  table keeps everything but M1 to M4 and V1 to V3.
+- `rtl/`, `tb/`, `model/` and the periphery tests are release 1.1's, so
+  that its database rebuilds. The release 1.2 RTL and tests are the patch
+  `eco/release_1_2.patch`, which `make eco-sources` applies to a copy in
+  `build/release_1_2`; synthesis (for the equivalence proofs), the sign-off
+  configuration's design description and the own checks read that copy.
+- Release 1.1 builds from commit c55732c with the same `make signoff`.
+- An all-layer build of the release 1.2 RTL is not this release and was not
+  made. It would lay out the patched RTL's synthesis netlist from the
+  floorplan on, without the ECO stage, and change every layer.
+- The layout repeats release 1.1's exactly only at the thread count that
+  built it (`TOOL_THREADS=8`, the default).
 
 ## Targets and results
 
-Release 1.1 figures come from commit fb35ec8 (design, flow and
-constraints) and the runs named in the last column; release 1.0 figures
-come from commit 7583c85 and runs r11 and r14. Run r19 is the whole sign-off
-from a clean checkout, with its verdict lines in
-[runs/r19_clean_signoff.rst](runs/r19_clean_signoff.rst) and its figures in
-`runs/signoff.csv`.
+Release 1.2 figures come from run r23 (the whole sign-off from a clean
+checkout, [runs/r23_clean_signoff.rst](runs/r23_clean_signoff.rst)) and the
+ECO record r21 ([runs/r21_metal_eco.rst](runs/r21_metal_eco.rst)); release
+1.1 figures from commit fb35ec8 and run r19.
 
-| Target | Specification | Release 1.1 | Release 1.0 | Source (1.1) |
+| Target | Specification | Release 1.2 | Release 1.1 | Source (1.2) |
 |---|---|---|---|---|
-| Dispatch per cycle, workload run | at least 3.9 | 4.000 | 4.000 | sign-off bench, run r19 |
-| Issue per cycle, workload run | at least 5.8 | 6.000 | 6.000 | sign-off bench, run r19 |
-| Setup at SS, 0.63 V, 100 C, with OCV | no negative slack | +81.9 ps worst over all modes and corners (func, SS); +23.7 ps in the flow's own report | +36.8 ps | sign-off slack, run r19 |
-| Hold at SS and FF | no negative slack | +3.7 ps worst over all modes and corners (shift, FF, `lret_tag[7]`) | +2.0 ps | sign-off slack, run r19 |
-| Setup and hold in every mode | no negative slack | 69 of 69 items pass (func, shift, capture at SS, TT and FF) | 69 of 69 | sign-off slack, run r19 |
-| Port registers from the mean clock arrival | within 5% of the period (58.8 ps, the sign-off clocks check) | 38.8 ps | 13.6 ps | sign-off clocks, run r19 |
-| Die area (outline frozen at RTL freeze) | 23,021 to 23,023 um2 | 23,022 um2 (166.212 by 138.510 um) | 23,022 um2 | sign-off goals, run r19 |
-| Static IR drop, functional peak | at most 2.4% at the power (3% at 1.25 times it) | VDD 0.87%, VSS 1.06% at 38.26 mW | 0.79%, 1.20% at 37.73 mW | sign-off ir and power, run r19 |
-| Static IR drop, scan shift | at most 3% at 1.25 times the power | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | 0.74%, 1.02% | own shift IR check, run r19 |
-| Power grid layers | M1 to M7 signals, M8 and M9 power | only via stacks on M3 to M7 (17,553 from rails, 264 from SRAM pins) | 17,460 and 264 | floorplan check, release 1.1 layout |
-| SLVT share of cells | at most 35% | 4.1% (3,182 of 77,782 standard cells) | 4.7% | own SLVT check, run r19 |
-| Idle power against full load | at most 15% | 2.7% (0.778 mW idle against 28.508 mW at full load, standard cells and decap, typical corner) | 2.7% | own idle power check, run r19 |
-| Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%), 90 spare flops left out | the same, no spares | own scan check, run r19 |
-| Scan flops clocked on one tck edge | at most 25% | 20.0% (1,912 of 9,566), 7,230 edges | 20.0% | own scan check, run r19 |
-| Capture with the SRAMs blocked | defined response | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | the same | own capture check, run r19 |
-| Memory BIST and TAP on the final netlist | pass | pass (IDCODE, bypass, all 8 SRAMs pass March C-) | pass | own BIST and TAP check, run r19 |
-| DRC and LVS | no error beyond a stock block's | pass | pass | sign-off drc and lvs, run r19 |
-| Equivalence with the RTL | proved | sign-off equiv and rtl pass; the placed netlist is proved by the team's equivalence tool in CI (clean-clone trial on 004cb95) | the same | run r19, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% (20 of 20) | the same | sign-off mutants, run r19 |
-| Coverage | 90% of lines and branches | lines 98.1%, branches 92.6% | the same | sign-off coverage, run r19 |
-| Placed cells | about 50,000 planned | 77,782 without decap, fill and taps, 990 spare cells among them (65,730 at synthesis); 22,009 decap cells besides | 76,043 | sign-off placement, run r19 |
+| Dispatch per cycle, workload run | at least 3.9 | 4.000 | 4.000 | sign-off bench, run r23 |
+| Issue per cycle, workload run | at least 5.8 | 6.000 | 6.000 | sign-off bench, run r23 |
+| Setup at SS, 0.63 V, 100 C, with OCV | no negative slack | +81.9 ps worst over all modes and corners (func, SS); +764.8 ps or more through the ECO's spares | +81.9 ps | sign-off slack, run r23; `make eco-timing`, run r21 |
+| Hold at SS and FF | no negative slack | +3.7 ps worst over all modes and corners (shift, FF, `lret_tag[7]`); +40.7 ps or more through the spares | +3.7 ps | sign-off slack, run r23; `make eco-timing`, run r21 |
+| Setup and hold in every mode | no negative slack | 69 of 69 items pass (func, shift, capture at SS, TT and FF) | 69 of 69 | sign-off slack, run r23 |
+| Port registers from the mean clock arrival | within 5% of the period (58.8 ps, the sign-off clocks check) | 38.8 ps | 38.8 ps | sign-off clocks, run r23 |
+| Die area (outline frozen at RTL freeze) | 23,021 to 23,023 um2 | 23,022 um2 (166.212 by 138.510 um) | 23,022 um2 | sign-off goals, run r23 |
+| Static IR drop, functional peak | at most 2.4% at the power (3% at 1.25 times it) | VDD 0.87%, VSS 1.06% at 38.26 mW | the same | sign-off ir and power, run r23 |
+| Static IR drop, scan shift | at most 3% at 1.25 times the power | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | own shift IR check, run r23 |
+| Metal-only change | base layers, clock tree, pins and outline kept | 0 cells added, removed, resized or moved; 31 nets rerouted; M1 to M4 and V1 to V3 changed, V4 to V9 and M5 to M9 kept | not applicable | sign-off frozen, run r23 |
+| Power grid layers | M1 to M7 signals, M8 and M9 power | M8 and M9 unchanged from release 1.1 | only via stacks on M3 to M7 | sign-off frozen, run r23 |
+| SLVT share of cells | at most 35% | 4.1% (3,182 of 77,782 standard cells) | 4.1% | own SLVT check, run r23 |
+| Idle power against full load | at most 15% | 2.7% (0.778 mW idle against 28.508 mW at full load, standard cells and decap, typical corner) | 2.7% | own idle power check, run r23 |
+| Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%), 90 spare flops left out | 16 chains of 597 to 598 flops (0.17%) | own scan check, run r23 |
+| Scan flops clocked on one tck edge | at most 25% | 20.0% (1,912 of 9,566), 7,230 edges | 20.0% (1,912 of 9,566) | own scan check, run r23 |
+| Capture with the SRAMs blocked | defined response | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | own capture check, run r23 |
+| Memory BIST and TAP on the final netlist | pass | pass (IDCODE 0x20A5_1001 after reset and after the BIST run, bypass, all 8 SRAMs pass March C-) | pass (IDCODE 0x10A5_1001) | own BIST and TAP check, run r23 |
+| Decode errors on the final netlist | unlisted offsets answer ERROR | pass (the decode run on the ECO netlist); release 1.1's final netlist is rejected | not applicable (answers OKAY) | own decode check, run r23 |
+| DRC and LVS | no error beyond a stock block's | pass | pass | sign-off drc and lvs, run r23 |
+| Equivalence with the RTL | proved | sign-off equiv (against the resynthesized release 1.2 RTL) and rtl pass; the ECO netlist is proved equal to the release 1.2 RTL by the team's equivalence tool in CI | the same against release 1.1's RTL | run r23, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% (20 of 20) | 90.0% (27 of 30), 100% (20 of 20) | sign-off mutants, run r23 |
+| Coverage | 90% of lines and branches | lines 98.1% (465 of 474), branches 92.6% (212 of 229) | lines 98.1%, branches 92.6% | sign-off coverage, run r23 |
+| Placed cells | about 50,000 planned | 77,782 without decap, fill and taps, 990 spare cells among them, 14 of them used; 22,009 decap cells besides | 77,782, no spare used | sign-off placement, run r23 |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 changes the layout and views of release 1.0 for chip
-integration. The RTL is that of release 1.0, and the sign-off command's
-equiv and rtl checks pass on the new netlists against it.
-
-1. **Placement against the plan.** Two trial layouts went to global routing
-   (run r18). Holding the specification's four columns with placement fences
-   needed 50% more wire and still ended global routing with 631 to 3,131
-   overflow. Keeping the quadrants that placement finds, with each slice's
-   SRAMs moved to the side edge of its quadrant and the ports re-ordered to
-   suit, routed with no overflow, +0.7% wire length, and setup at global
-   routing of +0.2 ps against -36.4 ps. That arrangement is adopted, and the
-   specification's placement sections and the picture above describe it.
-   The pins come from a committed pin map (`flow/pin_map.txt`, written by
-   `make pin-map` and given in the integration notes), so later layouts and
-   ECOs keep them. The floorplan check holds the arrangement: at least 95%
-   of each slice's registers in its planned area (99.1% to 99.6% measured)
-   and 80% of the shared registers (83.9%). It rejects a layout with slice 1
-   moved east.
-2. **Clock at the port registers.** The always-on capture registers were
-   not nominally late: the 55 ps came from the 5% derates on the 350 ps
-   insertion delay, of which the reference and capture paths share about
-   half, and from the buffers that the tree builder added to balance the
-   always-on gate's shallow branch and the `tck` side of the fabric mux.
-   Those clock pins are now moved up past that padding, and the port
-   capture registers are clocked 19 to 32 ps ahead of the mean at SS
-   (nominal, `make clock-report`; the sign-off limit is 58.8 ps). Port hold
-   rose from +2.0 to +3.7 ps at the worst port (shift, FF) and from +4.3 to
-   +9.2 ps at the return inputs in func at TT (run r19). See Open items for
-   why it is not more.
-3. **Decap.** After the clock tree, the flow fills the free sites with the
-   kit's decap cells, to one site near the clock roots and the grant
-   registers and with an 8-site margin elsewhere: 22,009 cells on 4,720.5 um2, 55.3 pF at
-   the typical corner and 45.4 pF at the slow one (from circuit simulation
-   of the kit's cell netlists), 0.60 times the switched capacitance of a
-   cycle at the 38.26 mW peak, with 0.23 uW of leakage that the idle power
-   figure now counts (run r19). Routing and timing stayed clean.
-4. **Spare cells.** 990 spare cells in 90 groups on a 10 by 9 grid (16.19 by
-   14.91 um pitch), 111.5 um2 or 1.0% of the cell area, each group with two
-   inverters, two NAND2, two NOR2, an AOI22, an OAI21, a buffer, a scan flop
-   and a tie-low cell (reasons in the specification). They are fixed at the
-   floorplan, named `spare_<column>_<row>_<role>`, off the scan chains and
-   every functional net. `make check-spares` shows at every stage that they
-   stay where they were put and stay unconnected, and rejects a moved and a
-   connected spare.
-5. **Timing model.** Each corner's Liberty model now carries the block's
-   derate in its delay arcs (late 1.05, early 0.95, scaled after the writer,
-   which derates only its checks), and a 5 ps guard band on every setup and
-   hold check. The read-back compares it with the derated block: at most
-   +0.36 ps optimistic and 23.78 ps pessimistic (run r19), and it rejects
-   both the 10 ps hold case and the writer's nominal model.
-6. **Loose buffers.** Synthesis buffers the constant scan outputs, and scan
-   stitching left those 16 buffers on the tie-low cell when it rewired the
-   ports. Stitching now removes them with their nets, and the placement and
-   final stages fail on any cell that drives nothing (spares aside); that
-   check rejects the release 1.0 placement.
-7. **Counter bit 28 mutant.** The registers unit test deposits counts just
-   below 2^28 and 2^32 into every counter, runs traffic through the carry
-   and the wrap, and fails on a copy of the counters with that bit stuck at
-   0. The sign-off mutant still survives (27 of 30), because the sign-off
-   testbench may not reach inside the design and the mutant runs use a
-   flattened netlist; its argument stays in the verification plan.
-
-Found on the way and fixed: timing repair had moved a synchronizer's first
-stage onto an inverter pair, which the crossings check rejected (the nets
-into synchronizer first stages are now left untouched); and the gate-level
-scan_modes run stopped on an SRAM read and write of one word, made by
-pattern data in the first functional cycles after test mode. The
-integration notes now require the resets to be applied by a capture before
-`test_mode` falls, and the testbench does so.
+1. **The functional change.** A read or write of word 3 or of words 11 to
+   1023 gets the two-cycle ERROR response, with zero read data and no write
+   effect; the IDCODE is 0x20A5_1001. New directed tests (unlisted words
+   alone, back to back with listed ones, behind a SNAPSHOT wait and in core
+   reset, and the IDCODE through the TAP) fail on release 1.1's RTL and on
+   its final netlist and pass on release 1.2's RTL and ECO netlist. The
+   interface document and the integration notes (section Revision 1.2)
+   describe the change.
+2. **The base.** Release 1.1's layout, rebuilt from committed files, equals
+   release 1.1's build in netlist, placement and wiring digests, and its
+   stage figures equal run r19's.
+3. **The ECO.** Four connections of release 1.1 cells move to new nets and
+   14 spares (4 inverters, 3 NAND2, 4 NOR2, 2 AOI22, 1 OAI21 in groups 0,7,
+   0,8 and 0,1) take the new logic; 31 nets are routed again on M2 to M4
+   with 0 router violations; no cell is added, removed, moved or resized.
+   The ECO netlist is proved equal to the release 1.2 RTL, and the release
+   1.1 netlist is shown to differ. The longest ECO net is 16.79 um, the
+   farthest spare 15.77 um from the cell it drives, and the paths through
+   the spares keep at least +764.8 ps of setup at SS and +40.7 ps of hold at
+   FF in every mode (`make eco-timing`).
+4. **Masks.** M1, V1, M2, V2, M3, V3 and M4 change; V4 to V9, M5 to M9 and
+   every base layer stay. M1 and V1 carry the vias onto the cell pins, and
+   M4 changes because some of the nets routed again had M4 segments in
+   release 1.1. Sign-off's frozen check passes with ports, clock tree,
+   placement, base layers, pins, pin order, outline and the kept layers:
+   cells added, removed, resized and moved 0, nets rerouted 31.
+5. **Hand-off.** The LEF and the pin map equal release 1.1's line by line
+   (`make check-handoff`, which rejects a pin map with two ports swapped).
+   The GDS, netlist, SPEF, Liberty and the func and capture SDC change, as
+   the integration notes list.
+6. **Checks.** `check-spares` accepts exactly the spare connections that the
+   ECO script lists and rejects a moved spare, a connected unused spare and
+   a used spare on another net; the BIST and TAP check expects the new
+   IDCODE; `check-decode` runs the decode cases on the netlist and rejects
+   release 1.1's.
 
 ## Open items
 
+- **Release 1.2 masks.** Seven masks change (M1 to M4, V1 to V3). M4 and
+  V3 could have been kept only by leaving the wires of the touched release
+  1.1 nets in place, which the ECO's procedure (remove the touched nets'
+  wires, route them again) does not do.
+- **The new decode lines were not drawn by the mutant check**, whose draw
+  follows the RTL text; hand-made faults of the slave (word 3 listed, a
+  one-cycle ERROR, read data from the low address bits, CTRL written through
+  an alias) each fail the registers and decode runs and the unit test.
+- **The layout repeats release 1.1 only at 8 threads**; the base digests
+  fail at another thread count.
 - **Port hold margin** is still thin: +3.7 ps at `lret_tag[7]` in shift at
-  FF and +4.2 ps in func at FF (run r19), against +10.5 ps at scan inputs
+  FF and +4.2 ps in func at FF (runs r19 and r23), against +10.5 ps at scan inputs
   and +16.2 ps at data pins inside the block. The capture registers now run
   ahead of the mean, but the flow's hold repair works to 10 ps in its own
   timing, which gives these paths about 6 ps more at FF than the sign-off
@@ -167,26 +160,36 @@ integration notes now require the resets to be applied by a capture before
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, mutant and coverage checks beside synthesis,
-floorplan and placement, the floorplan and scan check, the early sign-off
-checks on the placed layout and the equivalence proof, and fails on any miss
-that `signoff/pending` does not list. From a clean clone of commit 004cb95 (the design, flow
-and testbench of release 1.1) it passed 9 of 9 steps in 13 minutes 26
-seconds while the release run shared the machine (11 minutes 6 seconds for
-release 1.0's commit bfadac8 on an idle machine).
+The test command is `make ci`, which `.ci/run` calls. It applies the
+release 1.2 patch to its copy and runs the sign-off command's lock, design,
+bench, mutant and coverage checks beside synthesis, the rebuild of release
+1.1's layout with its digests, the ECO with its netlist-only and routed
+databases, `check-spares` and its bad cases, the floorplan and scan check,
+the early sign-off checks on the placed layout and the equivalence proof of
+the ECO netlist, and fails on any miss that `signoff/pending` does not list.
+From a clean clone of commit 7dc3c3e (release 1.2's design, flow and tests)
+under `/work`, with an empty home, it passed 14 of 14 steps in 16 minutes
+15 seconds while the whole sign-off run r22 shared the machine. The
+slowest lane is the bench (618 s) and the early run (913 s from its start
+after placement).
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI steps above |
-| `python3 tb/run_bench.py` | every testbench run outside sign-off (`--entries 24` or `32` for other sizes) |
-| `tests/periphery/run` | unit tests of the clocking, registers, BIST, SRAM wrapper and TAP |
-| `make layout` | synthesis to GDS |
+| `make eco-sources` | applies `eco/release_1_2.patch` to a copy of the sources in `build/release_1_2` |
+| `python3 build/release_1_2/tb/run_bench.py` | every release 1.2 testbench run outside sign-off (`tb/run_bench.py` runs release 1.1's) |
+| `build/release_1_2/tests/periphery/run` | release 1.2 unit tests of the clocking, registers, BIST, SRAM wrapper and TAP |
+| `make layout` | release 1.1's layout from its committed netlist, the ECO, and the GDS |
+| `make base-digest` | the rebuilt release 1.1 layout against its recorded digests |
+| `make eco-patch metal-eco` | the ECO's edits alone, and with the touched nets routed again |
+| `make equiv-eco` | the ECO netlist against the release 1.2 RTL |
+| `make eco-timing eco-wires eco-picture` | paths through the used spares, the ECO's wire lengths, and the picture of its areas |
+| `make check-handoff check-handoff-fail` | the LEF and pin map against release 1.1's, and a bad pin map |
 | `make signoff` | the whole flow, the whole sign-off run, then the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make views check-views` | the hand-off views of the final database, and their read-back check |
+| `make views check-views` | the hand-off views of the ECO database, and their read-back check |
 | `make pin-map` | writes the pin map `flow/pin_map.txt` from the placed layout (a committed input of the floorplan) |
 | `make clock-report` | nominal insertion delay and skew of each clock by root gate, and the port registers against the mean |
-| `make eco` | the ECO stage on the routed database (not needed by the current layout) |
+| `make eco` | a timing-repair ECO stage on the routed database (not used by either release) |
 | `make check-floorplan check-floorplan-fail` | the floorplan, placement-plan and scan targets, and their bad cases |
 | `make own-checks own-checks-fail` | the project's own checks, and their bad cases |
 | `make model` | the Murphi models of the replay protocol (not in CI) |
@@ -201,7 +204,7 @@ folder under `/var/cache`, made by hand.
 
 - [doc/spec.rst](doc/spec.rst): the specification, with the floorplan, power grid, clocking, spare cells and decap
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome where requests meet
-- [doc/integration.rst](doc/integration.rst): views, pin map, power, clocks, hold margins, reset, test and BIST for chip integration
+- [doc/integration.rst](doc/integration.rst): views, pin map, power, clocks, hold margins, reset, test and BIST for chip integration, and what revision 1.2 changes
 - [doc/design_review.rst](doc/design_review.rst): design review findings and what covers them
 - [doc/replay_model.rst](doc/replay_model.rst): model checking of the replay protocol
 - [doc/verification.rst](doc/verification.rst): the test plan and the surviving mutants
