@@ -15,7 +15,7 @@ The picture shows the placed design (166.2 by 138.5 um), which releases 1.1
 and 1.2 share: the slices in the four quadrants that placement finds, each
 with its two SRAMs on the side edge of its quadrant, the dispatch registers
 and history along the north edge and the issue registers along the south
-edge. The routed layout is in [runs/layout.png](runs/layout.png), and the
+edge. The routed layout of release 1.2 is in [runs/layout.png](runs/layout.png), and the
 areas of the release 1.2 ECO in [runs/eco_area.png](runs/eco_area.png).
 
 **Release 1.2 is in sign-off.** It is release 1.1 with a metal-only ECO on
