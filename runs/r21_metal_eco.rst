@@ -180,6 +180,24 @@ line by line as release 1.1's, and a pin map with two ports swapped is
 rejected. The GDS, netlist, SPEF, Liberty and the func and capture SDC
 change; the integration notes list what changes in each.
 
+``make views check-views check-views-fail`` on the ECO database read every
+view back and compared the timing models with the block (20 min):
+
+.. code-block:: text
+
+   model ss input  hold   427 ports, model minus block from -23.78 ps (disp_src_b[16]) to +0.00 ps (scan_en)
+   model ss output setup  571 ports, model minus block from -11.28 ps (ahb_hresp) to -0.08 ps (iss_alu_payload[180])
+   model ff output hold   571 ports, model minus block from -6.38 ps (ahb_hrdata[6]) to +0.36 ps (ahb_hrdata[21])
+   views: every view read back, and the model within its tolerance of the block
+   views_model: rejected as expected
+   views_nominal: rejected as expected
+
+Fill
+----
+
+Release 1.1 carries no metal fill shapes, only filler cells, which belong
+to the base layers and stay where they are. The ECO therefore redid no fill.
+
 Picture
 -------
 
