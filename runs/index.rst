@@ -239,3 +239,13 @@ fill.
      - 0
      - 77,782
      - 10,666.4
+   * - :doc:`r23_clean_signoff`
+     - 16 entries (2972f67, clean checkout)
+     - release 1.2: whole sign-off SIGNOFF PASS with frozen (30 passed), every own check passed
+     - sign-off +81.9
+     - 0
+     - sign-off +3.7
+     - 0
+     - 0
+     - 77,782
+     - 10,666.4
