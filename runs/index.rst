@@ -249,3 +249,13 @@ fill.
      - 0
      - 77,782
      - 10,666.4
+   * - :doc:`r24_clean_signoff`
+     - 16 entries (505dac4, clean checkout)
+     - release 1.2 commit: whole sign-off SIGNOFF PASS with frozen (30 passed), every own check passed, same figures as r23; views read back; CI trial 14 of 14
+     - sign-off +81.9
+     - 0
+     - sign-off +3.7
+     - 0
+     - 0
+     - 77,782
+     - 10,666.4
