@@ -259,3 +259,13 @@ fill.
      - 0
      - 77,782
      - 10,666.4
+   * - :doc:`r25_release`
+     - 16 entries (505dac4, database of r24)
+     - release 1.2: whole sign-off with the release bars
+     - sign-off +81.9
+     - 0
+     - sign-off +3.7
+     - 0
+     - 0
+     - 77,782
+     - 10,666.4

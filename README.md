@@ -18,12 +18,18 @@ and history along the north edge and the issue registers along the south
 edge. The routed layout of release 1.2 is in [runs/layout.png](runs/layout.png), and the
 areas of the release 1.2 ECO in [runs/eco_area.png](runs/eco_area.png).
 
-**Release 1.2 is in sign-off.** It is release 1.1 with a metal-only ECO on
-14 of its spare cells: unlisted AHB offsets answer ERROR, and the IDCODE is
-0x20A5_1001 (version 2). The whole sign-off run from a clean checkout and
-the release run are recorded below as they end. Release 1.1 is commit
+**Release 1.2 is commit 505dac4, and the design is signed off.** It is
+release 1.1 with a metal-only ECO on 14 of its spare cells: unlisted AHB
+offsets answer ERROR, and the IDCODE is 0x20A5_1001 (version 2).
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout ended `SIGNOFF
+PASS shikra_iq: 30 passed` with the frozen check applied, and every own
+check passed (run r23 on 2972f67, and run r24 on 505dac4 with the same
+figures); `signoff run signoff/shikra_iq.toml --release` on 505dac4 ended
+`SIGNOFF PASS shikra_iq: 31 passed; not applicable: antenna, levels,
+faults` with nothing listed (run r25). Release 1.1 is commit
 c55732c and stays signed off and buildable from it (runs r19 and r20);
-release 1.0 is commit 3dbaa72.
+release 1.0 is commit 3dbaa72. Later commits hold records and documents
+only.
 
 ## What builds which release
 
@@ -50,9 +56,12 @@ release 1.0 is commit 3dbaa72.
 ## Targets and results
 
 Release 1.2 figures come from run r23 (the whole sign-off from a clean
-checkout, [runs/r23_clean_signoff.rst](runs/r23_clean_signoff.rst)) and the
-ECO record r21 ([runs/r21_metal_eco.rst](runs/r21_metal_eco.rst)); release
-1.1 figures from commit fb35ec8 and run r19.
+checkout of 2972f67, [runs/r23_clean_signoff.rst](runs/r23_clean_signoff.rst)),
+which run r24 on the release commit 505dac4 repeated figure for figure
+([runs/r24_clean_signoff.rst](runs/r24_clean_signoff.rst)), and the ECO
+record r21 ([runs/r21_metal_eco.rst](runs/r21_metal_eco.rst)); the release
+run is r25 ([runs/r25_release.rst](runs/r25_release.rst)). Release 1.1
+figures come from commit fb35ec8 and run r19.
 
 | Target | Specification | Release 1.2 | Release 1.1 | Source (1.2) |
 |---|---|---|---|---|
@@ -111,7 +120,9 @@ ECO record r21 ([runs/r21_metal_eco.rst](runs/r21_metal_eco.rst)); release
 5. **Hand-off.** The LEF and the pin map equal release 1.1's line by line
    (`make check-handoff`, which rejects a pin map with two ports swapped).
    The GDS, netlist, SPEF, Liberty and the func and capture SDC change, as
-   the integration notes list.
+   the integration notes list. `make views check-views` reads every view of
+   the ECO database back, with the timing model within +0.36 and -23.78 ps
+   of the block, and rejects both bad models (runs r21 and r24).
 6. **Checks.** `check-spares` accepts exactly the spare connections that the
    ECO script lists and rejects a moved spare, a connected unused spare and
    a used spare on another net; the BIST and TAP check expects the new
@@ -167,10 +178,10 @@ bench, mutant and coverage checks beside synthesis, the rebuild of release
 databases, `check-spares` and its bad cases, the floorplan and scan check,
 the early sign-off checks on the placed layout and the equivalence proof of
 the ECO netlist, and fails on any miss that `signoff/pending` does not list.
-From a clean clone of commit 7dc3c3e (release 1.2's design, flow and tests)
-under `/work`, with an empty home, it passed 14 of 14 steps in 16 minutes
-15 seconds while the whole sign-off run r22 shared the machine. The
-slowest lane is the bench (618 s) and the early run (913 s from its start
+From a clean clone of the release commit 505dac4 under `/work`, with an
+empty home, it passed 14 of 14 steps in 17 minutes 42 seconds while the
+sign-off phase of run r24 shared the machine (record r24). The slowest
+lanes are the bench (639 s) and the early run (1,005 s from its start
 after placement).
 
 | Command | What it does |
