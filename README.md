@@ -182,7 +182,9 @@ From a clean clone of the release commit 505dac4 under `/work`, with an
 empty home, it passed 14 of 14 steps in 17 minutes 42 seconds while the
 sign-off phase of run r24 shared the machine (record r24). The slowest
 lanes are the bench (639 s) and the early run (1,005 s from its start
-after placement).
+after placement). A clean clone of 3c7b7d5, which adds only records and
+this file, passed the same 14 steps in 18 minutes 22 seconds with the
+machine to itself (bench 688 s, early run 1,037 s).
 
 | Command | What it does |
 |---|---|
