@@ -3,32 +3,9 @@ RESULTS_DIR := $(FLOW_DIR)/results
 PLACED_NETLIST := $(RESULTS_DIR)/place.v
 ECO_NETLIST := $(RESULTS_DIR)/metal_eco_patch.v
 
-# release 1.2 sources: release 1.1's with the ECO's patch, in a copy of their own, since rtl/,
-# the testbench and the checks keep release 1.1
-ECO_PATCH := eco/release_1_2.patch
-ECO_SOURCES := build/release_1_2
-ECO_SOURCE_PATHS := design.json rtl tb model tests sim scripts/checks
-ECO_DESIGN := $(ECO_SOURCES)/signoff_design.json
-RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
-
-.PHONY: eco-sources
-eco-sources: $(ECO_DESIGN)
-
-$(ECO_SOURCES).sha256: FORCE
-	$(call stamp,$@,patch --version | head -1,$(ECO_PATCH) scripts/eco_design.py \
-	  $(shell find $(ECO_SOURCE_PATHS) -type f -not -name '*.pyc' | sort))
-
-$(ECO_DESIGN): $(ECO_SOURCES).sha256
-	@rm -rf $(ECO_SOURCES)
-	@mkdir -p $(ECO_SOURCES)
-	cp -r --parents $(ECO_SOURCE_PATHS) $(ECO_SOURCES)/
-	patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SOURCES) > $@
-
-# synthesis and the equivalence proofs read the patched RTL
-$(SYNTH_DIR)/inputs.sha256 $(EQUIV_DIR)/equiv_eco/inputs.sha256: $(ECO_DESIGN)
 
 # Release 1.2 is release 1.1's layout with a metal-only ECO on its spare cells. The layout starts
 # from release 1.1's synthesis netlist, committed, and synthesis of the current RTL serves the
@@ -404,7 +381,7 @@ early: $(PLACED_DEF) $(SRAM_LIBERTY)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 # the whole sign-off run, then the project's own checks on the same layout; both always run
-signoff: layout views $(SYNTH_NETLIST) $(ECO_DESIGN) $(SRAM_LIBERTY)
+signoff: layout views $(SYNTH_NETLIST) $(SRAM_LIBERTY)
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECK_NETLIST=$(SIGNED).v CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef || status=1; \
 	exit $$status

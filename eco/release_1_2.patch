@@ -1,8 +1,9 @@
 Release 1.2 against release 1.1 (commit c55732c): unlisted AHB offsets answer the two-cycle
 ERROR response, and the IDCODE becomes 0x20A5_1001. It changes the RTL, the reference model,
-the testbench, the periphery unit tests and the BIST and TAP check, and make applies it with
-patch -p1 to a copy of those sources in build/release_1_2, so that rtl/ and the rest keep
-release 1.1 and its database. Written by git diff from the edited sources.
+the testbench, the periphery unit tests and the BIST and TAP check. Written by git diff from the
+edited sources. The mainline sources hold it since the change was folded in ahead of the next
+all-layer revision; release 1.1's layout, the base of the release 1.2 ECO, is rebuilt from its
+committed synthesis netlist and needs none of the sources that it changes.
 
 diff --git a/model/iq_model_pkg.sv b/model/iq_model_pkg.sv
 index 532852b..df74afa 100644

@@ -16,10 +16,6 @@ CHECK_SIM_DIR = $(CHECKS_DIR)/$(CHECK_NAME)
 CASES_DIR := $(CHECKS_DIR)/cases
 CHECK_SCRIPTS := scripts/checks
 
-# Checks that hold a release 1.2 expectation (the IDCODE, the bench) run the patched copy's
-# script. Such a script runs its simulation from the copy, so its paths are given whole.
-ECO_CHECK_SCRIPTS := $(ECO_SOURCES)/scripts/checks
-
 include tools/checks.mk
 
 .PHONY: own-checks own-checks-fail check-scan check-capture check-bist check-slvt check-outline \
@@ -30,13 +26,13 @@ OWN_CHECKS := check-scan check-capture check-xprop check-slvt check-idle-power c
   check-spares
 
 # every check runs, and the target fails if any of them failed
-own-checks: $(ECO_DESIGN)
+own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-own-checks-fail: $(ECO_DESIGN)
+own-checks-fail:
 	@failed=""; for check in $(addsuffix -fail,$(OWN_CHECKS)); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
@@ -52,11 +48,11 @@ check-capture:
 
 # memory bist and tap
 check-bist:
-	python3 $(ECO_CHECK_SCRIPTS)/bist_tap.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR)) --simulate "$(CHECK_SIMULATE)"
+	python3 $(CHECK_SCRIPTS)/bist_tap.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR)) --simulate "$(CHECK_SIMULATE)"
 
 # the decode error and IDCODE cases of release 1.2 on the netlist
 check-decode:
-	python3 $(ECO_CHECK_SCRIPTS)/bench_activity.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR))/decode \
+	python3 $(CHECK_SCRIPTS)/bench_activity.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR))/decode \
 	  --simulate "$(BENCH_SIMULATE)" --runs decode
 
 # slvt share
@@ -80,7 +76,7 @@ check-spares: $(RESULTS_DIR)/metal_eco_patch.odb
 
 # idle power against full load, from the bench's idle and workload runs on the netlist
 check-idle-power:
-	python3 $(ECO_CHECK_SCRIPTS)/bench_activity.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR))/bench \
+	python3 $(CHECK_SCRIPTS)/bench_activity.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR))/bench \
 	  --simulate "$(BENCH_SIMULATE)" \
 	  --plusargs "$(CHECK_BENCH_PLUSARGS)"
 	python3 $(CHECK_SCRIPTS)/idle_power.py $(CHECK_DEF) $(CHECK_SIM_DIR)/bench --viewer "$(VIEW)" \
@@ -135,13 +131,13 @@ check-capture-fail:
 	  $(CASES_DIR)/checks_capture_unknown/floating.v $(CASES_DIR)/checks_capture_unknown/sim --simulate "$(CHECK_SIMULATE)")
 
 check-bist-fail:
-	$(call expect_failure,checks_bist,python3 $(ECO_CHECK_SCRIPTS)/bist_tap.py $(abspath $(CHECK_NETLIST)) \
+	$(call expect_failure,checks_bist,python3 $(CHECK_SCRIPTS)/bist_tap.py $(abspath $(CHECK_NETLIST)) \
 	  $(abspath $(CASES_DIR))/checks_bist/sim --simulate "$(CHECK_SIMULATE)" \
 	  --sram-model $(abspath tests/cases/checks_bist/fakeregfile_32x46.v))
 
 # release 1.1's final netlist
 check-decode-fail:
-	$(call expect_failure,checks_decode,python3 $(ECO_CHECK_SCRIPTS)/bench_activity.py $(abspath $(RESULTS_DIR))/final.v \
+	$(call expect_failure,checks_decode,python3 $(CHECK_SCRIPTS)/bench_activity.py $(abspath $(RESULTS_DIR))/final.v \
 	  $(abspath $(CASES_DIR))/checks_decode/sim --simulate "$(BENCH_SIMULATE)" --runs decode)
 
 check-slvt-fail:

@@ -74,6 +74,42 @@ package iq_model_pkg;
     return $sformatf("ld%0d", port - 4);
   endfunction
 
+  // registers and TAP
+
+  localparam bit [31:0] IDCODE_VALUE = 32'h20A5_1001;
+
+  localparam bit [9:0] CTRL_WORD = 10'h000;
+  localparam bit [9:0] STATUS_WORD = 10'h001;
+  localparam bit [9:0] SNAPSHOT_WORD = 10'h002;
+  localparam bit [9:0] FIRST_COUNTER_WORD = 10'h004;
+  localparam bit [9:0] LAST_COUNTER_WORD = 10'h00A;
+
+  localparam int RESPONSE_OKAY = 0;
+  localparam int RESPONSE_WAIT = 1;
+  localparam int RESPONSE_ERROR = 2;
+
+  function automatic bit register_listed(bit [9:0] word);
+    return word == CTRL_WORD || word == STATUS_WORD || word == SNAPSHOT_WORD ||
+           (word >= FIRST_COUNTER_WORD && word <= LAST_COUNTER_WORD);
+  endfunction
+
+  // RESPONSE_WAIT is OKAY after at least one wait state (a SNAPSHOT write)
+  function automatic int register_response(bit [9:0] word, bit write, bit core_ready);
+    bit needs_core;
+    if (!register_listed(word)) return RESPONSE_ERROR;
+    needs_core = write ? (word == SNAPSHOT_WORD) : (word >= FIRST_COUNTER_WORD);
+    if (needs_core && !core_ready) return RESPONSE_ERROR;
+    return (needs_core && write) ? RESPONSE_WAIT : RESPONSE_OKAY;
+  endfunction
+
+  function automatic string response_name(int response);
+    case (response)
+      RESPONSE_OKAY: return "OKAY with no wait state";
+      RESPONSE_WAIT: return "OKAY after wait states";
+      default: return "the two-cycle ERROR";
+    endcase
+  endfunction
+
   class iq_model;
     int entries = 16;
     int cycle;

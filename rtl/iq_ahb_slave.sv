@@ -22,6 +22,7 @@ module iq_ahb_slave (
   localparam logic [9:0] CTRL_WORD     = 10'h000;
   localparam logic [9:0] STATUS_WORD   = 10'h001;
   localparam logic [9:0] SNAPSHOT_WORD = 10'h002;
+  localparam logic [9:0] UNLISTED_WORD = 10'h003;
   localparam logic [9:0] FIRST_COUNTER = 10'h004;
   localparam logic [9:0] LAST_COUNTER  = 10'h00A;
 
@@ -76,10 +77,17 @@ module iq_ahb_slave (
   logic counter_access;
   logic snapshot_write;
   logic needs_core;
+  logic unlisted;
+  logic decode_error;
 
   assign counter_access = (data_word >= FIRST_COUNTER) && (data_word <= LAST_COUNTER);
   assign snapshot_write = (data_word == SNAPSHOT_WORD) && data_write;
   assign needs_core     = (counter_access && !data_write) || snapshot_write;
+
+  // an offset that the register table does not list (word 3, words 11 to 1023)
+  // answers ERROR, as a counter read does while the core is in reset
+  assign unlisted       = (data_word > LAST_COUNTER) || (data_word == UNLISTED_WORD);
+  assign decode_error   = (needs_core && !core_ready_sync) || unlisted;
 
   // response
   state_t state;
@@ -94,7 +102,7 @@ module iq_ahb_slave (
         if (data_phase) begin
           if (rst) begin
             ready_int = 1'b0;
-          end else if (needs_core && !core_ready_sync) begin
+          end else if (decode_error) begin
             ready_int = 1'b0;
             error_int = 1'b1;
           end else if (snapshot_write) begin
@@ -137,7 +145,7 @@ module iq_ahb_slave (
       case (state)
         READY: begin
           if (data_phase) begin
-            if (needs_core && !core_ready_sync) begin
+            if (decode_error) begin
               state <= ERROR_END;
             end else if (snapshot_write) begin
               state <= SNAPSHOT_WAIT;

@@ -31,7 +31,7 @@ module iq_tap (
 
   localparam logic [3:0]  IDCODE = 4'b0001;
   localparam logic [3:0]  BIST   = 4'b1000;
-  localparam logic [31:0] IDCODE_VALUE = 32'h10A5_1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h20A5_1001;
 
   // controller
   state_t state;

@@ -21,8 +21,7 @@ EARLY_THREADS = 3
 
 # name, lane, steps it needs, command, time-out in seconds
 STEPS = [
-    ("eco-sources", "flow", [], ["make", "eco-sources"], 300),
-    ("bench", "bench", ["eco-sources"],
+    ("bench", "bench", [],
      ["signoff", "run", CONFIG, "--only", "lock,design,bench,mutants,coverage", "-j", str(BENCH_THREADS),
       "--out", "build/ci/bench"], 3600),
     ("synth", "flow", [], ["make", "synth", f"TOOL_THREADS={FLOW_THREADS}"], 1200),
@@ -36,7 +35,7 @@ STEPS = [
     ("check-spares", "flow", ["metal-eco"], ["make", "check-spares"], 900),
     ("check-spares-fail", "flow", ["metal-eco"], ["make", "check-spares-fail"], 900),
     ("equiv-eco", "flow", ["synth", "metal-eco"], ["make", "equiv-eco", f"TOOL_THREADS={FLOW_THREADS}"], 3600),
-    ("early", "early", ["place", "eco-sources"],
+    ("early", "early", ["place"],
      ["signoff", "run", CONFIG, "--early", PLACED_DEF, "-j", str(EARLY_THREADS), "--out", "build/ci/early"], 3600),
 ]
 

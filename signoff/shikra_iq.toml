@@ -1,5 +1,5 @@
 include = ["signoff/shikra_iq.limits.toml", "signoff/shikra_iq.power.toml"]
-design = "build/release_1_2/signoff_design.json"
+design = "design.json"
 
 # the timing audit of func at SS took 55 of its 60 minutes in the release 1.0 run, and the
 # decap and spare cells add to the netlist

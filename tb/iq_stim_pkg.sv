@@ -55,6 +55,14 @@ package iq_stim_pkg;
     int transfer_cycle = -1;
   endclass
 
+  // one transfer of a back-to-back AHB sequence
+  class bus_access;
+    bit write;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit check_data;
+  endclass
+
   class stim_group;
     stim_op ops[4];
     int not_before;

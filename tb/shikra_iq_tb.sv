@@ -6,7 +6,6 @@ module shikra_iq_tb;
   import iq_model_pkg::*;
   import iq_stim_pkg::*;
 
-  localparam bit [31:0] IDCODE_VALUE = 32'h10A5_1001;
   localparam bit [3:0] IR_IDCODE = 4'b0001;
   localparam bit [3:0] IR_BIST = 4'b1000;
   localparam bit [3:0] IR_BYPASS = 4'b1111;
@@ -508,8 +507,12 @@ module shikra_iq_tb;
         read_data = ahb_hrdata;
         break;
       end
-      if (ahb_hresp === 1'b1) error = 1;
-      else if (error) model.fail("ERROR response dropped before ahb_hreadyout rose");
+      if (ahb_hresp === 1'b1) begin
+        if (error) model.fail("ERROR response with more than one cycle of ahb_hreadyout low");
+        error = 1;
+      end else if (error) begin
+        model.fail("ERROR response dropped before ahb_hreadyout rose");
+      end
       if (++waited > 200) begin
         model.fail($sformatf("AHB data phase at %h not finished after 200 cycles", address));
         break;
@@ -540,6 +543,106 @@ module shikra_iq_tb;
     ahb_read(address, value);
     if (value !== expected)
       model.fail($sformatf("AHB read %h gave %h, expected %h", address, value, expected));
+  endtask
+
+  // AHB master, transfers back to back
+  // the next address phase is driven from the first cycle of the data phase before it and held
+  // while ahb_hreadyout is low, also through the first cycle of an ERROR response
+
+  bus_access burst[$];
+
+  function automatic void queue_read(bit [11:0] address, bit [31:0] expected = 0, bit check_data = 1);
+    bus_access access = new();
+    access.write = 0;
+    access.address = address;
+    access.data = expected;
+    access.check_data = check_data;
+    burst.push_back(access);
+  endfunction
+
+  function automatic void queue_write(bit [11:0] address, bit [31:0] data);
+    bus_access access = new();
+    access.write = 1;
+    access.address = address;
+    access.data = data;
+    access.check_data = 0;
+    burst.push_back(access);
+  endfunction
+
+  // the response comes from the register rules of the model, and an unlisted offset reads zero
+  function automatic void judge_access(string when, bus_access access, bit core_ready, logic ready[$],
+                                       logic error[$], logic [31:0] read_data);
+    int response = register_response(access.address[11:2], access.write, core_ready);
+    bit listed = register_listed(access.address[11:2]);
+    string kind = "read";
+    string seen = "";
+    bit good = 1;
+    if (access.write) kind = "write";
+    foreach (ready[i]) seen = {seen, $sformatf(" %b/%b", ready[i], error[i])};
+    case (response)
+      RESPONSE_OKAY: good = ready.size() == 1 && ready[0] === 1'b1 && error[0] === 1'b0;
+      RESPONSE_WAIT: begin
+        good = ready.size() >= 2 && ready[$] === 1'b1 && error[$] === 1'b0;
+        for (int i = 0; i + 1 < ready.size(); i++) if (ready[i] !== 1'b0 || error[i] !== 1'b0) good = 0;
+      end
+      default: good = ready.size() == 2 && ready[0] === 1'b0 && error[0] === 1'b1 && ready[1] === 1'b1 &&
+                      error[1] === 1'b1;
+    endcase
+    if (!good)
+      model.fail($sformatf("%s: AHB %s %h answered%s (ahb_hreadyout/ahb_hresp in each data-phase cycle), expected %s",
+                           when, kind, access.address, seen, response_name(response)));
+    if (!access.write && (access.check_data || !listed) && read_data !== (listed ? access.data : 32'h0))
+      model.fail($sformatf("%s: AHB read %h gave %h, expected %h", when, access.address, read_data,
+                           listed ? access.data : 32'h0));
+  endfunction
+
+  task automatic ahb_burst(string when, bit core_ready);
+    int on_bus = -1;
+    int in_data = -1;
+    int next = 0;
+    int waited = 0;
+    logic ready[$];
+    logic error[$];
+    forever begin
+      @(negedge fabric_clk);
+      if (in_data >= 0) begin
+        if (burst[in_data].write) ahb_hwdata = burst[in_data].data;
+        ready.push_back(ahb_hreadyout);
+        error.push_back(ahb_hresp);
+      end
+      if (on_bus < 0) begin
+        if (next < burst.size()) begin
+          on_bus = next++;
+          ahb_hsel = 1;
+          ahb_htrans = 2'b10;
+          ahb_hwrite = burst[on_bus].write;
+          ahb_haddr = burst[on_bus].address;
+          ahb_hsize = 3'd2;
+        end else begin
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
+          ahb_hwrite = 0;
+        end
+      end
+      if (in_data < 0 && on_bus < 0) break;
+
+      // the address on the bus is taken, and the data phase ends, at the next edge
+      if (ahb_hreadyout === 1'b1) begin
+        if (in_data >= 0) judge_access(when, burst[in_data], core_ready, ready, error, ahb_hrdata);
+        ready.delete();
+        error.delete();
+        in_data = on_bus;
+        on_bus = -1;
+        waited = 0;
+      end else if (++waited > 200) begin
+        model.fail($sformatf("%s: AHB transfer not finished after 200 cycles", when));
+        @(negedge fabric_clk);
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+        break;
+      end
+    end
+    burst.delete();
   endtask
 
   function automatic void expect_enables(bit [31:0] value, string when);
@@ -590,6 +693,76 @@ module shikra_iq_tb;
                              values[p], port_count[p]));
     if (values[6] != miss_count)
       model.fail($sformatf("%s: REPLAY is %0d, the bench counted %0d misses", when, values[6], miss_count));
+  endtask
+
+  // unlisted offsets
+  // word 3, words 11 to 16, words whose low bits alias CTRL (0x100, 0x200) or ISSUE_ALU1 (0x3F5),
+  // and the last word of the window
+  localparam bit [11:0] UNLISTED[11] = '{12'h00C, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040,
+                                         12'h400, 12'h800, 12'hFD4, 12'hFFC};
+
+  // each offset alone, written with the complement of CTRL and read
+  task automatic decode_unlisted(bit [31:0] control);
+    configure(control);
+    foreach (UNLISTED[i]) begin
+      queue_write(UNLISTED[i], ~control);
+      ahb_burst("unlisted offset alone", 1);
+      queue_read(UNLISTED[i]);
+      ahb_burst("unlisted offset alone", 1);
+    end
+    queue_read(CTRL, control);
+    queue_read(STATUS, 32'h1);
+    ahb_burst("after writes to unlisted offsets", 1);
+    cycles(12);
+    expect_enables(control, "after writes to unlisted offsets");
+  endtask
+
+  // unlisted offsets right after and right before listed ones
+  task automatic decode_back_to_back(bit [31:0] control);
+    queue_read(CTRL, control);
+    queue_read(12'h00C);
+    queue_read(STATUS, 32'h1);
+    queue_write(12'h02C, ~control);
+    queue_write(CTRL, 32'h31);
+    queue_write(12'hFFC, control);
+    queue_read(CTRL, 32'h31);
+    queue_read(12'hFD4);
+    queue_write(12'h03C, ~control);
+    queue_read(12'h800);
+    queue_write(CTRL, control);
+    queue_read(CTRL, control);
+    ahb_burst("back to back", 1);
+    cycles(12);
+    expect_enables(control, "after unlisted accesses back to back");
+  endtask
+
+  // an unlisted access whose address phase waits behind a SNAPSHOT write, on a drained queue
+  task automatic decode_after_snapshot(bit [31:0] control);
+    queue_write(SNAPSHOT, 0);
+    queue_read(12'h00C);
+    queue_read(ISSUE_BASE, port_count[0]);
+    queue_write(SNAPSHOT, 0);
+    queue_write(12'h040, 32'hFFFF_FFFF);
+    queue_read(REPLAY, miss_count);
+    queue_write(SNAPSHOT, 0);
+    queue_read(12'hFFC);
+    queue_read(ISSUE_BASE + 12'h14, port_count[5]);
+    queue_read(CTRL, control);
+    ahb_burst("behind a SNAPSHOT wait", 1);
+  endtask
+
+  // the core is held in reset by the caller
+  task automatic decode_in_core_reset(bit [31:0] control);
+    queue_read(CTRL, control);
+    queue_read(12'h00C);
+    queue_write(12'hFD4, ~control);
+    queue_read(STATUS, 32'h0);
+    queue_read(ISSUE_BASE, 0, 0);
+    queue_write(12'hFFC, ~control);
+    queue_write(SNAPSHOT, 0);
+    queue_read(12'h030);
+    queue_read(CTRL, control);
+    ahb_burst("core in reset", 0);
   endtask
 
   // TAP
@@ -646,6 +819,27 @@ module shikra_iq_tb;
     logic [31:0] value;
     dr_scan(32, 32'h0, value);
     if (value !== IDCODE_VALUE) model.fail($sformatf("%s: IDCODE %h, expected %h", when, value, IDCODE_VALUE));
+  endtask
+
+  // the IDCODE register alone between tdi and tdo: its value, then the first tdi bits
+  task automatic expect_idcode_register();
+    logic [39:0] value;
+    bit [39:0] data = 40'hC5;
+    select_instruction(IR_IDCODE);
+    tap_move(1);
+    tap_move(0);
+    tap_move(0);
+    for (int i = 0; i < 40; i++) tap_clock(i == 39, data[i], value[i]);
+    tap_move(1);
+    tap_move(0);
+    $display("idcode %h: version %0d, part number %h, manufacturer %h", value[31:0], value[31:28], value[27:12],
+             value[11:1]);
+    if (value[31:0] !== IDCODE_VALUE)
+      model.fail($sformatf("IDCODE %h (version %0d), expected %h (version %0d)", value[31:0], value[31:28],
+                           IDCODE_VALUE, IDCODE_VALUE[31:28]));
+    if (value[39:32] !== data[7:0])
+      model.fail($sformatf("IDCODE register: tdo gave %h after 32 bits, expected the first tdi bits %h", value[39:32],
+                           data[7:0]));
   endtask
 
   task automatic expect_bypass();
@@ -828,6 +1022,7 @@ module shikra_iq_tb;
     ahb_read(REPLAY, status, 1);
     ahb_write(SNAPSHOT, 0, 1);
     ahb_expect(CTRL, 32'hF1);
+    decode_in_core_reset(32'hF1);
     cycles(20);
 
     // dispatch is presented from the first cycle after release
@@ -1029,9 +1224,6 @@ module shikra_iq_tb;
     bit [31:0] high[7];
     ahb_expect(CTRL, 32'hF1);
     ahb_expect(STATUS, 32'h1);
-    ahb_expect(12'h100, 32'h0);
-    ahb_write(12'h100, 32'hFFFF_FFFF);
-    ahb_expect(12'h100, 32'h0);
     ahb_write(STATUS, 32'h0);
     ahb_expect(STATUS, 32'h1);
     expect_counters("after reset");
@@ -1053,6 +1245,10 @@ module shikra_iq_tb;
       if (first[p] !== second[p]) model.fail($sformatf("counter register %0d changed without a snapshot", p));
     drain();
     expect_counters("at rest");
+    decode_unlisted(32'h51);
+    configure(32'hF1);
+    decode_back_to_back(32'hF1);
+    decode_after_snapshot(32'hF1);
     random_traffic(600, 300);
     cycles(400);
     drain();
@@ -1087,6 +1283,7 @@ module shikra_iq_tb;
     int start;
     power_on(1);
     expect_idcode("after power-on");
+    expect_idcode_register();
     expect_bypass();
     select_instruction(IR_IDCODE);
     expect_idcode("after IR scan");
@@ -1788,6 +1985,29 @@ module shikra_iq_tb;
     expect_idcode("after scan");
   endtask
 
+  // the decode and IDCODE cases of the registers, core_reset and bist runs alone, short enough
+  // for a netlist
+  task automatic test_decode();
+    power_on(1);
+    expect_idcode_register();
+    random_traffic(700, 150);
+    cycles(200);
+    drain();
+    expect_counters("before the decode cases");
+    decode_unlisted(32'h51);
+    configure(32'hF1);
+    decode_back_to_back(32'hF1);
+    decode_after_snapshot(32'hF1);
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 0;
+    repeat (6) @(negedge fabric_clk);
+    decode_in_core_reset(32'hF1);
+    release_core_reset();
+    wait_ready(60);
+    expect_counters("after the decode cases");
+  endtask
+
   initial begin
     #0.01;
     case (test_name)
@@ -1811,6 +2031,7 @@ module shikra_iq_tb;
       end
       "replay": test_replay();
       "idle_wake": test_idle_wake();
+      "decode": test_decode();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

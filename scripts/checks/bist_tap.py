@@ -7,7 +7,7 @@ import sys
 
 import netlist_sim
 
-IDCODE = 0x10A51001
+IDCODE = 0x20A51001
 SRAMS = 8
 
 

@@ -5,6 +5,8 @@ module tb_bist;
   localparam int CORE_HALF = 588;
   localparam int TCK_HALF  = 2500;
 
+  localparam logic [31:0] IDCODE_VALUE = 32'h20A5_1001;
+
   logic core_clk = 1'b0;
   logic rst = 1'b1;
   logic tck = 1'b0;
@@ -231,7 +233,8 @@ module tb_bist;
     // identification
     idle(1);
     shift_dr(32, '0, data_out);
-    check(data_out[31:0] == 32'h10A5_1001, $sformatf("IDCODE after trst_n: %08h", data_out[31:0]));
+    check(data_out[31:0] == IDCODE_VALUE, $sformatf("IDCODE after trst_n: %08h, version %0d", data_out[31:0],
+                                                    data_out[31:28]));
     shift_ir(4'b1111, ir_captured);
     check(ir_captured == 4'b0001, $sformatf("IR capture value %04b", ir_captured));
     shift_dr(9, 64'h0AD, data_out);
@@ -241,10 +244,13 @@ module tb_bist;
     check(data_out[8:0] == 9'h066, $sformatf("unlisted code selects BYPASS (%03h)", data_out[8:0]));
     reset_by_tms();
     shift_dr(32, '0, data_out);
-    check(data_out[31:0] == 32'h10A5_1001, "IDCODE after Test-Logic-Reset by tms");
+    check(data_out[31:0] == IDCODE_VALUE, "IDCODE after Test-Logic-Reset by tms");
     shift_ir(4'b0001, ir_captured);
     shift_dr(32, 64'hFFFF_FFFF, data_out);
-    check(data_out[31:0] == 32'h10A5_1001, "IDCODE instruction");
+    check(data_out[31:0] == IDCODE_VALUE, "IDCODE instruction");
+    shift_dr(40, 64'hC5, data_out);
+    check(data_out[31:0] == IDCODE_VALUE && data_out[39:32] == 8'hC5,
+          $sformatf("IDCODE register of 32 bits: %08h, then %02h", data_out[31:0], data_out[39:32]));
     check(!hold && !active, "no BIST activity before the instruction");
 
     // memory BIST, queue not yet empty
@@ -283,7 +289,7 @@ module tb_bist;
     check(!active && !hold && !done, "trst_n ends the run, not done");
     idle(1);
     shift_dr(32, '0, data_out);
-    check(data_out[31:0] == 32'h10A5_1001, "IDCODE selected after trst_n");
+    check(data_out[31:0] == IDCODE_VALUE, "IDCODE selected after trst_n");
 
     // core reset in mid-run
     shift_ir(4'b1000, ir_captured);

@@ -167,6 +167,71 @@ module tb_registers;
     return result.waits == 1 && result.error_wait && result.error_end;
   endfunction
 
+  // transfers back to back: each address phase is driven from the first cycle
+  // of the data phase before it and held while hreadyout is low
+  localparam int BURST_MAX = 12;
+
+  logic        burst_write [BURST_MAX];
+  logic [11:0] burst_addr [BURST_MAX];
+  logic [31:0] burst_wdata [BURST_MAX];
+  result_t     burst_result [BURST_MAX];
+  int          burst_count = 0;
+
+  task automatic burst_add(input bit write, input logic [11:0] addr, input logic [31:0] wdata = '0);
+    burst_write[burst_count] = write;
+    burst_addr[burst_count]  = addr;
+    burst_wdata[burst_count] = wdata;
+    burst_count++;
+  endtask
+
+  task automatic run_burst();
+    int on_bus = -1;
+    int in_data = -1;
+    int next = 0;
+    @(negedge fabric_clk);
+    while (!hreadyout) @(negedge fabric_clk);
+    forever begin
+      if (in_data >= 0) begin
+        hwdata = burst_wdata[in_data];
+        if (!hreadyout) begin
+          burst_result[in_data].waits++;
+          burst_result[in_data].error_wait = burst_result[in_data].error_wait | hresp;
+        end else begin
+          burst_result[in_data].error_end = hresp;
+          burst_result[in_data].rdata     = hrdata;
+        end
+      end
+      if (on_bus < 0) begin
+        if (next < burst_count) begin
+          on_bus = next++;
+          burst_result[on_bus].waits      = 0;
+          burst_result[on_bus].error_wait = 1'b0;
+          burst_result[on_bus].error_end  = 1'b0;
+          burst_result[on_bus].rdata      = 'x;
+          hsel   = 1'b1;
+          htrans = 2'b10;
+          haddr  = burst_addr[on_bus];
+          hwrite = burst_write[on_bus];
+        end else begin
+          hsel   = 1'b0;
+          htrans = 2'b00;
+          hwrite = 1'b0;
+        end
+      end
+      if (in_data < 0 && on_bus < 0) break;
+      if (hreadyout) begin
+        in_data = on_bus;
+        on_bus  = -1;
+      end
+      @(negedge fabric_clk);
+    end
+    burst_count = 0;
+  endtask
+
+  function automatic bit error_zero(input result_t result);
+    return two_cycle_error(result) && result.rdata == 32'h0;
+  endfunction
+
   // counter stimulus in the core domain
   int expected [7];
   int snapshot_expected [7];
@@ -225,6 +290,11 @@ module tb_registers;
   // next to the counters, and words whose low bits alias a counter
   localparam logic [11:0] OUTSIDE_COUNTERS [4] = '{12'h00C, 12'h02C, 12'h030, 12'h050};
 
+  // word 3, words 11 to 16, words whose low bits alias CTRL (0x100, 0x200) or
+  // ISSUE_ALU1 (0x3F5), and the last word of the window
+  localparam logic [11:0] UNLISTED [11] = '{12'h00C, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040,
+                                            12'h400, 12'h800, 12'hFD4, 12'hFFC};
+
   // carry into bit 28, then the wrap at 2^32
   localparam logic [31:0] COUNTER_BOUNDARIES [2] = '{32'h1000_0000, 32'h0000_0000};
 
@@ -280,13 +350,29 @@ module tb_registers;
     read_word(12'h004, result);
     check(result.rdata == 32'h1 && okay_zero_wait(result), "STATUS write ignored, OKAY");
 
-    // unlisted offsets
-    write_word(12'h030, 32'hDEAD_BEEF, result);
-    check(okay_zero_wait(result), "unlisted write: OKAY, zero wait");
-    read_word(12'h030, result);
-    check(result.rdata == 32'h0 && okay_zero_wait(result), "unlisted read: zero, OKAY");
-    read_word(12'hFFC, result);
-    check(result.rdata == 32'h0 && okay_zero_wait(result), "last word of window: zero, OKAY");
+    // unlisted offsets, written with the complement of CTRL's fields
+    begin : check_unlisted
+      automatic bit writes_error = 1'b1;
+      automatic bit reads_error = 1'b1;
+      foreach (UNLISTED[i]) begin
+        write_word(UNLISTED[i], 32'h0000_0050, result);
+        if (!two_cycle_error(result)) begin
+          writes_error = 1'b0;
+          $display("  write %03h: waits %0d error %0b/%0b", UNLISTED[i], result.waits, result.error_wait, result.error_end);
+        end
+        read_word(UNLISTED[i], result);
+        if (!error_zero(result)) begin
+          reads_error = 1'b0;
+          $display("  read %03h: %08h waits %0d error %0b/%0b", UNLISTED[i], result.rdata, result.waits,
+                   result.error_wait, result.error_end);
+        end
+      end
+      check(writes_error, "unlisted writes: two-cycle ERROR");
+      check(reads_error, "unlisted reads: two-cycle ERROR, zero");
+    end
+    read_word(12'h000, result);
+    check(result.rdata == 32'h0000_00A1 && okay_zero_wait(result), "CTRL unchanged by unlisted writes");
+    check(disp_fusion_en == 1'b1 && disp_slice_en == 4'hA, "enables unchanged by unlisted writes");
     read_word(12'h008, result);
     check(result.rdata == 32'h0 && okay_zero_wait(result), "SNAPSHOT read: zero, OKAY");
 
@@ -307,12 +393,13 @@ module tb_registers;
       bit outside_zero = 1'b1;
       foreach (OUTSIDE_COUNTERS[i]) begin
         read_word(OUTSIDE_COUNTERS[i], result);
-        if (result.rdata != 32'h0 || !okay_zero_wait(result)) begin
+        if (!error_zero(result)) begin
           outside_zero = 1'b0;
-          $display("  offset %03h read %08h", OUTSIDE_COUNTERS[i], result.rdata);
+          $display("  offset %03h read %08h waits %0d error %0b", OUTSIDE_COUNTERS[i], result.rdata, result.waits,
+                   result.error_end);
         end
       end
-      check(outside_zero, "offsets around the counters read zero after a snapshot");
+      check(outside_zero, "offsets around the counters: two-cycle ERROR, zero, after a snapshot");
     end
     run_traffic(50);
     check_counters("snapshot: read registers hold the last snapshot");
@@ -326,6 +413,49 @@ module tb_registers;
       take_snapshot(result);
     end
     check_counters("four back-to-back snapshots: counters match");
+
+    // unlisted accesses back to back with listed ones
+    burst_add(1'b0, 12'h000);
+    burst_add(1'b0, 12'h00C);
+    burst_add(1'b0, 12'h004);
+    burst_add(1'b1, 12'h02C, 32'h0000_0050);
+    burst_add(1'b1, 12'h000, 32'h0000_0031);
+    burst_add(1'b1, 12'hFFC, 32'h0000_00A1);
+    burst_add(1'b0, 12'h000);
+    burst_add(1'b0, 12'hFD4);
+    burst_add(1'b1, 12'h03C, 32'h0000_0050);
+    burst_add(1'b0, 12'h800);
+    burst_add(1'b1, 12'h000, 32'h0000_00A1);
+    burst_add(1'b0, 12'h000);
+    run_burst();
+    check(okay_zero_wait(burst_result[0]) && burst_result[0].rdata == 32'hA1 && error_zero(burst_result[1]) &&
+          okay_zero_wait(burst_result[2]) && burst_result[2].rdata == 32'h1,
+          "back to back: CTRL, unlisted read, STATUS");
+    check(two_cycle_error(burst_result[3]) && okay_zero_wait(burst_result[4]) && two_cycle_error(burst_result[5]) &&
+          okay_zero_wait(burst_result[6]) && burst_result[6].rdata == 32'h31,
+          "back to back: unlisted write, CTRL write, unlisted write, CTRL holds the listed write");
+    check(error_zero(burst_result[7]) && two_cycle_error(burst_result[8]) && error_zero(burst_result[9]) &&
+          okay_zero_wait(burst_result[10]) && okay_zero_wait(burst_result[11]) && burst_result[11].rdata == 32'hA1,
+          "back to back: three unlisted accesses, then CTRL written and read");
+
+    // unlisted accesses issued while a SNAPSHOT write waits
+    run_traffic(20);
+    note_snapshot();
+    burst_add(1'b1, 12'h008);
+    burst_add(1'b0, 12'h00C);
+    burst_add(1'b0, 12'h010);
+    burst_add(1'b1, 12'h008);
+    burst_add(1'b1, 12'h040, 32'hFFFF_FFFF);
+    burst_add(1'b0, 12'h028);
+    burst_add(1'b0, 12'h000);
+    run_burst();
+    check(!burst_result[0].error_end && !burst_result[0].error_wait && burst_result[0].waits > 0 &&
+          error_zero(burst_result[1]) && okay_zero_wait(burst_result[2]) && burst_result[2].rdata == 32'(snapshot_expected[0]),
+          $sformatf("unlisted read held behind %0d SNAPSHOT wait states: two-cycle ERROR, zero", burst_result[0].waits));
+    check(!burst_result[3].error_end && burst_result[3].waits > 0 && two_cycle_error(burst_result[4]) &&
+          okay_zero_wait(burst_result[5]) && burst_result[5].rdata == 32'(snapshot_expected[6]) &&
+          burst_result[6].rdata == 32'hA1,
+          $sformatf("unlisted write held behind %0d SNAPSHOT wait states: two-cycle ERROR", burst_result[3].waits));
 
     // counters near bit 28 and near the wrap
     // the counters have no write path, so a count is deposited into each
@@ -360,6 +490,19 @@ module tb_registers;
     check(two_cycle_error(result), "SNAPSHOT write in core reset: two-cycle ERROR");
     read_word(12'h000, result);
     check(result.rdata == 32'h0000_00A1 && okay_zero_wait(result), "CTRL read in core reset: OKAY");
+    burst_add(1'b0, 12'h000);
+    burst_add(1'b0, 12'h00C);
+    burst_add(1'b1, 12'hFD4, 32'h0000_0050);
+    burst_add(1'b0, 12'h004);
+    burst_add(1'b0, 12'h014);
+    burst_add(1'b1, 12'hFFC, 32'h0000_0050);
+    burst_add(1'b0, 12'h000);
+    run_burst();
+    check(okay_zero_wait(burst_result[0]) && burst_result[0].rdata == 32'hA1 && error_zero(burst_result[1]) &&
+          two_cycle_error(burst_result[2]), "unlisted read and write in core reset: two-cycle ERROR");
+    check(okay_zero_wait(burst_result[3]) && burst_result[3].rdata == 32'h0 && two_cycle_error(burst_result[4]) &&
+          two_cycle_error(burst_result[5]) && okay_zero_wait(burst_result[6]) && burst_result[6].rdata == 32'hA1,
+          "core reset: STATUS, counter read and unlisted write back to back");
     check(disp_fusion_en == 1'b1 && disp_slice_en == 4'hF && !cfg_ready, "core reset: enables at defaults, cfg_ready low");
 
     // core leaves reset
