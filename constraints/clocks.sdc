@@ -1,5 +1,7 @@
+source [file dirname [info script]]/period.sdc
+
 # core clock
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

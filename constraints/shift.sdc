@@ -1,4 +1,5 @@
 set constraints [file dirname [info script]]
+source $constraints/period.sdc
 
 # test clock, on every scan flop through the root gates
 create_clock -name test_clk -period 5000 [get_ports tck]
