@@ -163,7 +163,7 @@ class Runner:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--steps", type=Path, help="a JSON list of steps in place of the CI's own")
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     parser.add_argument("--log-dir", type=Path, default=Path("build/ci"))
     args = parser.parse_args()
 
