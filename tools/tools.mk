@@ -25,19 +25,30 @@ endef
 
 .PHONY: synth equiv equiv-synth equiv-eco FORCE
 
-# synthesis
+# synthesis of the RTL into a folder; $(1): folder, $(2): core period in ns, or empty for the
+# constraints' own (release 1.2). The period goes into the stamp, so a new period reruns it.
+define synthesis
+$(1)/inputs.sha256: FORCE
+	$$(call stamp,$$@,$(SYNTH) --version$(if $(2),; echo CORE_PERIOD_NS=$(2)),tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(SS_LIBERTY))
+
+$(1)/shikra_iq.synth.v: $(1)/inputs.sha256
+	@echo "synthesis: $(1)/synth.log"
+	@rm -rf $(1)/stages $(1)/hints
+	@$(if $(2),CORE_PERIOD_NS=$(2) )SYNTH_LIBERTY="$(SS_LIBERTY)" SYNTH_THREADS=$(TOOL_THREADS) \
+	  $(SYNTH) tools/synth.tcl $(1) $(SYNTH_SDC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	@cat $(1)/reports/summary.txt
+endef
+
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,$(SYNTH) --version,tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc) $(SS_LIBERTY))
+$(eval $(call synthesis,$(SYNTH_DIR),))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@echo "synthesis: $(SYNTH_DIR)/synth.log"
-	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
-	@SYNTH_LIBERTY="$(SS_LIBERTY)" SYNTH_THREADS=$(TOOL_THREADS) \
-	  $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(SYNTH_DIR)/reports/summary.txt
+# The period that synthesis applied is read from its closing note, because a constraint line
+# that it cannot run is only a warning. $(1): folder, $(2): core period in ns
+synthesis_period = period=$$(awk 'BEGIN { printf "%d", $(2) * 1000 }'); grep -E 'FLOW-04[0-2]' $(1)/synth.log; \
+  grep -q "FLOW-040.* clock of $$period ps" $(1)/synth.log \
+  || { echo "synthesis did not apply the core period of $$period ps" >&2; exit 1; }
 
 # equivalence of a netlist with the RTL, in functional mode, without the scan outputs
 # $(1): folder under EQUIV_DIR, $(2): variable that names the netlist
