@@ -1,0 +1,132 @@
+GRADE_1GHZ_DESIGN := design_1ghz.json
+GRADE_1GHZ_PERIOD := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(GRADE_1GHZ_DESIGN)"))["clocks"] if c["port"] == "core_clk"][0])')
+GRADE_1GHZ_DIR := build/1ghz
+GRADE_1GHZ_SYNTH_DIR := $(GRADE_1GHZ_DIR)/synth
+GRADE_1GHZ_NETLIST := $(GRADE_1GHZ_SYNTH_DIR)/shikra_iq.synth.v
+GRADE_1GHZ_FLOW := $(GRADE_1GHZ_DIR)/flow
+GRADE_1GHZ_RESULTS := $(GRADE_1GHZ_FLOW)/results
+GRADE_1GHZ_REPORTS := $(GRADE_1GHZ_FLOW)/reports
+GRADE_1GHZ_LOGS := $(GRADE_1GHZ_FLOW)/logs
+GRADE_1GHZ_CONFIG := signoff/shikra_iq_1ghz.toml
+
+.PHONY: synth-1ghz floorplan-1ghz place-1ghz early-1ghz cts-1ghz global-route-1ghz timing-place-1ghz timing-1ghz picture-1ghz
+
+# synthesis at the grade's core period
+$(eval $(call synthesis,$(GRADE_1GHZ_SYNTH_DIR),$(GRADE_1GHZ_PERIOD)))
+
+synth-1ghz: $(GRADE_1GHZ_NETLIST)
+	@$(call synthesis_period,$(GRADE_1GHZ_SYNTH_DIR),$(GRADE_1GHZ_PERIOD))
+
+# The layout stages are release 1.2's scripts on the grade's netlist. The constraints take the
+# core period from CORE_PERIOD_NS in their environment.
+GRADE_1GHZ_ENV := CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) SYNTH_NETLIST=$(GRADE_1GHZ_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  RESULTS_DIR=$(GRADE_1GHZ_RESULTS) REPORTS_DIR=$(GRADE_1GHZ_REPORTS) PNR_HOOKS=$(PNR_HOOKS)
+
+# $(1): stage name, $(2): script
+define grade_1ghz_stage
+	@mkdir -p $(GRADE_1GHZ_RESULTS) $(GRADE_1GHZ_REPORTS) $(GRADE_1GHZ_LOGS)
+	$(GRADE_1GHZ_ENV) /usr/bin/time -f '$(1): %e s, %M kB' -o $(GRADE_1GHZ_LOGS)/$(1).time \
+	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(GRADE_1GHZ_LOGS)/$(1).log $(2) > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(GRADE_1GHZ_LOGS)/$(1).log | tail -5; exit 1; }
+	@cat $(GRADE_1GHZ_LOGS)/$(1).time
+endef
+
+# $(1): stage name, $(2): inputs
+define grade_1ghz_stamp
+	$(call stamp,$(GRADE_1GHZ_FLOW)/$(1).sha256,$(PNR) -version; echo CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD),$(2))
+endef
+
+# floorplan: release 1.2's outline, pin map, sram places, grid, spares and scan flops
+GRADE_1GHZ_FLOORPLAN_INPUTS := $(patsubst $(BASE_NETLIST),$(GRADE_1GHZ_NETLIST),$(FLOORPLAN_INPUTS))
+
+floorplan-1ghz: $(GRADE_1GHZ_RESULTS)/floorplan.odb
+
+$(GRADE_1GHZ_FLOW)/floorplan.sha256: FORCE | $(GRADE_1GHZ_NETLIST)
+	$(call grade_1ghz_stamp,floorplan,$(GRADE_1GHZ_FLOORPLAN_INPUTS))
+
+$(GRADE_1GHZ_RESULTS)/floorplan.odb: $(GRADE_1GHZ_FLOW)/floorplan.sha256
+	$(call grade_1ghz_stage,floorplan,flow/floorplan.tcl)
+	@grep -E 'FLW-00(01|12)' $(GRADE_1GHZ_LOGS)/floorplan.log
+
+# placement: global placement, scan stitching, repair and detailed placement
+GRADE_1GHZ_PLACE_INPUTS := $(patsubst $(RESULTS_DIR)/%,$(GRADE_1GHZ_RESULTS)/%,$(PLACE_INPUTS))
+
+place-1ghz: $(GRADE_1GHZ_RESULTS)/place.odb
+
+$(GRADE_1GHZ_FLOW)/place.sha256: FORCE | $(GRADE_1GHZ_RESULTS)/floorplan.odb
+	$(call grade_1ghz_stamp,place,$(GRADE_1GHZ_PLACE_INPUTS))
+
+$(GRADE_1GHZ_RESULTS)/place.odb: $(GRADE_1GHZ_FLOW)/place.sha256
+	$(call grade_1ghz_stage,place,flow/place.tcl)
+	@grep -E 'FLW-0(054|100)|worst slack|^tns' $(GRADE_1GHZ_LOGS)/place.log
+
+$(GRADE_1GHZ_RESULTS)/place.def $(GRADE_1GHZ_RESULTS)/place.v: $(GRADE_1GHZ_RESULTS)/place.odb
+
+# constraints and taps of the placed layout
+early-1ghz: $(GRADE_1GHZ_RESULTS)/place.def $(SRAM_LIBERTY)
+	signoff run $(GRADE_1GHZ_CONFIG) --early $< -j 4 --out $(GRADE_1GHZ_DIR)/early
+
+# clock tree and its repair
+GRADE_1GHZ_CTS_INPUTS := $(patsubst $(RESULTS_DIR)/%,$(GRADE_1GHZ_RESULTS)/%,$(CTS_INPUTS))
+
+cts-1ghz: $(GRADE_1GHZ_RESULTS)/cts.odb
+
+$(GRADE_1GHZ_FLOW)/cts.sha256: FORCE | $(GRADE_1GHZ_RESULTS)/place.odb
+	$(call grade_1ghz_stamp,cts,$(GRADE_1GHZ_CTS_INPUTS))
+
+$(GRADE_1GHZ_RESULTS)/cts.odb: $(GRADE_1GHZ_FLOW)/cts.sha256
+	$(call grade_1ghz_stage,cts,flow/cts.tcl)
+	@cat $(GRADE_1GHZ_REPORTS)/cts_summary.txt
+
+# global route and repair on its wires, without detailed routing
+GRADE_1GHZ_ROUTE_INPUTS := $(GRADE_1GHZ_RESULTS)/cts.odb $(BACKEND_COMMON) flow/global_route_1ghz.tcl
+
+global-route-1ghz: $(GRADE_1GHZ_RESULTS)/global_route.odb
+
+$(GRADE_1GHZ_FLOW)/global_route.sha256: FORCE | $(GRADE_1GHZ_RESULTS)/cts.odb
+	$(call grade_1ghz_stamp,global_route,$(GRADE_1GHZ_ROUTE_INPUTS))
+
+$(GRADE_1GHZ_RESULTS)/global_route.odb: $(GRADE_1GHZ_FLOW)/global_route.sha256
+	$(call grade_1ghz_stage,global_route,flow/global_route_1ghz.tcl)
+	@cat $(GRADE_1GHZ_REPORTS)/global_route_summary.txt $(GRADE_1GHZ_REPORTS)/global_route_repaired_summary.txt \
+	  $(GRADE_1GHZ_REPORTS)/global_route_overflow.txt $(GRADE_1GHZ_REPORTS)/global_route_repaired_overflow.txt
+
+$(GRADE_1GHZ_RESULTS)/global_route.def: $(GRADE_1GHZ_RESULTS)/global_route.odb
+
+# Setup slack by path group under the functional constraints, against release 1.2's sign-off
+# timing of func at SS, which a release run leaves in its sign-off folder.
+RELEASE_TIMING ?= build/signoff/shikra_iq/timing/func/SS/sta.tsv
+
+# $(1): stage, $(2): ideal or propagated clocks, $(3): stem of the stage's SPEF files for each
+# scene, or empty for estimates
+define grade_1ghz_timing
+	@mkdir -p $(GRADE_1GHZ_REPORTS)/timing_$(1) $(GRADE_1GHZ_LOGS)
+	CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) TIMING_OPTIONS=$(TIMING_OPTIONS) TIMING_DB=$(GRADE_1GHZ_RESULTS)/$(1).odb TIMING_SDC=constraints/func.sdc \
+	  TIMING_CLOCKS=$(2) $(if $(3),TIMING_SPEF_SS=$(3)_ss.spef TIMING_SPEF_FF=$(3)_ff.spef )TIMING_OUT=$(GRADE_1GHZ_REPORTS)/timing_$(1) \
+	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(GRADE_1GHZ_LOGS)/timing_$(1).log flow/timing_1ghz.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(GRADE_1GHZ_LOGS)/timing_$(1).log | tail -5; exit 1; }
+	@grep -E 'FLW-03[0-2][0-9]|worst slack|^tns' $(GRADE_1GHZ_LOGS)/timing_$(1).log
+	python3 scripts/path_groups.py --signoff $(RELEASE_TIMING) --trial $(GRADE_1GHZ_REPORTS)/timing_$(1)/endpoint_slack.tsv \
+	  --list 3 > $(GRADE_1GHZ_REPORTS)/timing_$(1)/path_groups.txt
+	@cat $(GRADE_1GHZ_REPORTS)/timing_$(1)/path_groups.txt
+endef
+
+timing-place-1ghz: $(GRADE_1GHZ_RESULTS)/place.odb flow/timing_1ghz.tcl scripts/path_groups.py flow/timing_setup.tcl $(TIMING_OPTIONS)
+	$(call grade_1ghz_timing,place,ideal,)
+
+timing-1ghz: $(GRADE_1GHZ_RESULTS)/global_route.odb flow/timing_1ghz.tcl scripts/path_groups.py flow/timing_setup.tcl $(TIMING_OPTIONS)
+	$(call grade_1ghz_timing,global_route,propagated,$(GRADE_1GHZ_RESULTS)/global_route)
+
+# picture of the trial layout: cells by the root gate of their clock, srams and pin edges
+GRADE_1GHZ_PICTURE_DEF ?= $(GRADE_1GHZ_RESULTS)/global_route.def
+
+picture-1ghz: runs/trial_1ghz.png
+
+runs/trial_1ghz.png: $(GRADE_1GHZ_PICTURE_DEF) scripts/floorplan_picture.tcl scripts/clock_groups.tcl flow/settings.tcl
+	@mkdir -p $(GRADE_1GHZ_LOGS) $(GRADE_1GHZ_REPORTS)
+	PICTURE_DEF=$< PICTURE=$(abspath $(GRADE_1GHZ_REPORTS))/trial_full.png PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	  $(VIEW) -gui -exit -no_splash scripts/floorplan_picture.tcl > $(GRADE_1GHZ_LOGS)/picture.log 2>&1 \
+	  || { tail -5 $(GRADE_1GHZ_LOGS)/picture.log; exit 1; }
+	@grep 'floorplan picture:' $(GRADE_1GHZ_LOGS)/picture.log
+	convert $(GRADE_1GHZ_REPORTS)/trial_full.png -resize 720x -colors 64 $@
+	@test -s $@
