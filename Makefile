@@ -415,8 +415,8 @@ $(PICTURE): $(PLACED_DEF) scripts/picture.tcl
 include mk/checks.mk
 include model/model.mk
 include mk/ci.mk
--include mk/timing.mk
--include mk/grade_1ghz.mk
+include mk/timing.mk
+include mk/grade_1ghz.mk
 
 # testbench runs outside sign-off, at the design's size and at the two other sizes
 .PHONY: bench bench-sizes
