@@ -12,8 +12,8 @@ $(CHECK_CELLS): $(CHECK_SCRIPTS)/netlist_sim.py
 xprop_run = mkdir -p $(CHECKS_DIR)/xprop \
   && printf -- '-v %s\n' $(CHECK_CELLS) > $(CHECKS_DIR)/xprop/$(1).f \
   && printf -- '%s\n' $(2) sim/fakeregfile_32x46.v $(CHECK_SCRIPTS)/xprop_tb.sv >> $(CHECKS_DIR)/xprop/$(1).f \
-  && { $(XPROP_RUN) -f $(CHECKS_DIR)/xprop/$(1).f > $(CHECKS_DIR)/xprop/$(1).log 2>&1; \
-       python3 $(CHECK_SCRIPTS)/xprop.py $(CHECKS_DIR)/xprop/$(1).log $$? $(1); }
+  && { $(XPROP_RUN) -f $(CHECKS_DIR)/xprop/$(1).f +period_ns=$(CHECK_PERIOD_NS) > $(CHECKS_DIR)/xprop/$(1).log 2>&1; \
+       python3 $(CHECK_SCRIPTS)/xprop.py $(CHECKS_DIR)/xprop/$(1).log $$? $(1) "$(CHECK_PERIOD_NS)"; }
 
 # the RTL and the netlist
 check-xprop: $(CHECK_CELLS)
