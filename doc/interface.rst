@@ -23,7 +23,7 @@ Clocks, resets and test
 ============== ===== ====== ==============================================================
 Port           Dir   Width  Description
 ============== ===== ====== ==============================================================
-core_clk       in    1      core clock, 850 MHz
+core_clk       in    1      core clock, 850 MHz, or 1 GHz in the 1 GHz speed grade
 core_rst_n     in    1      core reset, asynchronous, active low
 fabric_clk     in    1      fabric clock for the AHB slave, 400 MHz, asynchronous to core_clk
 fabric_rst_n   in    1      fabric reset, asynchronous, active low
@@ -321,8 +321,10 @@ counter adds one for each miss message that is applied.
 Snapshot. A write to SNAPSHOT raises a request that crosses to the core, which
 copies all seven counters into held registers and acknowledges. The slave
 copies the held values into its read registers once the acknowledge arrives,
-and only then completes the write (``ahb_hreadyout`` is low in the data phase
-meanwhile, typically 4 to 5 fabric cycles). Reads of the counter registers
+and only then completes the write. ``ahb_hreadyout`` is low in the data phase
+meanwhile, for about three ``core_clk`` cycles of request synchronizer and
+copy and two ``fabric_clk`` cycles of acknowledge synchronizer, which is 4 or
+5 fabric cycles at either speed grade. Reads of the counter registers
 return the values of the last completed snapshot. Handshake signals return to
 low in four-phase order, and a new snapshot waits until both are low.
 
@@ -370,7 +372,11 @@ trst_n         TAP in Test-Logic-Reset, instruction IDCODE       a BIST run in p
 
 No port accepts a transfer while the logic behind it is in reset. The core is
 held in reset for two ``core_clk`` cycles after ``core_rst_n`` rises, so
-``disp_ready`` is low then. During ``fabric_rst_n`` low ``ahb_hreadyout`` is
+``disp_ready`` is low then. STATUS.core_ready comes from the core through a
+two-flop synchronizer on ``fabric_clk``. A core reset of any length keeps the
+core's status low for at least nine ``core_clk`` periods, which is more than
+two ``fabric_clk`` periods for any core period above 0.56 ns, so the fabric
+domain sees every core reset. During ``fabric_rst_n`` low ``ahb_hreadyout`` is
 high and ``ahb_hresp`` is OKAY, and the master is expected to drive IDLE. The
 slave's internal reset lasts two fabric cycles after ``fabric_rst_n`` rises.
 An address phase in that time is captured, and its data phase is held with
@@ -408,17 +414,27 @@ Bits Field
 16:9 fail, one bit per SRAM in the same order; valid when done
 ==== ==================================================================
 
-A run starts when BIST becomes the current instruction (Update-IR). The start
-crosses to the core, which stops dispatch (``disp_ready`` low), waits for the
-queue to drain, runs March C- on all eight SRAMs in parallel, and sets done.
-Dispatch resumes after done. The drain lasts at least 8 cycles and ends in the
-first cycle after them in which the queue is empty, with every micro-op past
-its port and no wakeup or miss pending, so a request made while entries wait
-for a refill waits for the refill. A run then owns the SRAMs for 321 core
-cycles. Leaving the BIST instruction, or ``trst_n``, ends a run in progress
-and clears done. A core reset also ends a run, and the run starts again after
-the reset if BIST is still the current instruction. SRAM copy 0 of slice s is
-the ALU copy, copy 1 the load copy.
+A run starts when BIST becomes the current instruction, on the falling edge of
+``tck`` in Update-IR. The start crosses to the core through a two-flop
+synchronizer, and ``disp_ready`` is low from the fourth rising edge of
+``core_clk`` after that falling edge. The core waits for the queue to drain,
+runs March C- on all eight SRAMs in parallel, and sets done. ``disp_ready``
+rises on the same ``core_clk`` edge as done. The drain lasts at least 8
+cycles and ends in the first cycle after them in which the queue is empty,
+with every micro-op past its port and no wakeup or miss pending, so a request
+made while entries wait for a refill waits for the refill. A run then owns
+the SRAMs for 321 core cycles. Leaving the BIST instruction, or ``trst_n``,
+ends a run in progress and clears done. A core reset also ends a run, and the
+run starts again after the reset if BIST is still the current instruction.
+SRAM copy 0 of slice s is the ALU copy, copy 1 the load copy.
+
+The done bit reaches BIST_STATUS through a two-flop synchronizer on ``tck``, and
+pass and fail are captured only while the synchronized done is set. A capture
+on a rising edge of ``tck`` more than two ``tck`` periods after the
+``core_clk`` edge that sets done reads done set. A capture up to two ``tck``
+periods after that edge reads done, pass and fail as zero, although dispatch
+has resumed. In silicon, a done that changes within the setup window of the
+first synchronizer flop can take one ``tck`` period more.
 
 Scan
 ~~~~
@@ -432,12 +448,13 @@ always-on and fabric. The first six rising edges of ``tck`` after
 ``scan_en`` rises clock no group, and the seventh clocks slice 0. This lead-in
 is the same after a capture and on entry straight from functional mode
 (``test_mode`` and ``scan_en`` rising together), provided ``core_clk`` and
-``fabric_clk`` run at their stated frequencies for the first two ``tck``
-periods after ``test_mode`` rises. A chain of N bits therefore takes 6 + 6N
-rising edges, and ``scan_en`` must fall with ``tck`` low after edge 6 + 6N, so
-that shift ends on a complete rotation. With ``test_mode`` high and
+``fabric_clk`` each run at a period of at most 2.5 ns for the first two
+``tck`` periods after ``test_mode`` rises. A chain of N bits therefore takes
+6 + 6N rising edges, and ``scan_en`` must fall with ``tck`` low after edge
+6 + 6N, so that shift ends on a complete rotation. With ``test_mode`` high and
 ``scan_en`` low (capture), each root passes exactly two pulses of its
-functional clock. In functional mode ``scan_out`` is zero.
+functional clock, within nine cycles of that clock after ``scan_en`` falls.
+In functional mode ``scan_out`` is zero.
 
 While ``test_mode`` is high the payload SRAMs are neither written nor read,
 and their read data are zero at the logic that follows them. A capture

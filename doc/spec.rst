@@ -518,9 +518,10 @@ synchronizer and stop its functional clock, which takes three functional
 cycles. With ``fabric_clk`` at 2.5 ns this ends within 7.5 ns (one and a half
 ``tck`` periods at 5 ns), so the tck side can select ``tck`` after rising edge
 4 at the latest, and the phase register sees it on edge 5. The counter waits
-until edge 6, one edge of margin. Entry from functional mode therefore needs
-both functional clocks running at no less than their stated frequencies for
-the first two ``tck`` periods after ``test_mode`` rises. A simulation
+until edge 6, one edge of margin. The core clock stops no later at any period
+up to 2.5 ns, which covers both speed grades. Entry from functional mode
+therefore needs both functional clocks running at a period of at most 2.5 ns
+for the first two ``tck`` periods after ``test_mode`` rises. A simulation
 assertion flags a lead-in that ends before both roots run on ``tck``.
 
 A chain that runs from one group into another must run from the group

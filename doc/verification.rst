@@ -30,12 +30,13 @@ The testbench has three active parts and a scoreboard.
   value.
 
 Inputs are driven and outputs sampled at the falling edge of their own
-clock, so every value belongs to exactly one cycle. All three clocks run at
-their sign-off periods: ``core_clk`` at the period given by
-``+period_ns`` (1.176 ns), ``fabric_clk`` at 2.5 ns, and ``tck`` at 5.0 ns in
-the runs that use the TAP or scan. ``tck`` is held low in the other runs. The
-scan run stretches single ``tck`` half-periods to move its phase against the
-functional clocks.
+clock, so every value belongs to exactly one cycle. ``core_clk`` runs at the
+period given by ``+period_ns``, which sign-off takes from the grade's design
+description (1.176 ns in ``design.json``, 1.0 ns in ``design_1ghz.json``).
+A run without it fails. ``fabric_clk`` runs at 2.5 ns, and ``tck`` at 5.0 ns
+in the runs that use the TAP or scan. ``tck`` is held low in the other runs.
+Each run prints the three periods first. The scan run stretches single
+``tck`` half-periods to move its phase against the functional clocks.
 
 No output is judged before a reset has acted. In the core domain the first
 four cycles of a reset are skipped, and in the fabric domain the first four
@@ -130,6 +131,16 @@ Checks
        bits, BYPASS, ``tdo`` low outside
        the shift states, BIST done with every pass bit set and no fail bit,
        and ``disp_ready`` low while a run is in progress.
+   * - BIST crossings
+     - The latencies of the *Interface* (section Test, TAP), in time. From
+       the fourth ``core_clk`` edge after the falling ``tck`` edge in
+       Update-IR that makes BIST current, ``disp_ready`` is low until it
+       rises with done. Every capture of BIST_STATUS more than two ``tck``
+       periods after that edge reads done set, and every earlier one reads
+       it clear. The edge is half a core period before the first sample in
+       which ``disp_ready`` is high. The offsets of the last capture that
+       read done clear and the first that read it set are printed for each
+       run.
    * - BIST ownership
      - After every BIST run that is polled to done, ``disp_ready`` returns at
        least 323 cycles after the last cycle in which any issue port was
@@ -267,12 +278,20 @@ Each run is one plusargs entry. The design review cases are those of the
        during a run, which must then run again and pass. Three BIST requests
        under the full workload, so that micro-ops are in flight as the queue
        empties. Twelve requests on a drained queue, each with a plain load
-       for each load port presented 0 to 11 cycles after the request, so that
-       in at least one of them the two loads are the last transfer and are
-       between select and port when their entries are freed (the run fails
-       otherwise). Then ``trst_n`` during a DR shift under traffic, an IDCODE
-       shift from the first ``tck`` cycle after release, and the enables
-       unchanged by ``trst_n``.
+       for each load port presented from six cycles before to five cycles
+       after the last cycle in which ``disp_ready`` can be high after the
+       request, so that in one of them the two loads are the last transfer
+       and are between select and port when their entries are freed (the run
+       fails otherwise). That cycle follows from the falling ``tck`` edge in
+       Update-IR and the start latency of the *Interface*. Up to 18 requests
+       on a drained queue, polled with one-bit scans of BIST_STATUS every
+       six ``tck`` cycles, after 0 to 5 cycles in Run-Test/Idle, until one
+       capture has read done clear in the last ``tck`` period before the
+       synchronizer passes done and one has read it set in the first period
+       after (the run fails otherwise). Then
+       ``trst_n`` during a DR shift under traffic, an IDCODE shift from the
+       first ``tck`` cycle after release, and the enables unchanged by
+       ``trst_n``.
      - R2
    * - ``+test=replay``
      - Consumers of an ALU producer, a load that hits and a load that
@@ -304,7 +323,11 @@ Running
 
 ``tb/run_bench.py`` builds the testbench once in Verilator under
 ``build/bench`` (``--build`` chooses another folder) and runs every entry,
-then the known misses below, printing ``N passed, N failed`` last.
+then the known misses below, printing ``N passed, N failed`` last. It takes
+the runs and the core period from ``design.json``, or from the description
+that ``--design`` names. ``--period`` gives one or more core periods in ns
+instead, and every run is made at each of them with the same build, with
+its logs in a folder for each period.
 ``--entries 24`` or ``--entries 32`` builds a copy of the top with that
 ``ENTRIES`` default and passes ``+entries`` to the bench, since the bench
 cannot override the parameter. ``+trace`` prints one line per core cycle.
@@ -326,7 +349,52 @@ three capture pulses expected, SRAM ownership taken as six cycles longer,
 lone loads presented only after the drain has begun, the fabric group
 expected one edge early in shift, the IDCODE of release 1.1 expected,
 unlisted offsets expected to answer OKAY in the registers and core_reset
-runs, and others) and expects the named run to fail. ``--build`` and ``--jobs`` act as for ``tb/run_bench.py``.
+runs, the done of BIST expected in BIST_STATUS one ``tck`` period early or
+late, ``disp_ready`` expected low one ``core_clk`` edge early after a BIST
+request, and others) and expects the named run to fail. ``--build``,
+``--jobs``, ``--design`` and ``--period`` act as for ``tb/run_bench.py``,
+and each fault is built once and run at every period given.
+
+``tests/periphery/run`` takes the core period from the description that
+``DESIGN`` names (``design.json`` unless given), or from ``PERIOD_NS``, and
+passes its half period to each unit test as the parameter ``CORE_HALF``.
+
+Core periods
+------------
+
+The testbench, the periphery unit tests and the own checks take the core
+period from the grade's design description, or from ``--period`` in a sweep,
+and each prints the period that it applied. No check assumes a ratio of
+``core_clk`` to ``fabric_clk`` or ``tck``. Crossings are checked at the
+latencies that the *Interface* gives, in the periods of the receiving clock.
+Where a wait counted in one clock covers an event in another, it holds over
+the range of core periods below. Run r26 covered 0.9 to 1.3 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Wait
+     - Core periods
+   * - watchdog of 30,000 core cycles (the bist run, the longest in core
+       cycles, took 18 us at 0.9 ns)
+     - above 0.65 ns
+   * - enables judged 12 core cycles after a CTRL write, which lands within
+       half a fabric period and takes three core cycles to reach the ports
+     - above 0.16 ns
+   * - CTRL defaults seen by the core 8 fabric cycles into a fabric reset
+     - below 5.5 ns
+   * - every core reset seen by the fabric (the *Interface*, section Resets)
+     - above 0.56 ns
+   * - scan lead-in from functional mode (the *Interface*, section Test,
+       Scan)
+     - up to 2.5 ns
+   * - a capture waits 40 core cycles and 16 fabric cycles, each root's
+       pulses come within nine cycles of its own clock
+     - any
+   * - periphery clocking test: one fabric edge in the first four core
+       cycles
+     - above 0.32 ns
 
 Readings of the interface
 -------------------------
@@ -369,15 +437,15 @@ Decode errors and IDCODE of release 1.2
 ---------------------------------------
 
 Release 1.2 answers every unlisted register offset with the ERROR response
-and returns IDCODE version 2. Its RTL, reference model, testbench, periphery
-unit tests and BIST and TAP check are those of release 1.1 with the ECO's
-patch (``eco/release_1_2.patch``), which ``make eco-sources`` applies to a
-copy in ``build/release_1_2``, so that ``rtl/`` and ``tb/`` keep release
-1.1. The decode error and IDCODE cases were run on the RTL and the final
+and returns IDCODE version 2. The mainline RTL, reference model, testbench,
+periphery unit tests and BIST and TAP check hold this function. The results
+below were taken while release 1.2's change was a patch applied to a copy
+of release 1.1's sources. The mainline took that change over unchanged, and
+its testbench has changed since (run r26). The decode error and IDCODE cases were run on the RTL and the final
 netlist of release 1.1 (commit c55732c), where they must fail, and on the
 RTL and the ECO netlist of release 1.2, where they must pass. For the RTL of
-release 1.1, ``rtl/iq_ahb_slave.sv`` and ``rtl/iq_tap.sv`` of the copy were
-taken from c55732c, the only RTL files in which the two releases differ.
+release 1.1, ``rtl/iq_ahb_slave.sv`` and ``rtl/iq_tap.sv`` were taken from
+c55732c, the only RTL files in which the two releases differ.
 The netlist runs use the file list of the idle power check and its
 simulator command (``make check-decode``, which runs
 ``bench_activity.py NETLIST FOLDER --runs decode``); ``make
@@ -396,7 +464,7 @@ to fail.
      - ``PASS bench 17 of 17 items passed``
    * - RTL of release 1.2
      - ``+test=decode`` in Verilator and in the four-state simulator;
-       ``build/release_1_2/tests/periphery/run``
+       ``tests/periphery/run``
      - ``BENCH PASS``; ``periphery: 19 passed, 0 failed``
    * - RTL of release 1.1
      - the same sign-off command with ``--only design,bench``
@@ -412,7 +480,7 @@ to fail.
        to back, 3 behind a SNAPSHOT wait and 4 in core reset. Every unlisted
        access answered ``1/0`` (OKAY with no wait state).
    * - RTL of release 1.1
-     - ``build/release_1_2/tests/periphery/run registers bist``
+     - ``tests/periphery/run registers bist``
      - The registers test fails 10 checks, from ``FAIL unlisted writes:
        two-cycle ERROR`` to ``FAIL core reset: STATUS, counter read and
        unlisted write back to back``. The BIST test fails its 5 IDCODE
@@ -440,10 +508,10 @@ Four faults of the slave, each made by hand in a copy of the RTL of release
 of them: word 3 decoded as listed, an ERROR response of one cycle, read data
 decoded from the low four bits of the word address (word 0x3F5 read the
 count of ISSUE_ALU1), and CTRL written through an unlisted word whose low
-eight bits are zero. No final netlist of release 1.2 exists yet, so these
-cases have run only on its synthesized netlist, which is not the netlist of
-the metal change. Until the final netlist exists, the sign-off gatesim check
-and the own BIST and TAP check fail on the layout of release 1.1.
+eight bits are zero. The decode cases ran first on the synthesized netlist
+of release 1.2. On the netlist of the metal change the decode run passed in
+the own checks of run r24 and in those of run r26 (at 1.176 and 1.0 ns), and
+the sign-off gatesim check passed in run r25.
 
 Known misses and limits
 -----------------------

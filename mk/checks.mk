@@ -1,6 +1,9 @@
 CHECKS_DIR := build/checks
 CHECK_THREADS ?= 2
 
+# design description of the grade under check, which gives the core period of every simulation
+CHECK_DESIGN ?= design.json
+
 # the placed netlist and layout until the final ones exist
 CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_DEF ?= $(PLACED_DEF)
@@ -15,6 +18,7 @@ CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
 CHECK_SIM_DIR = $(CHECKS_DIR)/$(CHECK_NAME)
 CASES_DIR := $(CHECKS_DIR)/cases
 CHECK_SCRIPTS := scripts/checks
+CHECK_PERIOD_NS = $(shell python3 $(CHECK_SCRIPTS)/netlist_sim.py period $(CHECK_DESIGN))
 
 include tools/checks.mk
 
@@ -40,20 +44,21 @@ own-checks-fail:
 
 # scan shift through every chain
 check-scan:
-	python3 $(CHECK_SCRIPTS)/scan_shift.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)"
+	python3 $(CHECK_SCRIPTS)/scan_shift.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)" --design $(CHECK_DESIGN)
 
 # capture at several clock phases: pulses, sram collisions, unknown bits, repeatability
 check-capture:
-	python3 $(CHECK_SCRIPTS)/capture.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)"
+	python3 $(CHECK_SCRIPTS)/capture.py $(CHECK_NETLIST) $(CHECK_SIM_DIR) --simulate "$(CHECK_SIMULATE)" --design $(CHECK_DESIGN)
 
 # memory bist and tap
 check-bist:
-	python3 $(CHECK_SCRIPTS)/bist_tap.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR)) --simulate "$(CHECK_SIMULATE)"
+	python3 $(CHECK_SCRIPTS)/bist_tap.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR)) --simulate "$(CHECK_SIMULATE)" \
+	  --design $(CHECK_DESIGN)
 
 # the decode error and IDCODE cases of release 1.2 on the netlist
 check-decode:
 	python3 $(CHECK_SCRIPTS)/bench_activity.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR))/decode \
-	  --simulate "$(BENCH_SIMULATE)" --runs decode
+	  --simulate "$(BENCH_SIMULATE)" --runs decode --design $(CHECK_DESIGN)
 
 # slvt share
 check-slvt:
@@ -78,17 +83,17 @@ check-spares: $(RESULTS_DIR)/metal_eco_patch.odb
 check-idle-power:
 	python3 $(CHECK_SCRIPTS)/bench_activity.py $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_SIM_DIR))/bench \
 	  --simulate "$(BENCH_SIMULATE)" \
-	  --plusargs "$(CHECK_BENCH_PLUSARGS)"
+	  --plusargs "$(CHECK_BENCH_PLUSARGS)" --design $(CHECK_DESIGN)
 	python3 $(CHECK_SCRIPTS)/idle_power.py $(CHECK_DEF) $(CHECK_SIM_DIR)/bench --viewer "$(VIEW)" \
 	  --sdc constraints/func.sdc --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" \
 	  --idle-activity $(CHECK_SIM_DIR)/bench/idle.vcd --workload-activity $(CHECK_SIM_DIR)/bench/workload.vcd \
-	  --signoff-report $(CHECK_SIGNOFF_REPORT)
+	  --signoff-report $(CHECK_SIGNOFF_REPORT) --design $(CHECK_DESIGN)
 
 # static drop in scan shift
 check-shift-ir:
 	python3 $(CHECK_SCRIPTS)/shift_ir_drop.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SIM_DIR) --viewer "$(VIEW)" \
 	  --sources $(CHECK_SOURCES) --sdc constraints/shift.sdc --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" \
-	  --simulate "$(CHECK_SIMULATE)"
+	  --simulate "$(CHECK_SIMULATE)" --design $(CHECK_DESIGN)
 
 # bad inputs: each check must fail on its case with the line in expected.txt
 # $(1): case, $(2): command that must fail
@@ -111,34 +116,36 @@ endef
 check-scan-fail:
 	$(call edit_case,checks_scan,$(CHECK_NETLIST),$(CASES_DIR)/checks_scan/cut.v)
 	$(call expect_failure,checks_scan,python3 $(CHECK_SCRIPTS)/scan_shift.py $(CASES_DIR)/checks_scan/cut.v \
-	  $(CASES_DIR)/checks_scan/sim --simulate "$(CHECK_SIMULATE)")
+	  $(CASES_DIR)/checks_scan/sim --simulate "$(CHECK_SIMULATE)" --design $(CHECK_DESIGN))
 
 	$(call edit_case,checks_scan_enable,$(CHECK_NETLIST),$(CASES_DIR)/checks_scan_enable/held.v)
 	$(call expect_failure,checks_scan_enable,python3 $(CHECK_SCRIPTS)/scan_shift.py $(CASES_DIR)/checks_scan_enable/held.v \
-	  $(CASES_DIR)/checks_scan_enable/sim --simulate "$(CHECK_SIMULATE)")
+	  $(CASES_DIR)/checks_scan_enable/sim --simulate "$(CHECK_SIMULATE)" --design $(CHECK_DESIGN))
 
 check-capture-fail:
 	$(call edit_case,checks_capture,$(CHECK_NETLIST),$(CASES_DIR)/checks_capture/free_running.v)
 	$(call expect_failure,checks_capture,python3 $(CHECK_SCRIPTS)/capture.py $(CASES_DIR)/checks_capture/free_running.v \
-	  $(CASES_DIR)/checks_capture/sim --simulate "$(CHECK_SIMULATE)")
+	  $(CASES_DIR)/checks_capture/sim --simulate "$(CHECK_SIMULATE)" --design $(CHECK_DESIGN))
 
 	$(call edit_case,checks_capture_collision,$(CHECK_NETLIST),$(CASES_DIR)/checks_capture_collision/colliding.v)
 	$(call expect_failure,checks_capture_collision,python3 $(CHECK_SCRIPTS)/capture.py \
-	  $(CASES_DIR)/checks_capture_collision/colliding.v $(CASES_DIR)/checks_capture_collision/sim --simulate "$(CHECK_SIMULATE)")
+	  $(CASES_DIR)/checks_capture_collision/colliding.v $(CASES_DIR)/checks_capture_collision/sim --simulate "$(CHECK_SIMULATE)" \
+	  --design $(CHECK_DESIGN))
 
 	$(call edit_case,checks_capture_unknown,$(CHECK_NETLIST),$(CASES_DIR)/checks_capture_unknown/floating.v)
 	$(call expect_failure,checks_capture_unknown,python3 $(CHECK_SCRIPTS)/capture.py \
-	  $(CASES_DIR)/checks_capture_unknown/floating.v $(CASES_DIR)/checks_capture_unknown/sim --simulate "$(CHECK_SIMULATE)")
+	  $(CASES_DIR)/checks_capture_unknown/floating.v $(CASES_DIR)/checks_capture_unknown/sim --simulate "$(CHECK_SIMULATE)" \
+	  --design $(CHECK_DESIGN))
 
 check-bist-fail:
 	$(call expect_failure,checks_bist,python3 $(CHECK_SCRIPTS)/bist_tap.py $(abspath $(CHECK_NETLIST)) \
 	  $(abspath $(CASES_DIR))/checks_bist/sim --simulate "$(CHECK_SIMULATE)" \
-	  --sram-model $(abspath tests/cases/checks_bist/fakeregfile_32x46.v))
+	  --sram-model $(abspath tests/cases/checks_bist/fakeregfile_32x46.v) --design $(CHECK_DESIGN))
 
 # release 1.1's final netlist
 check-decode-fail:
 	$(call expect_failure,checks_decode,python3 $(CHECK_SCRIPTS)/bench_activity.py $(abspath $(RESULTS_DIR))/final.v \
-	  $(abspath $(CASES_DIR))/checks_decode/sim --simulate "$(BENCH_SIMULATE)" --runs decode)
+	  $(abspath $(CASES_DIR))/checks_decode/sim --simulate "$(BENCH_SIMULATE)" --runs decode --design $(CHECK_DESIGN))
 
 check-slvt-fail:
 	$(call edit_case,checks_slvt,$(CHECK_NETLIST),$(CASES_DIR)/checks_slvt/slvt.v)
@@ -152,13 +159,14 @@ check-outline-fail:
 check-idle-power-fail:
 	$(call expect_failure,checks_idle_power,python3 $(CHECK_SCRIPTS)/idle_power.py $(CHECK_DEF) $(CASES_DIR)/checks_idle_power \
 	  --viewer "$(VIEW)" --sdc constraints/func.sdc --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" \
-	  --idle-activity $(CHECK_SIM_DIR)/bench/workload.vcd --workload-activity $(CHECK_SIM_DIR)/bench/workload.vcd)
+	  --idle-activity $(CHECK_SIM_DIR)/bench/workload.vcd --workload-activity $(CHECK_SIM_DIR)/bench/workload.vcd \
+	  --design $(CHECK_DESIGN))
 
 check-shift-ir-fail:
 	$(call edit_case,checks_shift_ir,$(CHECK_SOURCES),$(CASES_DIR)/checks_shift_ir/power_sources.toml)
 	$(call expect_failure,checks_shift_ir,python3 $(CHECK_SCRIPTS)/shift_ir_drop.py $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SIM_DIR) \
 	  --viewer "$(VIEW)" --sources $(CASES_DIR)/checks_shift_ir/power_sources.toml --sdc constraints/shift.sdc \
-	  --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" --simulate "$(CHECK_SIMULATE)")
+	  --sram-liberty $(CHECK_SRAM_LIBERTY) --spef "$(CHECK_SPEF)" --simulate "$(CHECK_SIMULATE)" --design $(CHECK_DESIGN))
 
 check-spares-fail:
 	$(call edit_case,checks_spares_moved,$(SPARE_CASE_DEF),$(CASES_DIR)/checks_spares_moved/eco.def)

@@ -59,8 +59,8 @@ FAULTS = [
      "localparam int BIST_OWNERSHIP = 321;",
      "localparam int BIST_OWNERSHIP = 327;", "+test=bist +seed=8"),
     ("lone_loads_too_late", "tb/shikra_iq_tb.sv",
-     "for (int offset = 0; offset < 12; offset++) begin",
-     "for (int offset = 8; offset < 12; offset++) begin", "+test=bist +seed=8"),
+     "for (int offset = -6; offset <= 5; offset++) begin",
+     "for (int offset = 1; offset <= 5; offset++) begin", "+test=bist +seed=8"),
     ("fabric_shift_one_edge_early", "tb/shikra_iq_tb.sv",
      "if (edges < 12 || edges % 6 != 0) early++;",
      "if (edges < 11 || edges % 6 != 5) early++;", "+test=scan_modes +seed=5"),
@@ -90,6 +90,15 @@ FAULTS = [
     ("capture_expects_three_pulses", "tb/shikra_iq_tb.sv",
      "else if (pulses != 2 ||",
      "else if (pulses != 3 ||", "+test=scan_modes +seed=5"),
+    ("bist_done_within_one_period", "tb/shikra_iq_tb.sv",
+     "localparam int BIST_DONE_PERIODS = 2;",
+     "localparam int BIST_DONE_PERIODS = 1;", "+test=bist +seed=8"),
+    ("bist_done_after_three_periods", "tb/shikra_iq_tb.sv",
+     "localparam int BIST_DONE_PERIODS = 2;",
+     "localparam int BIST_DONE_PERIODS = 3;", "+test=bist +seed=8"),
+    ("bist_start_one_edge_early", "tb/shikra_iq_tb.sv",
+     "localparam int BIST_START_EDGES = 4;",
+     "localparam int BIST_START_EDGES = 3;", "+test=bist +seed=8"),
 ]
 
 
@@ -98,12 +107,21 @@ def main():
     parser.add_argument("only", nargs="?", help="run only the fault of this name")
     parser.add_argument("--build", default="build/bench", help="build folder under the project root")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--design", default="design.json", help="design description of the grade")
+    parser.add_argument("--period", type=float, nargs="+",
+                        help="core clock periods in ns, in place of the description's, each with every fault")
     arguments = parser.parse_args()
     only = arguments.only
-    files, includes, _ = run_bench.design_files()
+    files, includes, _ = run_bench.design_files(arguments.design)
+    period, port = run_bench.core_period(arguments.design)
+    periods, source = [period], arguments.design
+    if arguments.period:
+        periods, source = arguments.period, "--period"
+    print("%s period %s ns (%s)" % (port, ", ".join("%g" % p for p in periods), source))
     files = [os.path.join(ROOT, f) for f in files]
     reference = os.path.join(ROOT, arguments.build, "default", "obj")
-    caught = missed = 0
+    caught = {p: 0 for p in periods}
+    missed = {p: 0 for p in periods}
     for name, path, text, replacement, plusargs in FAULTS:
         if only and only != name:
             continue
@@ -126,14 +144,19 @@ def main():
             shutil.copytree(reference, os.path.join(folder, "obj"))
         saved = run_bench.BENCH_FILES
         run_bench.BENCH_FILES = copies
-        binary = run_bench.build(files, includes, folder, arguments.jobs)
+        # each fault is built afresh, and -O0 builds several times faster than the runs take longer
+        binary = run_bench.build(files, includes, folder, arguments.jobs, "-O0")
         run_bench.BENCH_FILES = saved
-        _, passed, _, _, first_error = run_bench.run(binary, plusargs, folder, 120)
-        print("%-32s %s  %s" % (name, "missed" if passed else "caught", first_error))
-        caught += not passed
-        missed += passed
-    print("%d caught, %d missed" % (caught, missed))
-    return 1 if missed else 0
+        for period in periods:
+            logs = os.path.join(folder, "period_%gns" % period)
+            os.makedirs(logs, exist_ok=True)
+            _, passed, _, _, first_error = run_bench.run(binary, plusargs, logs, 120, period)
+            print("%-36s %5g ns %s  %s" % (name, period, "missed" if passed else "caught", first_error), flush=True)
+            caught[period] += not passed
+            missed[period] += passed
+    for period in periods:
+        print("%g ns: %d caught, %d missed" % (period, caught[period], missed[period]))
+    return 1 if any(missed.values()) else 0
 
 
 if __name__ == "__main__":

@@ -35,8 +35,8 @@ KNOWN_MISSES = []
 FAILURE = re.compile(r"BENCH FAIL|%Error|Assertion failed|\$error|Segmentation|core dumped")
 
 
-def design_files():
-    path = os.path.join(ROOT, "design.json")
+def design_files(description="design.json"):
+    path = os.path.join(ROOT, description)
     if os.path.exists(path):
         with open(path) as handle:
             design = json.load(handle)
@@ -50,6 +50,17 @@ def design_files():
     files = [os.path.relpath(f, ROOT) for f in files]
     files += ["sim/fakeregfile_32x46.v"]
     return files, [], None
+
+
+def core_period(description="design.json"):
+    """Period of the first clock of a design description, which sign-off applies as +period_ns."""
+    path = os.path.join(ROOT, description)
+    try:
+        with open(path) as handle:
+            clock = json.load(handle)["clocks"][0]
+        return float(clock["period_ns"]), clock["port"]
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        sys.exit("no clock period in %s: %s" % (path, error))
 
 
 def cell_libraries():
@@ -76,10 +87,17 @@ def with_entries(files, entries, build):
     return copied
 
 
-def build(files, includes, folder, jobs):
+def build(files, includes, folder, jobs, optimize="-O1"):
     os.makedirs(folder, exist_ok=True)
+    binary = os.path.join(folder, "obj", "bench")
+    sources = list(files) + [os.path.join(ROOT, f) for f in BENCH_FILES] + [os.path.abspath(__file__)]
+    if os.path.exists(binary) and os.path.getmtime(binary) > max(os.path.getmtime(f) for f in sources):
+        return binary
+
+    # -O1, because -Os on the largest generated function, the run's initial block, takes over ten minutes
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "shikra_iq_tb", "-j", str(jobs), "--build-jobs", str(jobs),
+               "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=%s OPT_GLOBAL=%s" % (optimize, optimize),
                "--Mdir", os.path.join(folder, "obj"), "-o", "bench"]
     command += ["-I" + os.path.join(ROOT, d) for d in includes]
     for library in cell_libraries():
@@ -89,12 +107,12 @@ def build(files, includes, folder, jobs):
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         sys.exit("build failed, see %s" % os.path.join(folder, "build.log"))
-    return os.path.join(folder, "obj", "bench")
+    return binary
 
 
-def run(binary, plusargs, folder, timeout):
+def run(binary, plusargs, folder, timeout, period):
     name = plusargs.replace("+", "").replace(" ", ",")
-    arguments = plusargs.split() + ["+period_ns=1.176"]
+    arguments = plusargs.split() + ["+period_ns=%g" % period]
     start = time.time()
     try:
         result = subprocess.run([binary] + arguments, cwd=ROOT, capture_output=True, text=True,
@@ -123,9 +141,16 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=120)
     parser.add_argument("--build", default="build/bench", help="build folder under the project root")
+    parser.add_argument("--design", default="design.json", help="design description of the grade")
+    parser.add_argument("--period", type=float, nargs="+",
+                        help="core clock periods in ns, in place of the description's, each with every run")
     arguments = parser.parse_args()
 
-    files, includes, listed = design_files()
+    files, includes, listed = design_files(arguments.design)
+    period, port = core_period(arguments.design)
+    periods, source = [period], arguments.design
+    if arguments.period:
+        periods, source = arguments.period, "--period"
     runs = (listed or RUNS) + KNOWN_MISSES
     variant = "entries%d" % arguments.entries if arguments.entries else "default"
     folder = os.path.join(ROOT, arguments.build, variant)
@@ -139,17 +164,21 @@ def main():
 
     passed = failed = 0
     total = 0.0
-    for plusargs in runs:
-        if arguments.only and arguments.only not in plusargs:
-            continue
-        name, ok, seconds, figures, first_error = run(binary, plusargs, folder, arguments.timeout)
-        total += seconds
-        verdict = "pass" if ok else ("MISS" if any(plusargs.startswith(m) for m in KNOWN_MISSES) else "FAIL")
-        print("%-32s %s %6.1f s %s" % (name, verdict, seconds, " ".join(figures)))
-        if not ok and first_error:
-            print("    " + first_error)
-        passed += ok
-        failed += not ok
+    for period in periods:
+        print("%s period %g ns (%s)" % (port, period, source))
+        logs = os.path.join(folder, "period_%gns" % period)
+        os.makedirs(logs, exist_ok=True)
+        for plusargs in runs:
+            if arguments.only and arguments.only not in plusargs:
+                continue
+            name, ok, seconds, figures, first_error = run(binary, plusargs, logs, arguments.timeout, period)
+            total += seconds
+            verdict = "pass" if ok else ("MISS" if any(plusargs.startswith(m) for m in KNOWN_MISSES) else "FAIL")
+            print("%-32s %s %6.1f s %s" % (name, verdict, seconds, " ".join(figures)))
+            if not ok and first_error:
+                print("    " + first_error)
+            passed += ok
+            failed += not ok
     print("run time %.1f s" % total)
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0

@@ -12,6 +12,11 @@ module shikra_iq_tb;
 
   localparam int BIST_OWNERSHIP = 321;
 
+  // BIST crossings: disp_ready is low from this core_clk edge after the falling tck edge that makes
+  // BIST current, and BIST_STATUS reads done only this many tck periods after it is set
+  localparam int BIST_START_EDGES = 4;
+  localparam int BIST_DONE_PERIODS = 2;
+
   localparam bit [11:0] CTRL = 12'h000;
   localparam bit [11:0] STATUS = 12'h004;
   localparam bit [11:0] SNAPSHOT = 12'h008;
@@ -20,7 +25,7 @@ module shikra_iq_tb;
 
   // clocks
 
-  real core_period = 1.176;
+  real core_period = 0.0;
   real fabric_period = 2.5;
   real test_period = 5.0;
   real test_skew = 0.0;
@@ -31,7 +36,13 @@ module shikra_iq_tb;
   logic tck = 0;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("ERROR no core_clk period given (+period_ns)");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("clocks: core_clk %0.3f ns, fabric_clk %0.3f ns, tck %0.3f ns", core_period, fabric_period,
+             test_period);
     #0.31;
     forever #(core_period / 2) core_clk = ~core_clk;
   end
@@ -197,24 +208,34 @@ module shikra_iq_tb;
   bit bist_exempt = 0;
   bit ready_watch = 0;
   int ready_high[$];
+  real ready_high_time[$];
+  bit done_near_clear = 0;
+  bit done_near_set = 0;
 
   int last_port_cycle = 0;
   int last_ready_cycle = 0;
   bit return_watch = 0;
-  int return_request = 0;
+  real return_low_from = 0.0;
   int return_cycle = 0;
   int return_gap = 0;
   int ready_before_return = 0;
   string return_when;
 
   stim_op lone_load[2];
-  int lone_offset = -1;
+  bit lone_armed = 0;
+  int lone_offset = 0;
   int lone_update = 0;
 
   int fabric_reset_age = 0;
   bit scan_active = 0;
   int tap_update_cycle = 0;
   int tap_capture_cycle = 0;
+  real tap_update_edge = 0.0;
+  real tck_fall_time = 0.0;
+  real tap_update_time = 0.0;
+  real tap_capture_time = 0.0;
+
+  always @(negedge tck) tck_fall_time = $realtime;
 
   initial begin
     foreach (port_count[p]) port_count[p] = 0;
@@ -292,7 +313,10 @@ module shikra_iq_tb;
     if (release_age < 4 && disp_ready !== 1'b0)
       model.fail($sformatf("disp_ready high %0d cycles after core reset release", release_age));
     if (scan_out !== '0) model.fail("scan_out not zero in functional mode");
-    if (disp_ready === 1'b1 && ready_watch) ready_high.push_back(cycle);
+    if (disp_ready === 1'b1 && ready_watch) begin
+      ready_high.push_back(cycle);
+      ready_high_time.push_back($realtime);
+    end
 
     // load returns
     pipe.drive(cycle);
@@ -326,7 +350,7 @@ module shikra_iq_tb;
     // disp_ready after a BIST run
     // the run owns the SRAMs for BIST_OWNERSHIP cycles from the cycle after the last port cycle at the
     // earliest, and disp_ready is high only after a cycle without a run, hence the two extra cycles
-    if (return_watch && disp_ready === 1'b1 && cycle > return_request + 12) begin
+    if (return_watch && disp_ready === 1'b1 && $realtime > return_low_from) begin
       return_watch = 0;
       return_cycle = cycle;
       return_gap = cycle - last_port_cycle;
@@ -342,12 +366,12 @@ module shikra_iq_tb;
     model.note_ready(disp_ready === 1'b1, release_age < 24 || bist_exempt);
 
     // dispatch
-    if (lone_offset >= 0 && tap_update_cycle != lone_update) begin
-      stim_group group = new_group(tap_update_cycle + lone_offset);
+    if (lone_armed && tap_update_cycle != lone_update) begin
+      stim_group group = new_group(last_ready_before_start() + lone_offset);
       lone_load[1] = add(group, 2, KIND_LOAD);
       lone_load[0] = add(group, 0, KIND_LOAD);
       send(group);
-      lone_offset = -1;
+      lone_armed = 0;
     end
     rename.prepare(cycle, disp_fusion_en === 1'b1, disp_slice_en);
     valid_bits = '0;
@@ -795,7 +819,9 @@ module shikra_iq_tb;
     for (int i = 0; i < 4; i++) tap_clock(i == 3, code[i], captured[i]);
     tap_move(1);
     tap_update_cycle = cycle;
+    tap_update_edge = $realtime;
     tap_move(0);
+    tap_update_time = tck_fall_time;
   endtask
 
   task automatic dr_scan(int length, bit [31:0] data, output logic [31:0] captured);
@@ -804,6 +830,7 @@ module shikra_iq_tb;
     tap_move(0);
     tap_move(0);
     tap_capture_cycle = cycle;
+    tap_capture_time = $realtime;
     for (int i = 0; i < length; i++) tap_clock(i == length - 1, data[i], captured[i]);
     tap_move(1);
     tap_move(0);
@@ -850,41 +877,81 @@ module shikra_iq_tb;
   endtask
 
   // starts a run with the BIST instruction and polls BIST_STATUS until done
-  task automatic bist_run(string when);
+  task automatic bist_run(string when, int bits = 17, int lead = 0);
     bist_exempt = 1;
+    bist_watch();
     select_instruction(IR_BIST);
-    bist_poll(when, tap_update_cycle);
+    bist_poll(when, tap_update_cycle, tap_update_time + BIST_START_EDGES * core_period, bits, lead);
   endtask
 
-  task automatic bist_poll(string when, int request, int limit = 4000);
-    logic [31:0] status;
-    int running_capture = request;
-    bit first = 1;
+  task automatic bist_watch();
     ready_high.delete();
+    ready_high_time.delete();
+    ready_watch = 1;
+  endtask
+
+  // disp_ready must be low from low_from until the core_clk edge that sets done, where it rises. A
+  // capture more than BIST_DONE_PERIODS tck periods after that edge reads done, and an earlier one
+  // does not. Polls of fewer than 17 bits read done alone, after lead cycles in Run-Test/Idle.
+  task automatic bist_poll(string when, int request, real low_from, int bits = 17, int lead = 0,
+                           int limit = 4000);
+    logic [31:0] status;
+    real window = BIST_DONE_PERIODS * test_period;
+    real clear_capture = -1.0;
+    real set_capture = -1.0;
+    real rise = -1.0;
+    int clear_cycle = 0;
+    int set_cycle = 0;
+    int rise_cycle = 0;
+    bit first = 1;
     ready_watch = 1;
     return_watch = 1;
-    return_request = request;
+    return_low_from = low_from;
     return_when = when;
+    repeat (lead) tap_move(0);
     forever begin
-      dr_scan(17, 32'h0, status);
+      dr_scan(bits, 32'h0, status);
       if ($isunknown(status[16:0])) model.fail($sformatf("%s: BIST_STATUS %b has unknown bits", when, status[16:0]));
       if (first && status[0] === 1'b1) model.fail($sformatf("%s: done set in the first capture after the start", when));
       first = 0;
       if (status[0] === 1'b1) break;
-      running_capture = tap_capture_cycle;
+      clear_capture = tap_capture_time;
+      clear_cycle = tap_capture_cycle;
       if (cycle - request > limit) begin
         model.fail($sformatf("%s: BIST not done after %0d core cycles", when, limit));
         break;
       end
     end
+    if (status[0] === 1'b1) begin
+      set_capture = tap_capture_time;
+      set_cycle = tap_capture_cycle;
+      if (bits < 17) dr_scan(17, 32'h0, status);
+    end
     ready_watch = 0;
     if (status[8:1] !== 8'hFF || status[16:9] !== 8'h00)
       model.fail($sformatf("%s: BIST pass %b fail %b", when, status[8:1], status[16:9]));
-    foreach (ready_high[i])
-      if (ready_high[i] > request + 12 && ready_high[i] < running_capture) begin
-        model.fail($sformatf("%s: disp_ready high in %0d while BIST was running", when, ready_high[i]));
+
+    // done against disp_ready, which rises on the same edge
+    foreach (ready_high_time[i])
+      if (ready_high_time[i] > low_from) begin
+        rise = ready_high_time[i] - core_period / 2;
+        rise_cycle = ready_high[i];
         break;
       end
+    if (rise >= 0.0 && clear_capture > rise + window)
+      model.fail($sformatf("%s: disp_ready high in %0d while BIST was running: the capture in %0d read done clear %0.2f tck periods after it rose, more than %0d",
+                           when, rise_cycle, clear_cycle, (clear_capture - rise) / test_period, BIST_DONE_PERIODS));
+    if (set_capture >= 0.0) begin
+      if (rise < 0.0)
+        model.fail($sformatf("%s: BIST_STATUS read done in the capture in %0d with disp_ready low since the start", when,
+                             set_cycle));
+      else if (set_capture <= rise + window)
+        model.fail($sformatf("%s: BIST_STATUS read done in the capture in %0d, %0.2f tck periods after disp_ready rose in %0d, not more than %0d",
+                             when, set_cycle, (set_capture - rise) / test_period, rise_cycle, BIST_DONE_PERIODS));
+    end
+    if (rise >= 0.0 && clear_capture > rise + window - test_period) done_near_clear = 1;
+    if (rise >= 0.0 && set_capture >= 0.0 && set_capture <= rise + window + test_period) done_near_set = 1;
+
     wait_ready(60);
     select_instruction(IR_IDCODE);
     cycles(8);
@@ -895,7 +962,25 @@ module shikra_iq_tb;
       $display("bist %s: requested in %0d, last issue in %0d, disp_ready back in %0d, %0d cycles later", when,
                request, return_cycle - return_gap, return_cycle, return_gap);
     end
+    if (rise >= 0.0 && set_capture >= 0.0)
+      $display("bist %s: captures %0.2f tck periods after disp_ready rose read done clear, %0.2f set", when,
+               clear_capture < 0.0 ? -1.0 : (clear_capture - rise) / test_period, (set_capture - rise) / test_period);
     bist_exempt = 0;
+  endtask
+
+  // runs from a drained queue, polled with one-bit scans from leads of 0 to 5 tck cycles, until one
+  // capture has read done clear in the last tck period before the synchronizer passes it and one
+  // has read it set in the first period after
+  task automatic bist_done_sweep();
+    done_near_clear = 0;
+    done_near_set = 0;
+    for (int n = 0; n < 18 && !(done_near_clear && done_near_set); n++) begin
+      drain();
+      bist_run($sformatf("done sweep, lead %0d", n % 6), 1, n % 6);
+    end
+    if (!(done_near_clear && done_near_set))
+      model.fail($sformatf("bench: no BIST_STATUS capture next to the end of the done synchronizer (clear %0b, set %0b)",
+                           done_near_clear, done_near_set));
   endtask
 
   // directed macro-ops
@@ -1041,7 +1126,7 @@ module shikra_iq_tb;
     drain();
     expect_counters("after core reset");
 
-    // a pulse shorter than a fabric cycle must not leave the configuration out of step
+    // a pulse of three core cycles must not leave the configuration out of step
     random_traffic(700, 150);
     configure(32'h60);
     cycles(50);
@@ -1256,17 +1341,27 @@ module shikra_iq_tb;
     expect_counters("back to back");
   endtask
 
-  // the offset is swept so that in some request the two loads are the last transfer, and are
-  // between select and port as their entries are freed
+  // the last cycle in which disp_ready is high after an IR scan to BIST, counted from the falling
+  // tck edge half a tck period after the rising one into Update-IR, while tck is not stretched
+  function automatic int last_ready_before_start();
+    real fall = tap_update_edge + test_period / 2;
+    int ahead = 0;
+    while ($realtime + ahead * core_period <= fall + (BIST_START_EDGES - 1.5) * core_period) ahead++;
+    return cycle + ahead;
+  endfunction
+
+  // the offset from that cycle is swept so that in one request the two loads are the last transfer,
+  // and are between select and port as their entries are freed
   task automatic bist_lone_loads();
     int last_transfers = 0;
     string offsets = "";
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = -6; offset <= 5; offset++) begin
       drain();
       lone_load[0] = null;
       lone_update = tap_update_cycle;
       lone_offset = offset;
-      bist_run($sformatf("lone loads at request + %0d", offset));
+      lone_armed = 1;
+      bist_run($sformatf("lone loads at %0d from the last ready cycle", offset));
       if (lone_load[0] != null && lone_load[0].transfer_cycle == ready_before_return) begin
         last_transfers++;
         offsets = {offsets, $sformatf(" %0d", offset)};
@@ -1324,6 +1419,7 @@ module shikra_iq_tb;
     end
     drain();
     bist_lone_loads();
+    bist_done_sweep();
 
     // trst_n in the middle of a run
     bist_exempt = 1;
@@ -1347,7 +1443,8 @@ module shikra_iq_tb;
     select_instruction(IR_BIST);
     cycles(150);
     pulse_core_reset(20);
-    bist_poll("after core reset", cycle);
+    bist_watch();
+    bist_poll("after core reset", cycle, $realtime);
 
     random_traffic(800, 150);
     cycles(300);
@@ -1794,14 +1891,17 @@ module shikra_iq_tb;
       end
 
       // capture passes two core clock pulses, which leave the core in reset and disp_ready low
-      for (int n = 0; n < 40; n++) begin
-        @(negedge core_clk);
-        if (pass == 0 && n >= 20 && disp_ready !== 1'b0) begin
-          observed++;
-          if (observed == 1)
-            model.fail($sformatf("disp_ready %b %0d core cycles into capture, after core_rst_n rose in capture", disp_ready, n));
+      fork
+        for (int n = 0; n < 40; n++) begin
+          @(negedge core_clk);
+          if (pass == 0 && n >= 20 && disp_ready !== 1'b0) begin
+            observed++;
+            if (observed == 1)
+              model.fail($sformatf("disp_ready %b %0d core cycles into capture, after core_rst_n rose in capture", disp_ready, n));
+          end
         end
-      end
+        capture_fabric_wait();
+      join
       if (pass == 0) begin
         @(negedge tck);
         #(skew / 2);
@@ -1814,6 +1914,12 @@ module shikra_iq_tb;
     leave_test_mode();
   endtask
 
+  // Each controller gives its two capture pulses within nine cycles of its own clock after
+  // scan_en falls, so a capture waits for 16 fabric cycles as well as 40 core cycles.
+  task automatic capture_fabric_wait();
+    repeat (16) @(negedge fabric_clk);
+  endtask
+
   // Every scan flop holds pattern data, and the srams are no longer held off once test_mode
   // falls, so both domains are reset by a capture before test mode ends.
   task automatic leave_test_mode();
@@ -1824,7 +1930,10 @@ module shikra_iq_tb;
     scan_en = 1;
     repeat (12) @(negedge tck);
     scan_en = 0;
-    repeat (40) @(negedge core_clk);
+    fork
+      repeat (40) @(negedge core_clk);
+      capture_fabric_wait();
+    join
     test_mode = 0;
     cycles(4);
     scan_active = 0;

@@ -18,12 +18,14 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command, completed by a file list and plusargs")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--sram-model", help="replace the SRAM model, for a bad-input case")
+    parser.add_argument("--design", default="design.json", help="design description of the grade, for the core period")
     arguments = parser.parse_args()
 
     try:
+        period = netlist_sim.announce(arguments.design)
         files, _ = netlist_sim.prepare(arguments.netlist, arguments.build, arguments.sram_model)
         output, seconds = netlist_sim.run(arguments.simulate, files, ["+mode=bist"],
-                                          arguments.build + "/bist.log", arguments.timeout)
+                                          arguments.build + "/bist.log", arguments.timeout, period)
         idcode = re.search(r"^TAP idcode=([0-9a-fA-Fx]{8})$", output, re.M)
         idcode_after = re.search(r"^TAP idcode_after=([0-9a-fA-Fx]{8})$", output, re.M)
         bypass = re.search(r"^TAP bypass_in=([0-9a-fA-F]{6}) bypass_out=([0-9a-fA-Fx]{6})$", output, re.M)

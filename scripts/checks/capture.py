@@ -7,8 +7,8 @@ import sys
 
 import netlist_sim
 
-# start offsets of core_clk and fabric_clk against tck, in ps
-PHASES = [(0, 0), (150, 700), (300, 1400), (450, 2100), (600, 350), (800, 1050), (1000, 1750)]
+# start offsets against tck: core_clk at sevenths of its period, fabric_clk at multiples of 350 ps
+FABRIC_PHASES = [0, 700, 1400, 2100, 350, 1050, 1750]
 CAPTURE_PULSES = 2
 
 
@@ -20,19 +20,23 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--seed", type=int, default=3)
     parser.add_argument("--idle-edges", type=int, default=6, help="tck edges of the shift lead-in, before group 0")
+    parser.add_argument("--design", default="design.json", help="design description of the grade, for the core period")
     arguments = parser.parse_args()
 
     try:
+        period = netlist_sim.announce(arguments.design)
         files, summary = netlist_sim.prepare(arguments.netlist, arguments.build)
     except netlist_sim.CheckError as error:
         print("FAIL capture: %s" % error)
         return 1
 
     # each phase: two pulses per root, no SRAM collision, no unknown bit captured
+    phases = [(round(1000 * period * k / len(FABRIC_PHASES)), fabric) for k, fabric in enumerate(FABRIC_PHASES)]
+    print("core_clk phases %s ps" % ", ".join(str(core) for core, _ in phases))
     failures = 0
     responses = {}
     loaded = None
-    for core_phase, fabric_phase in PHASES:
+    for core_phase, fabric_phase in phases:
         name = "capture_%d_%d" % (core_phase, fabric_phase)
         where = "at core +%d ps, fabric +%d ps" % (core_phase, fabric_phase)
         try:
@@ -40,7 +44,7 @@ def main():
                 arguments.simulate, files,
                 ["+mode=capture", "+pattern_seed=%d" % arguments.seed, "+idle_edges=%d" % arguments.idle_edges,
                  "+core_phase_ps=%d" % core_phase, "+fabric_phase_ps=%d" % fabric_phase],
-                "%s/%s.log" % (arguments.build, name), arguments.timeout, judge_collisions=True)
+                "%s/%s.log" % (arguments.build, name), arguments.timeout, period, judge_collisions=True)
             pulses = re.search(r"^CAPTURE core_pulses=(\d+) fabric_pulses=(\d+)", output, re.M)
             if not pulses:
                 raise netlist_sim.CheckError("no CAPTURE line in %s.log" % name)
@@ -86,7 +90,7 @@ def main():
         return 1
 
     # every phase must give the first phase's response
-    reference_key = next(key for key in PHASES if key in responses)
+    reference_key = next(key for key in phases if key in responses)
     reference = responses[reference_key]
     total_bits = sum(len(row) for row in reference.values())
     differing = 0
@@ -115,12 +119,12 @@ def main():
         print("FAIL capture effect: the response equals the loaded pattern, so nothing was captured")
         failures += 1
 
-    if len(responses) < len(PHASES):
-        print("FAIL capture repeatability: only %d of %d phases gave a response" % (len(responses), len(PHASES)))
+    if len(responses) < len(phases):
+        print("FAIL capture repeatability: only %d of %d phases gave a response" % (len(responses), len(phases)))
         failures += 1
     elif not differing:
         print("PASS capture repeatability: %d phases give the same %d-bit response; %d bits changed by the capture" % (
-            len(PHASES), total_bits, changed))
+            len(phases), total_bits, changed))
     print("FIGURE capture_phases_differing %d" % differing)
     print("capture: %s" % ("FAIL, %d failed" % failures if failures else "PASS"))
     return 1 if failures else 0

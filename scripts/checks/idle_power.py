@@ -44,15 +44,26 @@ def figure_value(figure):
     return float(figure["value"]) if isinstance(figure, dict) else float(figure)
 
 
-def signoff_full_load(path):
-    """Standard-cell power of the workload from the sign-off report, or None with the reason."""
+def signoff_full_load(path, period):
+    """Standard-cell power of the workload from the sign-off report, or None with the reason.
+
+    The report serves only if its workload ran the core clock at the period of the idle run.
+    """
     if not path or not os.path.exists(path):
         return None, "no sign-off report at %s" % path
     try:
         with open(path) as handle:
-            figures = json.load(handle)["checks"]["power"]["figures"]
+            power = json.load(handle)["checks"]["power"]
+        figures = power["figures"]
+        items = {item["name"]: item.get("text", "") for item in power.get("items", [])}
     except (OSError, ValueError, KeyError, TypeError):
         return None, "the sign-off report %s has no power figures" % path
+    ran = re.search(r"runs core_clk at ([\d.]+) ns", items.get("period/core_clk", ""))
+    if not ran:
+        return None, "the sign-off report %s gives no core_clk period for its workload" % path
+    if abs(float(ran.group(1)) - period) > 0.0005:
+        return None, "the sign-off report %s ran its workload with core_clk at %s ns, not %g ns" % (
+            path, ran.group(1), period)
     for key in ("cell_power_mw", "cells_power_mw", "standard_cell_power_mw"):
         if key in figures:
             return figure_value(figures[key]), "sign-off report %s (%s)" % (path, key)
@@ -74,22 +85,24 @@ def main():
     parser.add_argument("--spef", default="")
     parser.add_argument("--signoff-report", default="")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--design", default="design.json", help="design description of the grade, for the core period")
     arguments = parser.parse_args()
 
     try:
+        period = netlist_sim.announce(arguments.design)
         report, _, _ = power_run.analyse(arguments.viewer, arguments.build, "idle", arguments.layout, arguments.sdc,
-                                         arguments.idle_activity, SCOPE, arguments.sram_liberty, arguments.spef,
+                                         arguments.idle_activity, SCOPE, arguments.sram_liberty, period, arguments.spef,
                                          timeout=arguments.timeout)
         groups = power_run.power_groups(report)
         idle_mw = 1e3 * (groups["Total"] - groups.get("Macro", 0.0))
         parasitics = next(l for l in report.splitlines() if l.startswith("parasitics"))
 
-        full_mw, source = signoff_full_load(arguments.signoff_report)
+        full_mw, source = signoff_full_load(arguments.signoff_report, period)
         if full_mw is None:
             reason = source
             report, _, _ = power_run.analyse(arguments.viewer, arguments.build, "workload", arguments.layout, arguments.sdc,
-                                             arguments.workload_activity, SCOPE, arguments.sram_liberty, arguments.spef,
-                                             timeout=arguments.timeout)
+                                             arguments.workload_activity, SCOPE, arguments.sram_liberty, period,
+                                             arguments.spef, timeout=arguments.timeout)
             workload = power_run.power_groups(report)
             full_mw = 1e3 * (workload["Total"] - workload.get("Macro", 0.0))
             source = "own analysis of the workload run's activity (%s)" % reason

@@ -25,6 +25,27 @@ class CheckError(Exception):
     pass
 
 
+def core_period(description):
+    """Period in ns of the first clock of a design description, and its port."""
+    path = description if os.path.isabs(description) else os.path.join(ROOT, description)
+    try:
+        with open(path) as handle:
+            clock = json.load(handle)["clocks"][0]
+        period = float(clock["period_ns"])
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        raise CheckError("no clock period in %s: %s" % (path, error))
+    if period <= 0:
+        raise CheckError("clock period %g ns in %s" % (period, path))
+    return period, clock["port"]
+
+
+def announce(description):
+    """Print the core period that a check applies; returns it."""
+    period, port = core_period(description)
+    print("%s period %g ns, from %s" % (port, period, description))
+    return period
+
+
 def kit_models():
     folder = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "verilog", "stdcell")
     models = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*.v")))
@@ -136,14 +157,15 @@ def prepare(path, folder, sram_model=None):
     return file_list, summary
 
 
-def run(simulate, file_list, arguments, log_path, timeout, judge_collisions=False):
-    """Run the simulator on the file list; a crash, a time-out or a missing end line raises.
+def run(simulate, file_list, arguments, log_path, timeout, period, judge_collisions=False):
+    """Run the simulator on the file list at a core period in ns; a crash, a time-out, a missing
+    end line or another period in the testbench's log raises.
 
     With judge_collisions the SRAM model's read and write collisions are left to the caller,
     which counts them with sram_collisions(); otherwise they are noted and not judged.
     """
     start = time.time()
-    command = simulate.split() + [file_list] + arguments
+    command = simulate.split() + [file_list] + arguments + ["+period_ns=%g" % period]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=ROOT)
         output = result.stdout + result.stderr
@@ -163,6 +185,9 @@ def run(simulate, file_list, arguments, log_path, timeout, judge_collisions=Fals
             status, len(others), others[0] if others else "none", log_path))
     if not re.search(r"^CHECK_TB \S+ done, 0 errors$", output, re.M):
         raise CheckError("simulation did not finish cleanly, see %s" % log_path)
+    applied = re.search(r"^CHECK_TB period core_clk=(\S+) ns$", output, re.M)
+    if not applied or abs(float(applied.group(1)) - period) > 0.0005:
+        raise CheckError("the testbench did not apply the core period of %g ns, see %s" % (period, log_path))
     if noted and not judge_collisions:
         print("note: the SRAM model flagged %d read and write collisions in this run, not judged by this check (%s)" % (
             len(noted), noted[0].split(": ", 2)[-1]))
@@ -184,9 +209,13 @@ def bit_rows(output, label):
 
 if __name__ == "__main__":
     # cells FOLDER: write the cell library alone, for other simulators
-    if len(sys.argv) != 3 or sys.argv[1] != "cells":
-        sys.exit("usage: netlist_sim.py cells FOLDER")
+    # period DESIGN: print the core period of a design description
+    if len(sys.argv) != 3 or sys.argv[1] not in ("cells", "period"):
+        sys.exit("usage: netlist_sim.py cells FOLDER | period DESIGN")
     try:
-        print(cell_library(kit_models(), sys.argv[2]))
+        if sys.argv[1] == "cells":
+            print(cell_library(kit_models(), sys.argv[2]))
+        else:
+            print("%g" % core_period(sys.argv[2])[0])
     except CheckError as error:
         sys.exit(str(error))

@@ -65,13 +65,20 @@ module check_tb;
   `include "check_nets.svh"
 
   // functional clocks with a start offset each
-  real core_half = 0.588;
+  real core_period = 0.0;
+  real core_half;
   real fabric_half = 1.25;
   real tck_half = 2.5;
   int  core_phase_ps = 0;
   int  fabric_phase_ps = 0;
 
   initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("ERROR no core_clk period given (+period_ns)");
+      $finish;
+    end
+    core_half = core_period / 2;
+    $display("CHECK_TB period core_clk=%0.3f ns", core_period);
     void'($value$plusargs("core_phase_ps=%d", core_phase_ps));
     #(core_phase_ps / 1000.0);
     forever #(core_half) core_clk = ~core_clk;

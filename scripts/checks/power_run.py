@@ -30,8 +30,9 @@ def sources(path):
     return result, {net: len(found[net]) for net in ("VDD", "VSS")}
 
 
-def analyse(viewer, folder, name, layout, sdc, activity, scope, sram_liberty, spef="", ir=None, timeout=1800):
-    """Run the power script; returns the report text and, with ir, the voltage files of VDD and VSS."""
+def analyse(viewer, folder, name, layout, sdc, activity, scope, sram_liberty, period, spef="", ir=None, timeout=1800):
+    """Run the power script with the constraints at a core period in ns; returns the report text and,
+    with ir, the voltage files of VDD and VSS."""
     report = os.path.join(folder, name + ".power.txt")
     log = os.path.join(folder, name + ".log")
     environment = dict(os.environ)
@@ -44,6 +45,7 @@ def analyse(viewer, folder, name, layout, sdc, activity, scope, sram_liberty, sp
         "CHECK_SRAM_LIBERTY": os.path.abspath(sram_liberty),
         "CHECK_REPORT": os.path.abspath(report),
         "CHECK_IR": "",
+        "CORE_PERIOD_NS": "%g" % period,
     })
     for required in (layout, sdc, activity, sram_liberty) + ((spef,) if spef else ()):
         if not os.path.exists(required):

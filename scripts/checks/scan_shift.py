@@ -30,13 +30,14 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command, completed by a file list and plusargs")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--design", default="design.json", help="design description of the grade, for the core period")
     arguments = parser.parse_args()
 
     try:
+        period = netlist_sim.announce(arguments.design)
         files, summary = netlist_sim.prepare(arguments.netlist, arguments.build)
-        output, seconds = netlist_sim.run(arguments.simulate, files, ["+mode=shift", "+pattern_seed=%d" % arguments.seed,
-                                                   ],
-                                          arguments.build + "/shift.log", arguments.timeout)
+        output, seconds = netlist_sim.run(arguments.simulate, files, ["+mode=shift", "+pattern_seed=%d" % arguments.seed],
+                                          arguments.build + "/shift.log", arguments.timeout, period)
         loaded = netlist_sim.bit_rows(output, "SHIFT_IN")
         unloaded = netlist_sim.bit_rows(output, "SHIFT_OUT")
         edges = re.search(r"^EDGES bits=(\d+) edges=(\d+) idle=(\d+) largest=(\d+) total=(\d+) scan_flops=(\d+) rotation=([\d,]+)$",

@@ -2,6 +2,7 @@
 """Static drop of each rail at 1.25 times the scan-shift power, with each SRAM at its fixed figure."""
 
 import argparse
+import math
 import os
 import sys
 
@@ -10,8 +11,16 @@ import power_run
 
 DROP_LIMIT_PCT = 3.0
 POWER_FACTOR = 1.25
-SRAM_MW = 1.2
 SUPPLY_V = 0.7
+
+# each SRAM is counted at 1.2 mW with the core clock at 1.176 ns, and a grade at another period
+# scales the figure with its clock, rounded up to a microwatt
+SRAM_MW = 1.2
+SRAM_PERIOD_NS = 1.176
+
+
+def sram_mw(period):
+    return math.ceil(round(SRAM_MW * SRAM_PERIOD_NS / period * 1000, 6)) / 1000
 
 
 def main():
@@ -27,10 +36,13 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command, completed by a file list and plusargs")
     parser.add_argument("--bits", type=int, default=64, help="bits shifted for the activity")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--design", default="design.json", help="design description of the grade, for the core period")
     arguments = parser.parse_args()
 
     failures = 0
     try:
+        period = netlist_sim.announce(arguments.design)
+        macro_mw = sram_mw(period)
         points, counts = power_run.sources(arguments.sources)
         files, _ = netlist_sim.prepare(arguments.netlist, arguments.build)
         activity = os.path.abspath(os.path.join(arguments.build, "shift.vcd"))
@@ -38,23 +50,23 @@ def main():
             os.remove(activity)
         netlist_sim.run(arguments.simulate, files, ["+mode=shift", "+pattern_seed=7", "+bits=%d" % arguments.bits,
                                                     "+activity=" + activity],
-                        os.path.join(arguments.build, "shift_activity.log"), arguments.timeout)
+                        os.path.join(arguments.build, "shift_activity.log"), arguments.timeout, period)
         if not os.path.exists(activity):
             raise netlist_sim.CheckError("the shift simulation wrote no activity")
         report, voltages, _ = power_run.analyse(
             arguments.viewer, arguments.build, "shift_ir", arguments.layout, arguments.sdc, activity, "check_tb/dut",
-            arguments.sram_liberty, arguments.spef,
-            ir={"sram_mw": SRAM_MW, "supply_v": SUPPLY_V, "sources": points}, timeout=arguments.timeout)
+            arguments.sram_liberty, period, arguments.spef,
+            ir={"sram_mw": macro_mw, "supply_v": SUPPLY_V, "sources": points}, timeout=arguments.timeout)
         groups = power_run.power_groups(report)
         cells_mw = 1e3 * (groups["Total"] - groups.get("Macro", 0.0))
         srams = int(next((line.split()[1] for line in report.splitlines() if line.startswith("srams ")), "0"))
         if srams != 8:
             print("FAIL shift ir drop: %d SRAMs given power, expected 8" % srams)
             failures += 1
-        print("shift power: %.3f mW of standard cells with %s, SRAMs %d x %.1f mW, %d VDD and %d VSS feed points" % (
-            cells_mw, next(l for l in report.splitlines() if l.startswith("parasitics")), srams, SRAM_MW,
+        print("shift power: %.3f mW of standard cells with %s, SRAMs %d x %g mW, %d VDD and %d VSS feed points" % (
+            cells_mw, next(l for l in report.splitlines() if l.startswith("parasitics")), srams, macro_mw,
             counts["VDD"], counts["VSS"]))
-        print("FIGURE shift_power_mw %.3f" % (cells_mw + srams * SRAM_MW))
+        print("FIGURE shift_power_mw %.3f" % (cells_mw + srams * macro_mw))
         worst_pct = 0.0
         for net in ("VDD", "VSS"):
             drop, row = power_run.worst_drop(voltages[net], net, SUPPLY_V)

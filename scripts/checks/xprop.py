@@ -6,10 +6,15 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: xprop.py LOG EXIT_STATUS LABEL")
+    if len(sys.argv) != 5:
+        print("usage: xprop.py LOG EXIT_STATUS LABEL PERIOD_NS")
         return 2
     log_path, status, label = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+    try:
+        period = float(sys.argv[4])
+    except ValueError:
+        print("FAIL unknown outputs (%s): no core period given (%r)" % (label, sys.argv[4]))
+        return 1
     try:
         with open(log_path) as handle:
             text = handle.read()
@@ -17,6 +22,11 @@ def main():
         print("FAIL unknown outputs (%s): %s" % (label, error))
         return 1
 
+    applied = re.search(r"^XPROP period core_clk=(\S+) ns$", text, re.M)
+    if not applied or abs(float(applied.group(1)) - period) > 0.0005:
+        print("FAIL unknown outputs (%s): the simulation did not apply the core period of %g ns" % (label, period))
+        return 1
+    print("core_clk period %s ns (%s)" % (applied.group(1), label))
     summary = re.search(r"^XPROP samples=(\d+) unknown=(\d+) first=(.*)$", text, re.M)
     nonzero = re.search(r"^XPROP scan_out_nonzero=(\d+)$", text, re.M)
     if not summary or not nonzero:

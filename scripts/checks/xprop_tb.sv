@@ -61,7 +61,17 @@ module xprop_tb;
 
   shikra_iq dut (.*);
 
-  always #0.588 core_clk = ~core_clk;
+  real core_period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("ERROR no core_clk period given (+period_ns)");
+      $finish;
+    end
+    $display("XPROP period core_clk=%0.3f ns", core_period);
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
   always #1.25 fabric_clk = ~fabric_clk;
   always #2.5 tck = ~tck;
 

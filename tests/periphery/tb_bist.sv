@@ -2,7 +2,7 @@
 
 module tb_bist;
 
-  localparam int CORE_HALF = 588;
+  parameter int CORE_HALF = 588;
   localparam int TCK_HALF  = 2500;
 
   localparam logic [31:0] IDCODE_VALUE = 32'h20A5_1001;
@@ -17,6 +17,8 @@ module tb_bist;
   logic queue_empty = 1'b1;
 
   always #(CORE_HALF) core_clk = ~core_clk;
+
+  initial $display("core_clk half period %0d ps", CORE_HALF);
 
   logic         bist_start;
   logic         start_sync;
@@ -144,6 +146,12 @@ module tb_bist;
     end
     clock_tap(1'b1, 1'b0, unused);
     clock_tap(1'b0, 1'b0, unused);
+  endtask
+
+  // mid-run, counted in core cycles from the start of March C- so that it holds at any core period
+  task automatic wait_mid_run();
+    for (int n = 0; n < 2000 && !active; n++) @(negedge core_clk);
+    repeat (100) @(negedge core_clk);
   endtask
 
   // poll BIST_STATUS until done
@@ -279,7 +287,7 @@ module tb_bist;
     check(data_out[0] == 1'b0 && data_out[16:1] == '0, "new run reports not done");
 
     // trst_n in mid-run
-    idle(30);
+    wait_mid_run();
     check(active, "second run active");
     #(TCK_HALF);
     trst_n = 1'b0;
@@ -293,7 +301,8 @@ module tb_bist;
 
     // core reset in mid-run
     shift_ir(4'b1000, ir_captured);
-    idle(30);
+    wait_mid_run();
+    check(active, "third run active");
     @(negedge core_clk);
     rst = 1'b1;
     repeat (3) @(negedge core_clk);

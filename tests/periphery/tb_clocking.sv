@@ -2,7 +2,7 @@
 
 module tb_clocking;
 
-  localparam int CORE_HALF   = 588;
+  parameter int CORE_HALF    = 588;
   localparam int FABRIC_HALF = 1250;
   localparam int TCK_HALF    = 2500;
   localparam int GROUPS      = 6;
@@ -43,6 +43,8 @@ module tb_clocking;
 
   always @(posedge core_clk) core_rise = $time;
   always @(posedge fabric_clk) fabric_rise = $time;
+
+  initial $display("core_clk half period %0d ps", CORE_HALF);
 
   logic       core_root;
   logic       fabric_root;
@@ -133,11 +135,14 @@ module tb_clocking;
   endtask
 
   // functional clocks run with tck parked
+  // the fabric may miss one edge of those that fit in the window, by its phase
   task automatic check_functional(input string name);
+    int fabric_least = (20 * 2 * CORE_HALF) / (2 * FABRIC_HALF) - 1;
     clear_edges();
     #(20 * 2 * CORE_HALF);
-    check(edges[5] >= 19 && edges[6] >= 8 && edges[0] == 0 && edges[4] == 0,
-          $sformatf("%s: always-on %0d, fabric %0d edges in 20 core cycles", name, edges[5], edges[6]));
+    check(edges[5] >= 19 && edges[6] >= fabric_least && edges[0] == 0 && edges[4] == 0,
+          $sformatf("%s: always-on %0d, fabric %0d edges in 20 core cycles (at least %0d)", name, edges[5], edges[6],
+                    fabric_least));
   endtask
 
   // one shift window of the given rotations, with scan_en rising lead ps before tck edge 1,
@@ -249,12 +254,18 @@ module tb_clocking;
     check_functional($sformatf("%s, back in functional mode", name));
   endtask
 
-  // phase offsets of the functional clocks against tck, in ps
-  localparam int CORE_OFFSETS [5] = '{0, 137, 411, 700, 1003};
+  // phase offsets of the functional clocks against tck, core_clk's in parts of its period and
+  // fabric_clk's in ps
+  localparam real CORE_OFFSETS [5] = '{0.0, 0.1165, 0.3495, 0.5952, 0.8529};
   localparam int FABRIC_OFFSETS [5] = '{0, 1900, 620, 2210, 45};
 
-  // entry from functional mode: core rise, fabric rise and tck edge 1 after entry, in ps
-  localparam int ENTRY_CORE [6] = '{1170, 20, 600, 300, 900, 1000};
+  function automatic int core_part(input real part);
+    return int'(part * 2 * CORE_HALF);
+  endfunction
+
+  // entry from functional mode: core rise, fabric rise and tck edge 1 after entry, core_clk's in
+  // parts of its period and the others in ps
+  localparam real ENTRY_CORE [6] = '{0.995, 0.017, 0.51, 0.255, 0.765, 0.85};
   localparam int ENTRY_FABRIC [6] = '{2490, 20, 1250, 2200, 700, 1900};
   localparam int ENTRY_LEAD [6] = '{20, 2500, 4980, 1100, 3700, 300};
 
@@ -302,15 +313,17 @@ module tb_clocking;
     end
 
     for (int n = 0; n < 5; n++) begin
-      core_extra = CORE_OFFSETS[n];
+      core_extra = core_part(CORE_OFFSETS[n]);
       fabric_extra = FABRIC_OFFSETS[n];
       #(3 * 2 * FABRIC_HALF);
       #(TCK_HALF / 2);
-      shift_window(2, TCK_HALF, 1'b0, $sformatf("offset %0d/%0d shift", CORE_OFFSETS[n], FABRIC_OFFSETS[n]));
+      shift_window(2, TCK_HALF, 1'b0, $sformatf("offset %0d/%0d shift", core_part(CORE_OFFSETS[n]), FABRIC_OFFSETS[n]));
       if (n % 2 == 1) begin
-        capture_window(1'b1, $sformatf("offset %0d/%0d capture, tck running", CORE_OFFSETS[n], FABRIC_OFFSETS[n]));
+        capture_window(1'b1, $sformatf("offset %0d/%0d capture, tck running", core_part(CORE_OFFSETS[n]),
+                                       FABRIC_OFFSETS[n]));
       end else begin
-        capture_window(1'b0, $sformatf("offset %0d/%0d capture, tck stopped", CORE_OFFSETS[n], FABRIC_OFFSETS[n]));
+        capture_window(1'b0, $sformatf("offset %0d/%0d capture, tck stopped", core_part(CORE_OFFSETS[n]),
+                                       FABRIC_OFFSETS[n]));
       end
     end
     #(TCK_HALF / 2);
@@ -348,9 +361,9 @@ module tb_clocking;
     for (int n = 0; n < 6; n++) begin
       string tck_state;
       tck_state = (n % 2 == 1) ? "toggled" : "parked";
-      functional_entry(ENTRY_CORE[n], ENTRY_FABRIC[n], ENTRY_LEAD[n], n % 2 == 1, n % 3 == 2,
+      functional_entry(core_part(ENTRY_CORE[n]), ENTRY_FABRIC[n], ENTRY_LEAD[n], n % 2 == 1, n % 3 == 2,
                        $sformatf("functional entry, core +%0d, fabric +%0d, tck +%0d ps, tck %s before",
-                                 ENTRY_CORE[n], ENTRY_FABRIC[n], ENTRY_LEAD[n], tck_state));
+                                 core_part(ENTRY_CORE[n]), ENTRY_FABRIC[n], ENTRY_LEAD[n], tck_state));
     end
 
     $display("clocking: %0d passed, %0d failed", passed, failed);

@@ -2,6 +2,8 @@
 
 module tb_macro;
 
+  parameter int CORE_HALF = 588;
+
   logic        clk = 1'b0;
   logic [45:0] rdata;
   logic [4:0]  raddr = '0;
@@ -11,7 +13,9 @@ module tb_macro;
   logic        wen = 1'b0;
   logic [45:0] wmask = '1;
 
-  always #500 clk = ~clk;
+  always #(CORE_HALF) clk = ~clk;
+
+  initial $display("core_clk half period %0d ps", CORE_HALF);
 
   fakeregfile_32x46 u_macro (
     .rdata_out (rdata),

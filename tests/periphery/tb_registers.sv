@@ -2,7 +2,7 @@
 
 module tb_registers;
 
-  localparam int CORE_HALF   = 588;
+  parameter int CORE_HALF    = 588;
   localparam int FABRIC_HALF = 1250;
 
   logic core_clk = 1'b0;
@@ -12,6 +12,8 @@ module tb_registers;
 
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(FABRIC_HALF) fabric_clk = ~fabric_clk;
+
+  initial $display("core_clk half period %0d ps", CORE_HALF);
 
   // bus
   logic         hsel = 1'b0;

@@ -2,7 +2,7 @@
 
 module tb_sram;
 
-  localparam int HALF = 588;
+  parameter int CORE_HALF = 588;
 
   logic        clk = 1'b0;
   logic        test_mode = 1'b0;
@@ -18,7 +18,9 @@ module tb_sram;
   logic [4:0]  bist_addr = '0;
   logic [45:0] bist_wdata = '0;
 
-  always #(HALF) clk = ~clk;
+  always #(CORE_HALF) clk = ~clk;
+
+  initial $display("core_clk half period %0d ps", CORE_HALF);
 
   iq_sram dut (
     .clk         (clk),

@@ -2,7 +2,7 @@
 
 module tb_top;
 
-  localparam int CORE_HALF   = 588;
+  parameter int CORE_HALF    = 588;
   localparam int FABRIC_HALF = 1250;
   localparam int TCK_HALF    = 2500;
 
@@ -18,6 +18,8 @@ module tb_top;
 
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(FABRIC_HALF) fabric_clk = ~fabric_clk;
+
+  initial $display("core_clk half period %0d ps", CORE_HALF);
 
   logic         hsel = 1'b0;
   logic [11:0]  haddr = '0;
