@@ -10,9 +10,10 @@ import time
 from pathlib import Path
 
 CONFIG = "signoff/shikra_iq.toml"
+GRADE_CONFIG = "signoff/shikra_iq_1ghz.toml"
 PLACED_DEF = "build/flow/results/place.def"
 
-# three lanes sharing 15 cores: bench and mutants, the flow with its checks and proof, and the early run
+# three lanes sharing 15 cores: the benches of both grades with mutants, the flow with its checks and proof, and the early run
 # every make call stays in the flow lane, because two makes at once race on the same input stamps
 # The layout repeats release 1.1's exactly only at the thread count that built it, 8.
 FLOW_THREADS = 8
@@ -24,6 +25,9 @@ STEPS = [
     ("bench", "bench", [],
      ["signoff", "run", CONFIG, "--only", "lock,design,bench,mutants,coverage", "-j", str(BENCH_THREADS),
       "--out", "build/ci/bench"], 3600),
+    ("bench-1ghz", "bench", [],
+     ["signoff", "run", GRADE_CONFIG, "--only", "lock,design,bench", "-j", str(BENCH_THREADS),
+      "--out", "build/ci/bench_1ghz"], 1800),
     ("synth", "flow", [], ["make", "synth", f"TOOL_THREADS={FLOW_THREADS}"], 1200),
     ("floorplan", "flow", [], ["make", "floorplan", f"TOOL_THREADS={FLOW_THREADS}"], 1200),
     ("place", "flow", ["floorplan"], ["make", "place", f"TOOL_THREADS={FLOW_THREADS}"], 1800),
