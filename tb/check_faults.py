@@ -85,8 +85,8 @@ FAULTS = [
      "y.select_cycle[0] != start + 7)",
      "y.select_cycle[0] != start + 8)", "+test=replay +seed=9"),
     ("shift_lead_in_three_edges", "tb/shikra_iq_tb.sv",
-     "while (edges < 6 + 6 * rotations) begin",
-     "while (edges < 3 + 6 * rotations) begin", "+test=scan_modes +seed=5"),
+     "      while (edges < 6 + 6 * rotations) begin",
+     "      while (edges < 3 + 6 * rotations) begin", "+test=scan_modes +seed=5"),
     ("capture_expects_three_pulses", "tb/shikra_iq_tb.sv",
      "else if (pulses != 2 ||",
      "else if (pulses != 3 ||", "+test=scan_modes +seed=5"),
@@ -144,7 +144,7 @@ def main():
             shutil.copytree(reference, os.path.join(folder, "obj"))
         saved = run_bench.BENCH_FILES
         run_bench.BENCH_FILES = copies
-        # each fault is built afresh, and -O0 builds several times faster than the runs take longer
+        # every fault is a full build, which takes about a quarter of the time at -O0
         binary = run_bench.build(files, includes, folder, arguments.jobs, "-O0")
         run_bench.BENCH_FILES = saved
         for period in periods:
