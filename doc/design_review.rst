@@ -9,8 +9,11 @@ to S5 come from a second review of the revised plan, made by reading it
 against the requirements. Nothing was simulated or run in either review. Row C1
 comes from a measurement and a review of the change that fixed it. Rows C2
 and C3 come from simulations of the scan protocol after RTL freeze, and each
-changed the RTL. The last column names the run or check that covers each
-case.
+changed the RTL. Rows G1 to G6 come from a review of the plan for the
+1 GHz speed grade, made by reading it against the budgets, the clock ratios
+and the mode changes, and from a run of the testbench on release 1.2's RTL
+with the core clock at 1.0 ns. The last column names the run or check that
+covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +231,58 @@ case.
        roots run on ``tck``.
      - testbench run scan_modes (both entries); periphery clocking unit
        test; scan shift check
+   * - G1
+     - At 1,000 ps every single-cycle core path loses 176 ps, and the
+       budget named only the wakeup loop. The SRAM pin paths and the path
+       from ``disp_valid[k]`` into the root clock-gate enables are near it
+       too, and neither closes by the loop's levers while the SRAM places
+       stay frozen.
+     - high
+     - The job is sized from release 1.2's sign-off slack per endpoint,
+       grouped by path kind, with a lever for each group under 176 ps. The
+       SRAM places may move in the grade.
+     - path group table of the 1 GHz trial placement (run r28)
+   * - G2
+     - The load-return capture keeps 315 ps of setup at 1 GHz where it had
+       491, its registers are clocked 19 to 32 ps ahead of the mean about
+       80 um inside the east edge, its hold at FF is +3.7 ps, and the clocks
+       check's window falls from 58.8 to 50 ps.
+     - high
+     - Capture behind the east pins with the clock near the mean, hold from
+       delay cells on the data, and the G+8 fan-out counted in the loop's
+       budget. The trial weighs this against the present capture.
+     - return paths of the 1 GHz trial (run r28); sign-off clocks and slack
+       of the grade, not yet run
+   * - G3
+     - The catch-all port entry gives 40% of the period, 400 ps at 1 GHz, to
+       rename's outputs and, in func and capture, to the scan inputs, which
+       have 470.4 ps at 850 MHz.
+     - high
+     - The grade's limits give these ports 470.4 ps in func and capture.
+     - sign-off sdc check of the grade (early run of r28)
+   * - G4
+     - A sign-off of the grade would pass at +0.1 ps of port hold, since the
+       plan's 10 ps floor is not in the limits.
+     - medium
+     - The requirement stays no negative slack. The 10 ps floor at the
+       ports is a design goal of the grade, reported from sign-off's hold
+       slack, and a miss is listed with its figure.
+     - sign-off hold slack of the grade, not yet run
+   * - G5
+     - The own checks ran at 850 MHz whatever the grade: the netlist and
+       four-state testbenches, the activity script, the bench runner and
+       the unit tests fixed 1,176 ps, and the capture check's phases spanned
+       0 to 1,000 ps.
+     - high
+     - Every check takes the core period from the grade's design
+       description and prints it, and the capture phases span one period.
+     - own checks at 1.0 ns on release 1.2's netlist (run r26)
+   * - G6
+     - At 1.0 ns the bist run failed six times: ``disp_ready`` rose 7 to 9
+       core cycles before the last TAP capture of BIST_STATUS that still
+       read done low, because the testbench took that capture as the end of
+       the run without the done bit's crossing into the ``tck`` domain.
+     - high
+     - The *Interface* states the latency of done into BIST_STATUS in
+       ``tck`` periods, and the testbench allows exactly that.
+     - testbench run bist at 1.3, 1.176, 1.1, 1.0 and 0.9 ns (run r26)

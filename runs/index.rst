@@ -269,3 +269,33 @@ fill.
      - 0
      - 77,782
      - 10,666.4
+   * - :doc:`r26_periods`
+     - release 1.2 RTL and ECO netlist
+     - testbench at core periods of 1.3 to 0.9 ns, own checks at 1.0 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`r27_timing_correlation`
+     - 16 entries (release 1.2 ECO database of r24)
+     - report-only timing against sign-off, 36 paths within 0.8 ps
+     - +81.98 (sign-off +81.95)
+     - n/a
+     - func FF +3.63, shift FF +3.55 (sign-off +4.19, +3.68)
+     - n/a
+     - n/a
+     - 77,782
+     - 10,666.4
+   * - :doc:`r28_trial_1ghz`
+     - 16 entries, synthesized at 1,000 ps
+     - 1 GHz trial, global route (functional constraints, matched timing setup)
+     - -88.2
+     - -8,292 (core_clk)
+     - flow +6.4 / +0.8; -1.1 at FF functional
+     - 1, then 0
+     - n/a
+     - 102,889
+     - 16,473.9
