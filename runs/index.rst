@@ -299,3 +299,13 @@ fill.
      - n/a
      - 102,889
      - 16,473.9
+   * - :doc:`r29_clean_signoff`
+     - 16 entries (9ea9edb, clean checkout, mainline sources)
+     - release 1.2 at the mainline: whole sign-off SIGNOFF PASS with frozen (31 passed, record compared), every own check passed
+     - sign-off +81.9
+     - 0
+     - sign-off +3.7
+     - 0
+     - 0
+     - 77,782
+     - 10,666.4

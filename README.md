@@ -28,28 +28,45 @@ figures); `signoff run signoff/shikra_iq.toml --release` on 505dac4 ended
 `SIGNOFF PASS shikra_iq: 31 passed; not applicable: antenna, levels,
 faults` with nothing listed (run r25). Release 1.1 is commit
 c55732c and stays signed off and buildable from it (runs r19 and r20);
-release 1.0 is commit 3dbaa72. Later commits hold records and documents
-only.
+release 1.0 is commit 3dbaa72.
+
+Since release 1.2 the mainline sources hold its function, and the next
+release, a 1 GHz speed grade of it (core clock 1,000 ps, the same outline,
+pin map and power grid), is being prepared. At the mainline (commit
+9ea9edb), `make signoff` from a clean checkout again ended `SIGNOFF PASS
+shikra_iq: 31 passed` with the frozen check applied, every figure equal to
+run r23's record, and every own check passing (run r29). The 1 GHz grade is
+not signed off: its testbench and checks hold at any core period (run r26),
+the flow's timing setup matches sign-off's (run r27), and a trial layout at
+global route misses the core clock by 88.2 ps (run r28).
 
 ## What builds which release
 
-- At this commit, `make signoff` rebuilds release 1.1's layout from its
-  committed synthesis netlist (`eco/release_1_1.synth.v`) with release
-  1.1's flow, checks it against the digests of release 1.1's netlist,
-  placement and wiring (`eco/release_1_1.digest`), applies the ECO
-  (`flow/eco_release_1_2.tcl`, on release 1.1's net and cell names) and
-  routes the touched nets again, then writes the GDS and views of the ECO
-  database and signs it off with `signoff/shikra_iq.toml`, whose `[frozen]`
-  table keeps everything but M1 to M4 and V1 to V3.
-- `rtl/`, `tb/`, `model/` and the periphery tests are release 1.1's, so
-  that its database rebuilds. The release 1.2 RTL and tests are the patch
-  `eco/release_1_2.patch`, which `make eco-sources` applies to a copy in
-  `build/release_1_2`; synthesis (for the equivalence proofs), the sign-off
-  configuration's design description and the own checks read that copy.
+- At this commit, `make signoff` builds release 1.2: it rebuilds release
+  1.1's layout from its committed synthesis netlist
+  (`eco/release_1_1.synth.v`) with release 1.1's flow, checks it against
+  the digests of release 1.1's netlist, placement and wiring
+  (`eco/release_1_1.digest`), applies the ECO (`flow/eco_release_1_2.tcl`,
+  on release 1.1's net and cell names) and routes the touched nets again,
+  then writes the GDS and views of the ECO database and signs it off with
+  `signoff/shikra_iq.toml`, whose `[frozen]` table keeps everything but M1
+  to M4 and V1 to V3.
+- `rtl/`, `tb/`, `model/`, the periphery tests and the own checks hold
+  release 1.2's function. The change from release 1.1 was folded in from
+  `eco/release_1_2.patch`, which stays as its record. Release 1.1's layout
+  needs none of the sources that it changes, since it starts from the
+  committed netlist. Synthesis of the mainline RTL serves the equivalence
+  proofs and sign-off's RTL checks.
+- The constraints take the core period from `constraints/period.sdc`:
+  1,176 ps, unless a grade gives `CORE_PERIOD_NS`. The rebuilt layout is
+  unchanged by this (digests equal, run r29).
+- The 1 GHz grade builds in `build/1ghz` with its own targets
+  (`make synth-1ghz place-1ghz early-1ghz cts-1ghz global-route-1ghz
+  timing-1ghz`), its design description `design_1ghz.json`, the locked
+  limits `signoff/shikra_iq_1ghz.limits.toml` and the configuration
+  `signoff/shikra_iq_1ghz.toml`, which runs the same constraint files with
+  `CORE_PERIOD_NS = 1.0`. Its layout stops at global route so far.
 - Release 1.1 builds from commit c55732c with the same `make signoff`.
-- An all-layer build of the release 1.2 RTL is not this release and was not
-  made. It would lay out the patched RTL's synthesis netlist from the
-  floorplan on, without the ECO stage, and change every layer.
 - The layout repeats release 1.1's exactly only at the thread count that
   built it (`TOOL_THREADS=8`, the default).
 
@@ -57,8 +74,10 @@ only.
 
 Release 1.2 figures come from run r23 (the whole sign-off from a clean
 checkout of 2972f67, [runs/r23_clean_signoff.rst](runs/r23_clean_signoff.rst)),
-which run r24 on the release commit 505dac4 repeated figure for figure
-([runs/r24_clean_signoff.rst](runs/r24_clean_signoff.rst)), and the ECO
+which run r24 on the release commit 505dac4 and run r29 on the mainline
+commit 9ea9edb repeated figure for figure
+([runs/r24_clean_signoff.rst](runs/r24_clean_signoff.rst),
+[runs/r29_clean_signoff.rst](runs/r29_clean_signoff.rst)), and the ECO
 record r21 ([runs/r21_metal_eco.rst](runs/r21_metal_eco.rst)); the release
 run is r25 ([runs/r25_release.rst](runs/r25_release.rst)). Release 1.1
 figures come from commit fb35ec8 and run r19.
@@ -129,6 +148,51 @@ figures come from commit fb35ec8 and run r19.
    IDCODE; `check-decode` runs the decode cases on the netlist and rejects
    release 1.1's.
 
+## The 1 GHz grade
+
+The grade runs release 1.2's RTL with the core clock at 1,000 ps, and keeps
+the fabric and test clocks, the uncertainties, the corners, the port budgets
+in picoseconds and every target. Rename's outputs and the scan inputs keep
+470.4 ps in func and capture. Three steps prepare it.
+
+1. **Testbench and checks at any period** (run r26). The testbench, the
+   fault list, the unit tests and the own checks take the core period from
+   the grade's design description and print it. The BIST check had failed
+   six times at 1.0 ns because it took the last TAP capture that read done
+   clear as the end of the run; the *Interface* now states that a capture
+   more than two `tck` periods after the edge that sets done reads it set,
+   and the testbench checks exactly that. The twelve runs pass at core
+   periods of 1.3, 1.176, 1.1, 1.0 and 0.9 ns; the own checks that
+   simulate ran at 1.0 ns on release 1.2's netlist. The waits that assume a
+   range of periods are listed in the verification plan (section Core
+   periods).
+2. **The flow's timing against sign-off's** (run r27). On release 1.2's
+   routed database, `make timing-correlation` times 36 paths (the 20 worst
+   setup endpoints at SS, port setup, port hold at FF in func and shift)
+   within 0.8 ps of sign-off, using `flow/timing_setup.tcl` and sign-off's
+   parasitics, where the flow's own reading was 58 ps more pessimistic in
+   setup and 7 to 9 ps optimistic in port hold. The causes were the merged
+   constraints (test clock on functional registers under the crossing
+   bound), the flow's own extraction (9.6% more capacitance), the port
+   budgets' reference register chosen before parasitics, and inputs timed
+   as switching together.
+3. **Trial layout** (run r28, [runs/trial_1ghz.png](runs/trial_1ghz.png)).
+   Synthesis at 1,000 ps and release 1.2's floorplan, placement and clock
+   tree to global route; early sign-off of the placed trial passes lock,
+   placement, exceptions, constrained and sdc (SIGNOFF PARTIAL).
+
+| Path group | Sign-off at 1,176 ps (release 1.2) | Trial at 1,000 ps, global route | Lever |
+|---|---|---|---|
+| load select | +81.9 ps | -88.2 ps | SLVT on the path, delay cells kept out of setup repair |
+| wakeup loop | +87.9 ps | -65.7 ps | the same |
+| SRAM pins | +201.8 ps | -47.1 ps | sizing and SLVT, then the SRAM places |
+| G+8 return fan-out | +181.8 ps | -42.9 ps | SLVT and sizing on M5 to M7 |
+| dispatch valid into the root gate enables | +150.8 ps | -32.8 ps | the enable restructured so that `disp_valid` enters last |
+| dispatch history compare | +136.0 ps | +4.7 ps | none needed yet |
+| return capture | +304.4 ps | +92.7 ps | none for setup; hold and the clocks window |
+| issue outputs | +323.7 ps | +159.6 ps | none |
+| rest | +142.5 ps | +33.4 ps | none |
+
 ## Open items
 
 - **Release 1.2 masks.** Seven masks change (M1 to M4, V1 to V3). M4 and
@@ -151,7 +215,20 @@ figures come from commit fb35ec8 and run r19.
 - **Timing model guard band.** With the always-on gate moved up, the
   writer's setup check at `disp_valid[1]` was 4.01 ps looser than the block
   at SS. The models carry a 5 ps guard band on every setup and hold check
-  to cover it; the cause inside the writer was not found.
+  to cover it. Run r27 traced it to the setup check of the clock-gate
+  enable, which the layout tool's timer takes at the path's own slew and
+  sign-off's at the worst slew on the pin; no setting changes it.
+- **The 1 GHz grade is not built to sign-off.** At global route the trial
+  misses the core clock by 88.2 ps (run r28), with five path groups under
+  0; 27 port registers would lie outside the clocks check's 50 ps window,
+  and seven hold paths at FF are under 0 (worst -1.1 ps) in its functional
+  timing. Routing, closure, sign-off and views of the grade are the next
+  work. The flow still extracts with its own rules, 11 to 22 ps more
+  pessimistic than sign-off's, and its merged constraints time
+  `disp_valid` into the root gate enables under the test clock's crossing
+  bound, which at 1 GHz misses by 174 to 185 ps and draws the repair; both
+  need a change of the grade's flow. The port hold goal of 10 ps is not
+  met by release 1.2 (+3.7 ps).
 - **The quadrant arrangement** is held by the SRAM positions, the pin map
   and the floorplan check, not by placement regions; quadrant fences were
   not tried. The clock controllers stand on the west edge, not at the
@@ -171,27 +248,26 @@ figures come from commit fb35ec8 and run r19.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It applies the
-release 1.2 patch to its copy and runs the sign-off command's lock, design,
-bench, mutant and coverage checks beside synthesis, the rebuild of release
-1.1's layout with its digests, the ECO with its netlist-only and routed
-databases, `check-spares` and its bad cases, the floorplan and scan check,
-the early sign-off checks on the placed layout and the equivalence proof of
-the ECO netlist, and fails on any miss that `signoff/pending` does not list.
-From a clean clone of the release commit 505dac4 under `/work`, with an
-empty home, it passed 14 of 14 steps in 17 minutes 42 seconds while the
-sign-off phase of run r24 shared the machine (record r24). The slowest
-lanes are the bench (639 s) and the early run (1,005 s from its start
-after placement). A clean clone of 3c7b7d5, which adds only records and
-this file, passed the same 14 steps in 18 minutes 22 seconds with the
-machine to itself (bench 688 s, early run 1,037 s).
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+command's lock, design, bench, mutant and coverage checks of release 1.2 and
+the lock, design and bench checks of the 1 GHz grade, beside synthesis, the
+rebuild of release 1.1's layout with its digests, the ECO with its
+netlist-only and routed databases, `check-spares` and its bad cases, the
+floorplan and scan check, the early sign-off checks on the placed layout and
+the equivalence proof of the ECO netlist, and fails on any miss that
+`tb/pending` does not list. `tb/pending`, empty now, is the project's only
+list of open items. From a clean clone of
+9ea9edb under `/work`, with an empty home, it passed 14 of 14 steps in 19
+minutes 16 seconds while the layout and sign-off of run r29 shared the
+machine; the slowest lanes were the bench of both grades (716 s and 136 s)
+and the early run (1,073 s from its start after placement).
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI steps above |
-| `make eco-sources` | applies `eco/release_1_2.patch` to a copy of the sources in `build/release_1_2` |
-| `python3 build/release_1_2/tb/run_bench.py` | every release 1.2 testbench run outside sign-off (`tb/run_bench.py` runs release 1.1's) |
-| `build/release_1_2/tests/periphery/run` | release 1.2 unit tests of the clocking, registers, BIST, SRAM wrapper and TAP |
+| `python3 tb/run_bench.py --period 1.3 1.176 1.0` | every testbench run outside sign-off, at the given core periods (`--design` for a grade's description) |
+| `python3 tb/check_faults.py --period 1.0` | the planted faults, each of which a testbench run must catch |
+| `tests/periphery/run` | unit tests of the clocking, registers, BIST, SRAM wrapper and TAP |
 | `make layout` | release 1.1's layout from its committed netlist, the ECO, and the GDS |
 | `make base-digest` | the rebuilt release 1.1 layout against its recorded digests |
 | `make eco-patch metal-eco` | the ECO's edits alone, and with the touched nets routed again |
@@ -200,11 +276,14 @@ machine to itself (bench 688 s, early run 1,037 s).
 | `make check-handoff check-handoff-fail` | the LEF and pin map against release 1.1's, and a bad pin map |
 | `make signoff` | the whole flow, the whole sign-off run, then the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views check-views` | the hand-off views of the ECO database, and their read-back check |
+| `make timing-correlation timing-correlation-fail` | the flow's timing setup against sign-off's on a routed database, and a bad derate |
+| `make synth-1ghz place-1ghz early-1ghz` | the 1 GHz grade's synthesis, placement and early sign-off in `build/1ghz` |
+| `make cts-1ghz global-route-1ghz timing-1ghz picture-1ghz` | the grade's clock tree and global route, its path groups against release 1.2's sign-off, and its picture |
 | `make pin-map` | writes the pin map `flow/pin_map.txt` from the placed layout (a committed input of the floorplan) |
 | `make clock-report` | nominal insertion delay and skew of each clock by root gate, and the port registers against the mean |
 | `make eco` | a timing-repair ECO stage on the routed database (not used by either release) |
 | `make check-floorplan check-floorplan-fail` | the floorplan, placement-plan and scan targets, and their bad cases |
-| `make own-checks own-checks-fail` | the project's own checks, and their bad cases |
+| `make own-checks own-checks-fail` | the project's own checks, and their bad cases (`CHECK_DESIGN=design_1ghz.json` for the grade's period) |
 | `make model` | the Murphi models of the replay protocol (not in CI) |
 
 Required tools: the sign-off command `signoff`, which is the project's
