@@ -260,7 +260,9 @@ list of open items. From a clean clone of
 9ea9edb under `/work`, with an empty home, it passed 14 of 14 steps in 19
 minutes 16 seconds while the layout and sign-off of run r29 shared the
 machine; the slowest lanes were the bench of both grades (716 s and 136 s)
-and the early run (1,073 s from its start after placement).
+and the early run (1,073 s from its start after placement). A clean clone
+of 4b2470e, which adds the fault list's fix, records and this file, passed
+the same 14 steps in 18 minutes 7 seconds with the machine to itself.
 
 | Command | What it does |
 |---|---|
