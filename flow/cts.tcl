@@ -4,6 +4,7 @@ source flow/corners.tcl
 source scripts/clock_groups.tcl
 source scripts/stage_checks.tcl
 source scripts/stage_report.tcl
+source flow/modes.tcl
 
 read_db $::env(RESULTS_DIR)/place.odb
 read_constraints $::env(SDC_FILE)
@@ -11,7 +12,7 @@ source $platform_dir/setRC.tcl
 source flow/layer_rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
+free_hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The srams are taken off their slice gate while the tree is built, because the builder
@@ -127,14 +128,14 @@ foreach inst_name [lsort -unique [lmap entry $sram_clocks {lindex $entry 0}]] {
 
 # port budgets follow the tree, so the constraints are read again once it stands
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_stage_constraints cts
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts_tree
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 source flow/decap.tcl
 check_placement -verbose

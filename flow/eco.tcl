@@ -4,15 +4,16 @@ source flow/corners.tcl
 source scripts/clock_groups.tcl
 source scripts/stage_checks.tcl
 source scripts/stage_report.tcl
+source flow/modes.tcl
 
 read_db $::env(RESULTS_DIR)/final.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_stage_constraints eco $::env(RESULTS_DIR)/final.spef
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
+free_hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
@@ -20,9 +21,7 @@ foreach {layers adjustment} $route_adjustments {
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 
-foreach scene {ss ff} {
-  read_spef -corner $scene $results/final.spef
-}
+read_scene_parasitics $results/final.spef
 report_stage eco_start
 
 # every net's pins and every cell's place before the edits
@@ -45,11 +44,16 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the extracted wires
-remove_fillers
+# only the fill cells come out, because the command of the router also takes the decap cells
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # unchanged cells are locked while the new and resized ones are legalized
 set locked {}
@@ -110,16 +114,21 @@ write_def $results/eco.def
 write_verilog -remove_cells $fill_cells $results/eco.v
 write_sdc $results/eco.sdc
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/eco.spef
-foreach scene {ss ff} {
-  read_spef -corner $scene $results/eco.spef
-}
-report_stage eco
-set summary [open $reports/eco_summary.txt a]
+# With FLOW_EXTRACTION=open the open extractor writes the SPEF after this stage, and the timing
+# is reported on it there.
+set summary [open $reports/eco_summary.txt w]
 puts $summary "eco: $touched nets routed again, $markers router violations, $antenna_nets antenna violations"
 close $summary
-foreach scene {ss ff} {
-  report_checks -path_delay max -scenes $scene -format end -group_path_count 10 > $reports/eco_setup_$scene.rpt
-  report_checks -path_delay min -scenes $scene -format end -group_path_count 10 > $reports/eco_hold_$scene.rpt
+if {![open_extraction]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results/eco.spef
+  read_scene_parasitics $results/eco.spef
+  report_stage eco
+  set summary [open $reports/eco_summary.txt a]
+  puts $summary "eco: $touched nets routed again, $markers router violations, $antenna_nets antenna violations"
+  close $summary
+  foreach scene {ss ff} {
+    report_checks -path_delay max -scenes $scene -format end -group_path_count 10 > $reports/eco_setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -format end -group_path_count 10 > $reports/eco_hold_$scene.rpt
+  }
 }

@@ -2,9 +2,10 @@ source flow/settings.tcl
 source flow/read_kit.tcl
 source scripts/clock_groups.tcl
 source scripts/stage_checks.tcl
+source flow/modes.tcl
 
 read_db $::env(RESULTS_DIR)/floorplan.odb
-read_constraints $::env(SDC_FILE)
+read_stage_constraints place
 source $platform_dir/setRC.tcl
 source flow/layer_rc.tcl
 set_dont_use $dont_use_cells

@@ -4,15 +4,16 @@ source flow/corners.tcl
 source scripts/clock_groups.tcl
 source scripts/stage_checks.tcl
 source scripts/stage_report.tcl
+source flow/modes.tcl
 
 read_db $::env(RESULTS_DIR)/cts.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_stage_constraints route
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source flow/layer_rc.tcl
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
+free_hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(REPORTS_DIR)
 
@@ -29,7 +30,7 @@ report_stage global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 route_globally -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt

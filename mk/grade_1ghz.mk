@@ -9,7 +9,8 @@ GRADE_1GHZ_REPORTS := $(GRADE_1GHZ_FLOW)/reports
 GRADE_1GHZ_LOGS := $(GRADE_1GHZ_FLOW)/logs
 GRADE_1GHZ_CONFIG := signoff/shikra_iq_1ghz.toml
 
-.PHONY: synth-1ghz floorplan-1ghz place-1ghz early-1ghz cts-1ghz global-route-1ghz timing-place-1ghz timing-1ghz picture-1ghz
+.PHONY: synth-1ghz floorplan-1ghz place-1ghz early-1ghz cts-1ghz global-route-1ghz route-1ghz final-1ghz eco-1ghz \
+  timing-place-1ghz timing-eco-1ghz timing-1ghz picture-1ghz
 
 # synthesis at the grade's core period
 $(eval $(call synthesis,$(GRADE_1GHZ_SYNTH_DIR),$(GRADE_1GHZ_PERIOD)))
@@ -18,9 +19,14 @@ synth-1ghz: $(GRADE_1GHZ_NETLIST)
 	@$(call synthesis_period,$(GRADE_1GHZ_SYNTH_DIR),$(GRADE_1GHZ_PERIOD))
 
 # The layout stages are release 1.2's scripts on the grade's netlist. The constraints take the
-# core period from CORE_PERIOD_NS in their environment.
+# core period from CORE_PERIOD_NS in their environment. The grade's switches: repair and reports
+# against each mode's constraints, delay cells for hold repair alone, the timer options of the
+# matched timing setup, and the routed stages extracted as sign-off extracts them.
+GRADE_1GHZ_MODES := func shift capture
 GRADE_1GHZ_ENV := CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) SYNTH_NETLIST=$(GRADE_1GHZ_NETLIST) SDC_FILE=$(FLOW_SDC) \
-  RESULTS_DIR=$(GRADE_1GHZ_RESULTS) REPORTS_DIR=$(GRADE_1GHZ_REPORTS) PNR_HOOKS=$(PNR_HOOKS)
+  RESULTS_DIR=$(GRADE_1GHZ_RESULTS) REPORTS_DIR=$(GRADE_1GHZ_REPORTS) PNR_HOOKS=$(PNR_HOOKS) \
+  FLOW_MODES="$(GRADE_1GHZ_MODES)" HOLD_CELLS_FOR_HOLD=1 TIMING_OPTIONS=$(TIMING_OPTIONS) FLOW_EXTRACTION=open
+GRADE_1GHZ_SCRIPTS := flow/modes.tcl flow/mode_constraints.tcl $(TIMING_OPTIONS)
 
 # $(1): stage name, $(2): script
 define grade_1ghz_stage
@@ -33,7 +39,7 @@ endef
 
 # $(1): stage name, $(2): inputs
 define grade_1ghz_stamp
-	$(call stamp,$(GRADE_1GHZ_FLOW)/$(1).sha256,$(PNR) -version; echo CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD),$(2))
+	$(call stamp,$(GRADE_1GHZ_FLOW)/$(1).sha256,$(PNR) -version; echo CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) TOOL_THREADS=$(TOOL_THREADS),$(2) $(GRADE_1GHZ_SCRIPTS))
 endef
 
 # floorplan: release 1.2's outline, pin map, sram places, grid, spares and scan flops
@@ -63,7 +69,7 @@ $(GRADE_1GHZ_RESULTS)/place.odb: $(GRADE_1GHZ_FLOW)/place.sha256
 $(GRADE_1GHZ_RESULTS)/place.def $(GRADE_1GHZ_RESULTS)/place.v: $(GRADE_1GHZ_RESULTS)/place.odb
 
 # constraints and taps of the placed layout
-early-1ghz: $(GRADE_1GHZ_RESULTS)/place.def $(SRAM_LIBERTY)
+early-1ghz: $(GRADE_1GHZ_RESULTS)/place.def $(GRADE_1GHZ_SRAM_LIBERTY)
 	signoff run $(GRADE_1GHZ_CONFIG) --early $< -j 4 --out $(GRADE_1GHZ_DIR)/early
 
 # clock tree and its repair
@@ -93,16 +99,77 @@ $(GRADE_1GHZ_RESULTS)/global_route.odb: $(GRADE_1GHZ_FLOW)/global_route.sha256
 
 $(GRADE_1GHZ_RESULTS)/global_route.def: $(GRADE_1GHZ_RESULTS)/global_route.odb
 
+# routing: global route, repair on its wires, detailed route
+GRADE_1GHZ_ROUTED_INPUTS := $(patsubst $(RESULTS_DIR)/%,$(GRADE_1GHZ_RESULTS)/%,$(ROUTE_INPUTS))
+
+route-1ghz: $(GRADE_1GHZ_RESULTS)/route.odb
+
+$(GRADE_1GHZ_FLOW)/route.sha256: FORCE | $(GRADE_1GHZ_RESULTS)/cts.odb
+	$(call grade_1ghz_stamp,route,$(GRADE_1GHZ_ROUTED_INPUTS))
+
+$(GRADE_1GHZ_RESULTS)/route.odb: $(GRADE_1GHZ_FLOW)/route.sha256
+	$(call grade_1ghz_stage,route,flow/route.tcl)
+	@cat $(GRADE_1GHZ_REPORTS)/global_route_summary.txt $(GRADE_1GHZ_REPORTS)/global_route_repaired_summary.txt \
+	  $(GRADE_1GHZ_REPORTS)/route_summary.txt
+
+# fill, database, DEF and netlist; the open extractor writes the SPEF from the DEF
+GRADE_1GHZ_FINAL_INPUTS := $(patsubst $(RESULTS_DIR)/%,$(GRADE_1GHZ_RESULTS)/%,$(FINAL_INPUTS))
+
+final-1ghz: $(GRADE_1GHZ_RESULTS)/final.spef
+
+$(GRADE_1GHZ_FLOW)/final.sha256: FORCE | $(GRADE_1GHZ_RESULTS)/route.odb
+	$(call grade_1ghz_stamp,final,$(GRADE_1GHZ_FINAL_INPUTS))
+
+$(GRADE_1GHZ_RESULTS)/final.odb: $(GRADE_1GHZ_FLOW)/final.sha256
+	$(call grade_1ghz_stage,final,flow/final.tcl)
+
+$(GRADE_1GHZ_RESULTS)/final.def $(GRADE_1GHZ_RESULTS)/final.v: $(GRADE_1GHZ_RESULTS)/final.odb
+
+# $(1): stage
+define grade_1ghz_extract
+	EXTRACT_DEF=$(GRADE_1GHZ_RESULTS)/$(1).def EXTRACT_SPEF=$(GRADE_1GHZ_RESULTS)/$(1).spef \
+	  /usr/bin/time -f 'extraction of $(1): %e s, %M kB' -o $(GRADE_1GHZ_LOGS)/extract_$(1).time \
+	  $(VIEW) -exit -no_splash -threads 1 flow/extract.tcl > $(GRADE_1GHZ_LOGS)/extract_$(1).log 2>&1 \
+	  || { tail -5 $(GRADE_1GHZ_LOGS)/extract_$(1).log; exit 1; }
+	@cat $(GRADE_1GHZ_LOGS)/extract_$(1).time
+endef
+
+$(GRADE_1GHZ_FLOW)/extract_final.sha256: FORCE | $(GRADE_1GHZ_RESULTS)/final.odb
+	$(call stamp,$@,$(VIEW) -version,$(GRADE_1GHZ_RESULTS)/final.def flow/extract.tcl flow/settings.tcl)
+
+$(GRADE_1GHZ_RESULTS)/final.spef: $(GRADE_1GHZ_FLOW)/extract_final.sha256
+	$(call grade_1ghz_extract,final)
+
+# engineering change on the extracted wires: repair in every mode, incremental routing, fill
+GRADE_1GHZ_ECO_INPUTS := $(patsubst $(RESULTS_DIR)/%,$(GRADE_1GHZ_RESULTS)/%,$(ECO_INPUTS))
+
+eco-1ghz: $(GRADE_1GHZ_RESULTS)/eco.spef
+
+$(GRADE_1GHZ_FLOW)/eco.sha256: FORCE | $(GRADE_1GHZ_RESULTS)/final.spef
+	$(call grade_1ghz_stamp,eco,$(GRADE_1GHZ_ECO_INPUTS))
+
+$(GRADE_1GHZ_RESULTS)/eco.odb: $(GRADE_1GHZ_FLOW)/eco.sha256
+	$(call grade_1ghz_stage,eco,flow/eco.tcl)
+	@cat $(GRADE_1GHZ_REPORTS)/eco_summary.txt
+
+$(GRADE_1GHZ_RESULTS)/eco.def $(GRADE_1GHZ_RESULTS)/eco.v: $(GRADE_1GHZ_RESULTS)/eco.odb
+
+$(GRADE_1GHZ_FLOW)/extract_eco.sha256: FORCE | $(GRADE_1GHZ_RESULTS)/eco.odb
+	$(call stamp,$@,$(VIEW) -version,$(GRADE_1GHZ_RESULTS)/eco.def flow/extract.tcl flow/settings.tcl)
+
+$(GRADE_1GHZ_RESULTS)/eco.spef: $(GRADE_1GHZ_FLOW)/extract_eco.sha256
+	$(call grade_1ghz_extract,eco)
+
 # Setup slack by path group under the functional constraints, against release 1.2's sign-off
 # timing of func at SS, which a release run leaves in its sign-off folder.
 RELEASE_TIMING ?= build/signoff/shikra_iq/timing/func/SS/sta.tsv
 
-# $(1): stage, $(2): ideal or propagated clocks, $(3): stem of the stage's SPEF files for each
-# scene, or empty for estimates
+# $(1): stage, $(2): ideal or propagated clocks, $(3) and $(4): the stage's SPEF files at SS and
+# FF, or empty for estimates
 define grade_1ghz_timing
 	@mkdir -p $(GRADE_1GHZ_REPORTS)/timing_$(1) $(GRADE_1GHZ_LOGS)
 	CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) TIMING_OPTIONS=$(TIMING_OPTIONS) TIMING_DB=$(GRADE_1GHZ_RESULTS)/$(1).odb TIMING_SDC=constraints/func.sdc \
-	  TIMING_CLOCKS=$(2) $(if $(3),TIMING_SPEF_SS=$(3)_ss.spef TIMING_SPEF_FF=$(3)_ff.spef )TIMING_OUT=$(GRADE_1GHZ_REPORTS)/timing_$(1) \
+	  TIMING_CLOCKS=$(2) $(if $(3),TIMING_SPEF_SS=$(3) TIMING_SPEF_FF=$(4) )TIMING_OUT=$(GRADE_1GHZ_REPORTS)/timing_$(1) \
 	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(GRADE_1GHZ_LOGS)/timing_$(1).log flow/timing_1ghz.tcl > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|Error' $(GRADE_1GHZ_LOGS)/timing_$(1).log | tail -5; exit 1; }
 	@grep -E 'FLW-03[0-2][0-9]|worst slack|^tns' $(GRADE_1GHZ_LOGS)/timing_$(1).log
@@ -115,7 +182,11 @@ timing-place-1ghz: $(GRADE_1GHZ_RESULTS)/place.odb flow/timing_1ghz.tcl scripts/
 	$(call grade_1ghz_timing,place,ideal,)
 
 timing-1ghz: $(GRADE_1GHZ_RESULTS)/global_route.odb flow/timing_1ghz.tcl scripts/path_groups.py flow/timing_setup.tcl $(TIMING_OPTIONS)
-	$(call grade_1ghz_timing,global_route,propagated,$(GRADE_1GHZ_RESULTS)/global_route)
+	$(call grade_1ghz_timing,global_route,propagated,$(GRADE_1GHZ_RESULTS)/global_route_ss.spef,$(GRADE_1GHZ_RESULTS)/global_route_ff.spef)
+
+# the ECO stage on the open extractor's SPEF, which sign-off reads at every corner
+timing-eco-1ghz: $(GRADE_1GHZ_RESULTS)/eco.spef flow/timing_1ghz.tcl scripts/path_groups.py flow/timing_setup.tcl $(TIMING_OPTIONS)
+	$(call grade_1ghz_timing,eco,propagated,$(GRADE_1GHZ_RESULTS)/eco.spef,$(GRADE_1GHZ_RESULTS)/eco.spef)
 
 # picture of the trial layout: cells by the root gate of their clock, srams and pin edges
 GRADE_1GHZ_PICTURE_DEF ?= $(GRADE_1GHZ_RESULTS)/global_route.def
@@ -130,3 +201,35 @@ runs/trial_1ghz.png: $(GRADE_1GHZ_PICTURE_DEF) scripts/floorplan_picture.tcl scr
 	@grep 'floorplan picture:' $(GRADE_1GHZ_LOGS)/picture.log
 	convert $(GRADE_1GHZ_REPORTS)/trial_full.png -resize 720x -colors 64 $@
 	@test -s $@
+
+# the grade's signed-off layout is the ECO stage's
+GRADE_1GHZ_SIGNED := $(GRADE_1GHZ_RESULTS)/eco
+GRADE_1GHZ_GDS := $(GRADE_1GHZ_RESULTS)/shikra_iq.gds
+GRADE_1GHZ_SRAM_LIBERTY := $(GRADE_1GHZ_DIR)/kit/fakeregfile_32x46.lib
+
+.PHONY: gds-1ghz signoff-1ghz-run
+
+# gds: routing merged with the kit's cell layouts, the srams left empty
+gds-1ghz: $(GRADE_1GHZ_GDS)
+
+$(GRADE_1GHZ_FLOW)/gds.sha256: FORCE | $(GRADE_1GHZ_SIGNED).odb
+	$(call stamp,$@,klayout -v,$(GRADE_1GHZ_SIGNED).def scripts/gds_merge.py)
+
+$(GRADE_1GHZ_GDS): $(GRADE_1GHZ_FLOW)/gds.sha256
+	DEF=$(GRADE_1GHZ_SIGNED).def GDS=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  /usr/bin/time -f 'gds: %e s, %M kB' -o $(GRADE_1GHZ_LOGS)/gds.time \
+	  klayout -zz -r scripts/gds_merge.py > $(GRADE_1GHZ_LOGS)/gds.log 2>&1 || { tail -5 $(GRADE_1GHZ_LOGS)/gds.log; exit 1; }
+	@tail -1 $(GRADE_1GHZ_LOGS)/gds.log
+	@cat $(GRADE_1GHZ_LOGS)/gds.time
+
+# the kit's sram view without its power tables, built for the grade's own runs
+$(GRADE_1GHZ_SRAM_LIBERTY): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib scripts/liberty_without_power.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/liberty_without_power.tcl $< $@
+
+# sign-off of the grade alone, without the own checks
+GRADE_1GHZ_SIGNOFF_FLAGS ?=
+GRADE_1GHZ_SIGNOFF_JOBS ?= 8
+
+signoff-1ghz-run: $(GRADE_1GHZ_GDS) $(GRADE_1GHZ_SIGNED).def $(GRADE_1GHZ_NETLIST) $(GRADE_1GHZ_SRAM_LIBERTY)
+	signoff run $(GRADE_1GHZ_CONFIG) $(GRADE_1GHZ_SIGNOFF_FLAGS) -j $(GRADE_1GHZ_SIGNOFF_JOBS)

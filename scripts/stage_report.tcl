@@ -28,6 +28,14 @@ proc report_stage {stage} {
   utl::info FLW 200 $line
   set out [open $::env(REPORTS_DIR)/${stage}_summary.txt w]
   puts $out $line
+
+  # the other modes' scenes, where the stage times them
+  foreach scene [lrange [sta::scenes] 2 end] {
+    set name [$scene name]
+    set line [format "%s: %s setup slack %s ps, hold slack %s ps" $stage $name [scene_slack $name max] [scene_slack $name min]]
+    utl::info FLW 201 $line
+    puts $out $line
+  }
   close $out
 }
 

@@ -10,7 +10,7 @@ flow = "build/1ghz/flow"
 
 [files]
 synth = "build/1ghz/synth/shikra_iq.synth.v"
-def = "$flow/results/final.def"
+def = "$flow/results/eco.def"
 gds = "$flow/results/shikra_iq.gds"
 
 # bump feed points, written by the floorplan stage
@@ -39,7 +39,7 @@ vars = { CORE_PERIOD_NS = "1.0" }
 [[macro]]
 name = "fakeregfile_32x46"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
-lib = { slow = "build/synth/kit/fakeregfile_32x46.lib", typical = "build/synth/kit/fakeregfile_32x46.lib", fast = "build/synth/kit/fakeregfile_32x46.lib" }
+lib = { slow = "build/1ghz/kit/fakeregfile_32x46.lib", typical = "build/1ghz/kit/fakeregfile_32x46.lib", fast = "build/1ghz/kit/fakeregfile_32x46.lib" }
 model = ["sim/fakeregfile_32x46.v"]
 
 # scan
