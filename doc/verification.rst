@@ -540,6 +540,17 @@ The following are not checked by this testbench.
   requested while entries wait for a refill drains until the refill has
   come and the woken micro-ops have issued. In ``+test=bist`` that request
   came in cycle 1456 and ``disp_ready`` returned in 1901, 445 cycles later.
+* The load select's age order across the two slices of a pair is reached
+  only by chance after an entry of the second slice is freed and allocated
+  again while an older entry of the first slice waits. The condition
+  belongs to one pair of entries at a time. Allocation takes the lowest
+  free entry, so the testbench cannot steer a macro-op into a chosen entry,
+  and high entries are allocated only in nearly full slices. All twelve
+  runs together reach the condition on 139 to 154 of the 256 entry pairs of
+  a slice pair, and the set changes with the core period (see Mutants). The
+  load select unit test in ``tests/periphery`` drives every entry pair in
+  both orders, in a shared allocation cycle and after a reallocation on
+  either side, in the RTL only.
 * Bench case 13 of the *Replay Model* (a woken consumer held off its port
   through the shadow by older ready ALU operations) has no directed
   sequence. Only the shadow sequences and random traffic reach it.
@@ -585,6 +596,10 @@ below are not the same set of mutants.
        (``signoff run signoff/shikra_iq.toml --only coverage,mutants``)
      - 27 of 30 (90.0%)
      - 20 of 20
+   * - RTL of release 1.2 at the 1 GHz grade's core period of 1.0 ns, this
+       testbench (``signoff run signoff/shikra_iq_1ghz.toml``, run r30)
+     - 27 of 30 (90.0%)
+     - 19 of 20
 
 In the second run one further mutant, of the configuration settle count, was
 proved equivalent and replaced by the check. The capture pulse check of
@@ -707,3 +722,54 @@ only the issue pipeline kept the queue busy, 13 of them in a drain and none
 at the cycle in which the drain looks at ``queue_empty``. With the drain
 also shortened, the ownership check fails with the lone loads presented 5
 and 6 cycles after the request, as intended, and no other check fails.
+
+The 1 GHz grade draws the same mutants and leaves the same three survivors
+in the first draw. In the control draw it leaves one more, which at 1.176 ns
+only ``+test=random +seed=1`` catches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor at 1.0 ns
+     - Reason
+   * - The clear of one bit of the cross matrix of slices 2 and 3
+       (``cross_q[5][10]`` in ``u_core.g_pair[1].u_load_select``) stuck at
+       0, listed by the check as the value after ``cross_q[i][j] <=
+       occupied_second[j];`` stuck at 0 (``iq_load_select``). The netlist
+       that the check simulates applies the change to this bit alone.
+     - The bit must be cleared when entry 10 of slice 3 is allocated, because
+       the new macro-op is younger than the one in entry 5 of slice 2. With
+       the clear stuck the bit keeps the order of the entry's previous
+       macro-op. The grant changes only in a cycle in which entry 5 of slice
+       2 was allocated while entry 10 of slice 3 was occupied, entry 10 was
+       freed and allocated again while entry 5 kept waiting, and entry 5 is
+       the oldest load-class request of the pair while entry 10 also
+       requests. The condition belongs to one of the 256 entry pairs, and
+       the testbench cannot choose entries, since allocation takes the
+       lowest free entry. A probe bound to the load select in a copy of the
+       design, run in Verilator, counted the cycles in which such a stale
+       bit would change the grant of slices 2 and 3. Over all twelve runs it
+       found 306 at 1.176 ns, on 154 of the 256 pairs, two of them on pair
+       (5, 10) in ``+test=random +seed=1`` and ``+test=scan_modes +seed=5``.
+       At 1.0 ns the runs take other sequences and it found 319 on 143
+       pairs, none on pair (5, 10). No pair with entry 15 of slice 3 was
+       reached at either period, because that entry is allocated only into
+       a full slice. A hand-made copy with this clear disabled in the load
+       select of slices 2 and 3 alone failed ``+test=random +seed=1`` at
+       1.176 ns (``ld1: idle in 2320 while macro-op 1989 was ready in select
+       cycle 2317``) and passed the other eleven runs there and all twelve
+       at 1.0 ns, as in the mutant check. The scan_modes run passed on that
+       copy, and why its one cycle on this pair was not judged was not
+       examined. The load select unit test in ``tests/periphery`` drives the
+       same sequence for every entry pair. ``tests/periphery/run`` builds it
+       with the clear of bit (5, 10) disabled in a copy of the module, in
+       every instance, and expects it to fail (``second slice entry freed
+       and reallocated behind the first: 1 of 256 pairs wrong``).
+
+Other faults of the cross order are seen by this testbench in most runs. A
+hand-made copy with ``occupied_second[j]`` replaced by 0 in the load select
+of slices 2 and 3 fails ten of the twelve runs at both periods, and only the
+workload and idle runs pass. ``tests/periphery/run`` also builds the unit
+test with that change, in every instance of the module, and expects it to
+fail (``second slice allocated first: 256 of 256 pairs wrong``).
