@@ -379,10 +379,21 @@ early: $(PLACED_DEF) $(SRAM_LIBERTY)
 # full sign-off on the final layout, then the project's own checks on the same netlist and DEF
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-# the whole sign-off run, then the project's own checks on the same layout; both always run
-signoff: layout views $(SYNTH_NETLIST) $(SRAM_LIBERTY)
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+.PHONY: signoff signoff-1.2
+
+# Both grades, side by side: the two layouts and each grade's own checks overlap, while the two
+# sign-off runs take turns, because each needs most of the machine's memory.
+SIGNOFF_LOCK := build/signoff.lock
+
+signoff:
+	@mkdir -p build
+	@status=0; $(MAKE) --no-print-directory -j2 signoff-1.2 signoff-1ghz || status=1; \
+	$(MAKE) --no-print-directory check-handoff-1ghz || status=1; \
+	exit $$status
+
+# release 1.2: the whole sign-off run, then the project's own checks on the same layout; both always run
+signoff-1.2: layout views $(SYNTH_NETLIST) $(SRAM_LIBERTY)
+	@status=0; flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECK_NETLIST=$(SIGNED).v CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef || status=1; \
 	exit $$status
 
@@ -423,6 +434,11 @@ include mk/grade_1ghz.mk
 bench:
 	python3 tb/run_bench.py --jobs 4
 
+# BENCH_DESIGN=design_1ghz.json runs them at the 1 GHz grade's core period, and BENCH_PERIODS
+# (in ns) at each of several
+BENCH_DESIGN ?= design.json
+BENCH_PERIODS ?=
+
 bench-sizes:
-	python3 tb/run_bench.py --jobs 4 --entries 16
-	python3 tb/run_bench.py --jobs 4 --entries 32
+	python3 tb/run_bench.py --jobs 4 --entries 16 --design $(BENCH_DESIGN) $(if $(BENCH_PERIODS),--period $(BENCH_PERIODS))
+	python3 tb/run_bench.py --jobs 4 --entries 32 --design $(BENCH_DESIGN) $(if $(BENCH_PERIODS),--period $(BENCH_PERIODS))

@@ -28,10 +28,10 @@ GRADE_1GHZ_ENV := CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) SYNTH_NETLIST=$(GRADE_1GHZ
   FLOW_MODES="$(GRADE_1GHZ_MODES)" HOLD_CELLS_FOR_HOLD=1 TIMING_OPTIONS=$(TIMING_OPTIONS) FLOW_EXTRACTION=open
 GRADE_1GHZ_SCRIPTS := flow/modes.tcl flow/mode_constraints.tcl $(TIMING_OPTIONS)
 
-# $(1): stage name, $(2): script
+# $(1): stage name, $(2): script, $(3): more of the environment
 define grade_1ghz_stage
 	@mkdir -p $(GRADE_1GHZ_RESULTS) $(GRADE_1GHZ_REPORTS) $(GRADE_1GHZ_LOGS)
-	$(GRADE_1GHZ_ENV) /usr/bin/time -f '$(1): %e s, %M kB' -o $(GRADE_1GHZ_LOGS)/$(1).time \
+	$(GRADE_1GHZ_ENV) $(3) /usr/bin/time -f '$(1): %e s, %M kB' -o $(GRADE_1GHZ_LOGS)/$(1).time \
 	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(GRADE_1GHZ_LOGS)/$(1).log $(2) > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|Error' $(GRADE_1GHZ_LOGS)/$(1).log | tail -5; exit 1; }
 	@cat $(GRADE_1GHZ_LOGS)/$(1).time
@@ -39,7 +39,7 @@ endef
 
 # $(1): stage name, $(2): inputs
 define grade_1ghz_stamp
-	$(call stamp,$(GRADE_1GHZ_FLOW)/$(1).sha256,$(PNR) -version; echo CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) TOOL_THREADS=$(TOOL_THREADS),$(2) $(GRADE_1GHZ_SCRIPTS))
+	$(call stamp,$(GRADE_1GHZ_FLOW)/$(1).sha256,$(PNR) -version; echo '$(GRADE_1GHZ_ENV) $(3) TOOL_THREADS=$(TOOL_THREADS)',$(2) $(GRADE_1GHZ_SCRIPTS))
 endef
 
 # floorplan: release 1.2's outline, pin map, sram places, grid, spares and scan flops
@@ -141,15 +141,20 @@ $(GRADE_1GHZ_RESULTS)/final.spef: $(GRADE_1GHZ_FLOW)/extract_final.sha256
 	$(call grade_1ghz_extract,final)
 
 # engineering change on the extracted wires: repair in every mode, incremental routing, fill
+GRADE_1GHZ_ECO_ENV := FLOW_MODES="$(GRADE_1GHZ_MODES) electrical"
 GRADE_1GHZ_ECO_INPUTS := $(patsubst $(RESULTS_DIR)/%,$(GRADE_1GHZ_RESULTS)/%,$(ECO_INPUTS))
 
 eco-1ghz: $(GRADE_1GHZ_RESULTS)/eco.spef
 
 $(GRADE_1GHZ_FLOW)/eco.sha256: FORCE | $(GRADE_1GHZ_RESULTS)/final.spef
-	$(call grade_1ghz_stamp,eco,$(GRADE_1GHZ_ECO_INPUTS))
+	$(call grade_1ghz_stamp,eco,$(GRADE_1GHZ_ECO_INPUTS),$(GRADE_1GHZ_ECO_ENV))
 
+# The modes hold test_mode and scan_en constant, so the timer gives their trees no slew, while
+# sign-off checks it in every mode (20 pins over 320 ps). The ECO's repair also reads a set of
+# constraints that leaves them free and times no path. Read in every stage, that set made the
+# layout 3,800 cells larger and 29 ps slower at the routed stage.
 $(GRADE_1GHZ_RESULTS)/eco.odb: $(GRADE_1GHZ_FLOW)/eco.sha256
-	$(call grade_1ghz_stage,eco,flow/eco.tcl)
+	$(call grade_1ghz_stage,eco,flow/eco.tcl,$(GRADE_1GHZ_ECO_ENV))
 	@cat $(GRADE_1GHZ_REPORTS)/eco_summary.txt
 
 $(GRADE_1GHZ_RESULTS)/eco.def $(GRADE_1GHZ_RESULTS)/eco.v: $(GRADE_1GHZ_RESULTS)/eco.odb
@@ -233,3 +238,122 @@ GRADE_1GHZ_SIGNOFF_JOBS ?= 8
 
 signoff-1ghz-run: $(GRADE_1GHZ_GDS) $(GRADE_1GHZ_SIGNED).def $(GRADE_1GHZ_NETLIST) $(GRADE_1GHZ_SRAM_LIBERTY)
 	signoff run $(GRADE_1GHZ_CONFIG) $(GRADE_1GHZ_SIGNOFF_FLAGS) -j $(GRADE_1GHZ_SIGNOFF_JOBS)
+
+# the flow's timing setup on the grade's ECO database and its own SPEF, against the grade's
+# sign-off run, path by path
+.PHONY: timing-correlation-1ghz
+timing-correlation-1ghz: $(CORRELATION_SCRIPTS) $(GRADE_1GHZ_RESULTS)/eco.spef
+	CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) $(MAKE) --no-print-directory timing-correlation CORRELATION_DB=$(GRADE_1GHZ_SIGNED).odb \
+	  CORRELATION_SIGNOFF=build/signoff/shikra_iq_1ghz CORRELATION_SPEF_SS=$(GRADE_1GHZ_SIGNED).spef \
+	  CORRELATION_SPEF_FF=$(GRADE_1GHZ_SIGNED).spef CORRELATION_DIR=$(GRADE_1GHZ_FLOW)/timing_correlation
+
+# hand-off views of the grade, written as release 1.2's are, each mode and corner in a session
+# of its own, with the constraints at the grade's period
+GRADE_1GHZ_VIEWS := $(GRADE_1GHZ_FLOW)/views
+GRADE_1GHZ_VIEW_FILES := $(subst $(VIEWS_DIR)/,$(GRADE_1GHZ_VIEWS)/,$(VIEW_FILES))
+GRADE_1GHZ_VIEWS_ENV := CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) LAYOUT=$(GRADE_1GHZ_SIGNED) RESULTS_DIR=$(GRADE_1GHZ_RESULTS) \
+  REPORTS_DIR=$(GRADE_1GHZ_REPORTS) VIEWS_DIR=$(GRADE_1GHZ_VIEWS)
+GRADE_1GHZ_TIMING_MODEL_DIR := $(GRADE_1GHZ_FLOW)/timing_model
+GRADE_1GHZ_VIEWS_STAMP := $(GRADE_1GHZ_FLOW)/views.sha256
+
+.PHONY: views-1ghz check-views-1ghz check-views-1ghz-fail check-handoff-1ghz
+
+views-1ghz: $(GRADE_1GHZ_VIEW_FILES)
+
+$(GRADE_1GHZ_VIEWS_STAMP): FORCE | $(GRADE_1GHZ_SIGNED).spef
+	$(call stamp,$@,$(PNR) -version; echo CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD),$(GRADE_1GHZ_SIGNED).odb $(GRADE_1GHZ_SIGNED).spef \
+	  $(GRADE_1GHZ_SIGNED).v $(BACKEND_COMMON) flow/views.tcl flow/timing_model.tcl scripts/derate_model.py)
+
+# $(1): abstract or a mode
+define grade_1ghz_view_session
+	@mkdir -p $(GRADE_1GHZ_VIEWS)
+	$(GRADE_1GHZ_VIEWS_ENV) VIEW=$(1) $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(GRADE_1GHZ_LOGS)/views_$(1).log \
+	  flow/views.tcl > /dev/null 2>&1 || { grep -E 'ERROR|Error' $(GRADE_1GHZ_LOGS)/views_$(1).log | tail -5; exit 1; }
+endef
+
+$(GRADE_1GHZ_VIEWS)/shikra_iq.lef: $(GRADE_1GHZ_VIEWS_STAMP)
+	$(call grade_1ghz_view_session,abstract)
+
+$(GRADE_1GHZ_VIEWS)/shikra_iq_%.sdc: $(GRADE_1GHZ_VIEWS_STAMP)
+	$(call grade_1ghz_view_session,$*)
+
+$(GRADE_1GHZ_VIEWS)/shikra_iq_%.lib: $(GRADE_1GHZ_VIEWS_STAMP)
+	@mkdir -p $(GRADE_1GHZ_VIEWS) $(GRADE_1GHZ_TIMING_MODEL_DIR)
+	$(GRADE_1GHZ_VIEWS_ENV) TIMING_MODEL_DIR=$(GRADE_1GHZ_TIMING_MODEL_DIR) VIEW_CORNER=$* $(PNR) -exit -no_splash \
+	  -threads $(TOOL_THREADS) -log $(GRADE_1GHZ_LOGS)/timing_model_$*.log flow/timing_model.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Error' $(GRADE_1GHZ_LOGS)/timing_model_$*.log | tail -5; exit 1; }
+	CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) python3 scripts/derate_model.py --constraints constraints --check-guard $(MODEL_CHECK_GUARD) \
+	  $(GRADE_1GHZ_TIMING_MODEL_DIR)/shikra_iq_$*.lib $@
+
+$(GRADE_1GHZ_VIEWS)/shikra_iq.v: $(GRADE_1GHZ_VIEWS_STAMP)
+	@mkdir -p $(GRADE_1GHZ_VIEWS)
+	cp $(GRADE_1GHZ_SIGNED).v $@
+
+$(GRADE_1GHZ_VIEWS)/shikra_iq.spef: $(GRADE_1GHZ_VIEWS_STAMP)
+	@mkdir -p $(GRADE_1GHZ_VIEWS)
+	cp $(GRADE_1GHZ_SIGNED).spef $@
+
+$(GRADE_1GHZ_VIEWS)/shikra_iq.gds: $(GRADE_1GHZ_GDS)
+	@mkdir -p $(GRADE_1GHZ_VIEWS)
+	cp $< $@
+
+# each view read back in a fresh session, and the timing model against the block's own timing
+GRADE_1GHZ_VIEWS_CHECK = CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) python3 scripts/compare_views.py \
+  --sources $(GRADE_1GHZ_RESULTS)/power_sources.toml --viewer $(VIEW) --jobs $(CHECK_THREADS)
+
+check-views-1ghz: $(GRADE_1GHZ_VIEW_FILES)
+	$(GRADE_1GHZ_VIEWS_CHECK) $(GRADE_1GHZ_VIEWS) $(GRADE_1GHZ_FLOW)/views_check
+
+# The grade is a drop-in for release 1.2: the abstract (outline, pins, and the obstructions and
+# straps of M8 and M9) and the pin map must be release 1.2's.
+GRADE_1GHZ_HANDOFF_DIFF = diff -u $(VIEWS_DIR)/shikra_iq.lef $(GRADE_1GHZ_VIEWS)/shikra_iq.lef && diff -u -I '^\#' flow/pin_map.txt
+
+$(GRADE_1GHZ_FLOW)/pin_map_eco.txt: $(GRADE_1GHZ_SIGNED).odb scripts/write_pin_map.tcl
+	PIN_MAP_DB=$< PIN_MAP=$@ $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(GRADE_1GHZ_LOGS)/pin_map_eco.log \
+	  scripts/write_pin_map.tcl > /dev/null 2>&1 || { grep -E 'ERROR|Error' $(GRADE_1GHZ_LOGS)/pin_map_eco.log | tail -5; exit 1; }
+
+check-handoff-1ghz: $(VIEWS_DIR)/shikra_iq.lef $(GRADE_1GHZ_VIEWS)/shikra_iq.lef $(GRADE_1GHZ_FLOW)/pin_map_eco.txt
+	$(GRADE_1GHZ_HANDOFF_DIFF) $(GRADE_1GHZ_FLOW)/pin_map_eco.txt
+	@echo "check-handoff-1ghz: the abstract and the pin map are release 1.2's"
+
+# the project's own checks on the grade's final netlist and layout, at the grade's period
+GRADE_1GHZ_CHECKS := $(GRADE_1GHZ_DIR)/checks
+GRADE_1GHZ_CHECK_VARS := CHECK_DESIGN=$(GRADE_1GHZ_DESIGN) CHECK_NETLIST=$(GRADE_1GHZ_SIGNED).v CHECK_DEF=$(GRADE_1GHZ_SIGNED).def \
+  CHECK_SPEF=$(GRADE_1GHZ_SIGNED).spef CHECK_FLOORPLAN_DEF=$(GRADE_1GHZ_RESULTS)/floorplan.def \
+  CHECK_SOURCES=$(GRADE_1GHZ_RESULTS)/power_sources.toml CHECK_SRAM_LIBERTY=$(GRADE_1GHZ_SRAM_LIBERTY) \
+  CHECK_SIGNOFF_REPORT=build/signoff/shikra_iq_1ghz/report.json CHECKS_DIR=$(GRADE_1GHZ_CHECKS) \
+  OWN_CHECKS="$(filter-out check-spares,$(OWN_CHECKS))"
+
+.PHONY: own-checks-1ghz own-checks-1ghz-fail check-spares-1ghz check-spares-1ghz-fail
+
+own-checks-1ghz: $(GRADE_1GHZ_SIGNED).spef $(GRADE_1GHZ_SRAM_LIBERTY)
+	@status=0; \
+	CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) $(MAKE) --no-print-directory own-checks $(GRADE_1GHZ_CHECK_VARS) || status=1; \
+	echo "== check-spares-1ghz"; $(MAKE) --no-print-directory check-spares-1ghz || status=1; \
+	exit $$status
+
+own-checks-1ghz-fail: $(GRADE_1GHZ_SIGNED).spef $(GRADE_1GHZ_SRAM_LIBERTY)
+	@status=0; \
+	CORE_PERIOD_NS=$(GRADE_1GHZ_PERIOD) $(MAKE) --no-print-directory own-checks-fail $(GRADE_1GHZ_CHECK_VARS) || status=1; \
+	echo "== check-spares-1ghz-fail"; $(MAKE) --no-print-directory check-spares-1ghz-fail || status=1; \
+	exit $$status
+
+# The grade uses no spare, so every spare must stay where the floorplan put it and unconnected
+# at every stage, the ECO stage included.
+GRADE_1GHZ_SPARES_CHECK = python3 $(CHECK_SCRIPTS)/spares.py $(GRADE_1GHZ_RESULTS)/floorplan.def
+GRADE_1GHZ_SPARE_DEFS := $(foreach stage,place cts route final eco,$(GRADE_1GHZ_RESULTS)/$(stage).def)
+
+check-spares-1ghz: $(GRADE_1GHZ_SIGNED).odb
+	$(GRADE_1GHZ_SPARES_CHECK) $(GRADE_1GHZ_SPARE_DEFS)
+
+check-spares-1ghz-fail: $(GRADE_1GHZ_SIGNED).odb
+	$(MAKE) --no-print-directory check-spares-fail CHECKS_DIR=$(GRADE_1GHZ_CHECKS) SPARE_CASE_DEF=$(GRADE_1GHZ_SIGNED).def \
+	  CHECK_FLOORPLAN_DEF=$(GRADE_1GHZ_RESULTS)/floorplan.def SPARES_CHECK="$(GRADE_1GHZ_SPARES_CHECK)"
+
+# the grade's layout, views and sign-off run, then its own checks; both always run
+.PHONY: signoff-1ghz
+signoff-1ghz: $(GRADE_1GHZ_GDS) views-1ghz $(GRADE_1GHZ_NETLIST) $(GRADE_1GHZ_SRAM_LIBERTY)
+	@mkdir -p build
+	@status=0; flock $(SIGNOFF_LOCK) signoff run $(GRADE_1GHZ_CONFIG) $(GRADE_1GHZ_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
+	exit $$status

@@ -3,6 +3,8 @@ CORRELATION_RESULTS ?= $(RESULTS_DIR)
 CORRELATION_SIGNOFF ?= build/signoff/shikra_iq
 CORRELATION_DB ?= $(CORRELATION_RESULTS)/metal_eco.odb
 CORRELATION_SPEF ?= $(CORRELATION_SIGNOFF)/parasitics
+CORRELATION_SPEF_SS ?= $(CORRELATION_SPEF)/SS.spef
+CORRELATION_SPEF_FF ?= $(CORRELATION_SPEF)/FF.spef
 CORRELATION_DIR ?= $(FLOW_DIR)/timing_correlation
 CORRELATION_MODES := func shift
 TIMING_OPTIONS ?= tools/timing_options.tcl
@@ -17,7 +19,7 @@ define timing_correlation
 	@for mode in $(2); do \
 	  CORRELATION_DB=$(CORRELATION_DB) CORRELATION_MODE=$$mode CORRELATION_PATHS=$(1)/paths.tsv \
 	  CORRELATION_OUT=$(1)/flow_$$mode TIMING_SDC=$(subst MODE,$$mode,$(3)) TIMING_OPTIONS=$(TIMING_OPTIONS) \
-	  TIMING_SPEF_SS=$(CORRELATION_SPEF)/SS.spef TIMING_SPEF_FF=$(CORRELATION_SPEF)/FF.spef \
+	  TIMING_SPEF_SS=$(CORRELATION_SPEF_SS) TIMING_SPEF_FF=$(CORRELATION_SPEF_FF) \
 	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(1)/$$mode.log scripts/timing_correlation.tcl > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|Error' $(1)/$$mode.log | tail -5; exit 1; }; \
 	  grep -E 'FLW-032[23]' $(1)/$$mode.log; \

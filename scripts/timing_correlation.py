@@ -9,6 +9,7 @@ LIMIT_PS = 5.0
 SETUP_ENDPOINTS = 20
 HOLD_PORTS = 6
 SETUP_PORTS = 4
+SETUP_OUTPUTS = 4
 HOLD_MODES = ("func", "shift")
 
 
@@ -47,6 +48,19 @@ def worst_ports(slacks, side, count):
     return sorted(buses.values())[:count]
 
 
+def worst_outputs(slacks, side, count):
+    """The worst path to an output port of each bus, for the count worst buses."""
+    buses = {}
+    for (path_side, endpoint), paths in slacks.items():
+        if path_side != side or "/" in endpoint:
+            continue
+        bus = endpoint.split("[")[0]
+        slack = min(value for value, _ in paths)
+        if bus not in buses or slack < buses[bus][0]:
+            buses[bus] = (slack, endpoint)
+    return sorted(buses.values())[:count]
+
+
 def select(args):
     rows = []
     setup = signoff_slacks(args.signoff, "func", "SS")
@@ -55,6 +69,8 @@ def select(args):
         rows.append(("setup%02d" % index, "func", "ss", "max", "-", end, slack))
     for index, (slack, port, end) in enumerate(worst_ports(setup, "max", SETUP_PORTS), 1):
         rows.append(("port_setup%d" % index, "func", "ss", "max", port, end, slack))
+    for index, (slack, port) in enumerate(worst_outputs(setup, "max", SETUP_OUTPUTS), 1):
+        rows.append(("output_setup%d" % index, "func", "ss", "max", "-", port, slack))
     for mode in HOLD_MODES:
         hold = signoff_slacks(args.signoff, mode, "FF")
         for index, (slack, port, end) in enumerate(worst_ports(hold, "min", HOLD_PORTS), 1):
