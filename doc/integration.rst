@@ -586,3 +586,50 @@ SDC            in func and capture, the register at the mean ``tck``
                arrival, to which the TAP inputs' delays refer, is
                ``idcode_shift[22]`` in place of ``[24]``; shift is unchanged
 ============== ==========================================================
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade is release 1.2's function in a new all-layer layout with
+``core_clk`` at 1,000 ps. It fits the same place in the chip as release 1.2
+and can replace it there. Its figures are those of run r30, which is not a
+sign-off yet (the grade's sign-off record is still to be written).
+
+========================== =========================================================
+Equal to release 1.2       How it was compared
+========================== =========================================================
+Function and IDCODE        the same RTL, IDCODE 0x20A5_1001; the sign-off bench,
+                           equivalence and the BIST and TAP check on the grade's
+                           netlist
+Outline, pins, obstruction ``diff -u`` of the two abstracts prints nothing
+and M9 straps
+Pin map                    ``make check-handoff-1ghz``
+M8 and M9 grid, bump feeds the same floorplan stage and power table
+Port budgets               the same picoseconds (*Shikra-IQ Specification*, section
+                           Interfaces)
+fabric_clk, tck            2.5 ns and 5.0 ns
+========================== =========================================================
+
+The two grades are not told apart by the IDCODE, which is the same. The chip
+must know from its own build which grade it holds.
+
+================================ ======================= =======================
+Figure                           Release 1.2             1 GHz grade
+================================ ======================= =======================
+``core_clk`` period              1,176 ps                1,000 ps
+Power at the functional peak     38.26 mW                44.86 mW
+Static IR drop at that peak      VDD 0.87%, VSS 1.06%    VDD 1.02%, VSS 1.26%
+Worst port hold at FF, func      +4.2 ps                 +17.3 ps (``tms``)
+Worst port hold at FF, shift     +3.7 ps (``lret_tag[7]``) +18.8 ps (``lret_tag[2]``)
+Port registers from the mean     38.8 ps (at most 58.8)  39.2 ps (at most 50)
+Timing model against the block   within +0.36/-23.78 ps  within +0.29/-28.76 ps
+SLVT share of the cells          4.1%                    7.2%
+================================ ======================= =======================
+
+The power counts each SRAM at 1.412 mW, its 1.2 mW scaled with the clock.
+The timing models of the grade are written and checked as release 1.2's
+are, from its own routed database at 1,000 ps, and carry the same 5 ps guard
+band on every check. A chip that moves from release 1.2 to the grade must
+time the block's ports with the grade's models, because the capture
+registers' clock arrival and the port paths inside the block are not those
+of release 1.2, even where the budgets are the same.

@@ -357,3 +357,23 @@ signoff-1ghz: $(GRADE_1GHZ_GDS) views-1ghz $(GRADE_1GHZ_NETLIST) $(GRADE_1GHZ_SR
 	@status=0; flock $(SIGNOFF_LOCK) signoff run $(GRADE_1GHZ_CONFIG) $(GRADE_1GHZ_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
 	exit $$status
+
+# picture of the grade's final layout for the README
+.PHONY: layout-picture-1ghz
+layout-picture-1ghz: runs/layout_1ghz.png
+
+runs/layout_1ghz.png: $(GRADE_1GHZ_SIGNED).def scripts/layout_picture.tcl
+	@mkdir -p $(GRADE_1GHZ_LOGS) $(GRADE_1GHZ_REPORTS)
+	PICTURE_DEF=$(GRADE_1GHZ_SIGNED).def PICTURE=$(abspath $(GRADE_1GHZ_REPORTS))/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEW) -exit -no_splash scripts/layout_picture.tcl > $(GRADE_1GHZ_LOGS)/layout_picture.log 2>&1 \
+	  || { tail -5 $(GRADE_1GHZ_LOGS)/layout_picture.log; exit 1; }
+	convert $(GRADE_1GHZ_REPORTS)/layout_full.png -resize 720x -colors 64 $@
+	@test -s $@
+
+# the grade's layout repeats exactly at the pinned thread count: netlist, placement and wiring of
+# the ECO stage against the digests recorded from run r30
+GRADE_1GHZ_DIGEST := flow/grade_1ghz.digest
+
+.PHONY: grade-1ghz-digest
+grade-1ghz-digest: $(GRADE_1GHZ_SIGNED).def
+	@set -o pipefail; python3 scripts/layout_digest.py $< --expect $(GRADE_1GHZ_DIGEST) | tee $(GRADE_1GHZ_REPORTS)/digest.txt

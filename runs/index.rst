@@ -309,3 +309,13 @@ fill.
      - 0
      - 77,782
      - 10,666.4
+   * - :doc:`r30_grade_1ghz`
+     - 16 entries, synthesized at 1,000 ps (flow of 49ece35)
+     - 1 GHz grade routed, ECO stage, whole sign-off: 29 passed, failed only record (no row yet), not signed off
+     - sign-off +24.1 (flow +24.8 on the open extractor's SPEF)
+     - 0
+     - sign-off +32.3 / +12.9
+     - 0
+     - 0
+     - 102,955
+     - 16,549.2

@@ -32,13 +32,21 @@ release 1.0 is commit 3dbaa72.
 
 Since release 1.2 the mainline sources hold its function, and the next
 release, a 1 GHz speed grade of it (core clock 1,000 ps, the same outline,
-pin map and power grid), is being prepared. At the mainline (commit
-9ea9edb), `make signoff` from a clean checkout again ended `SIGNOFF PASS
-shikra_iq: 31 passed` with the frozen check applied, every figure equal to
-run r23's record, and every own check passing (run r29). The 1 GHz grade is
-not signed off: its testbench and checks hold at any core period (run r26),
-the flow's timing setup matches sign-off's (run r27), and a trial layout at
-global route misses the core clock by 88.2 ps (run r28).
+pin map and power grid), is being built. At the mainline (commit 9ea9edb),
+`make signoff` from a clean checkout again ended `SIGNOFF PASS shikra_iq:
+31 passed` with the frozen check applied, every figure equal to run r23's
+record, and every own check passing (run r29).
+
+**The 1 GHz grade meets 1,000 ps but is not signed off yet.** Its layout,
+built with the flow of commit 49ece35, went through the whole sign-off run
+of `signoff/shikra_iq_1ghz.toml`: 29 checks passed, with setup at SS +24.1 ps
+and hold at FF +12.9 ps, and the run ended `SIGNOFF FAIL` only on `record`,
+because `runs/signoff.csv` holds no row for the grade until a run with
+`--record` writes one (run r30). Its release run and `make signoff` of both
+grades from a clean checkout have not been run. The picture shows the
+grade's routed layout.
+
+![1 GHz grade: the routed layout, M2 to M7, SRAMs on the side edges](runs/layout_1ghz.png)
 
 ## What builds which release
 
@@ -60,12 +68,20 @@ global route misses the core clock by 88.2 ps (run r28).
 - The constraints take the core period from `constraints/period.sdc`:
   1,176 ps, unless a grade gives `CORE_PERIOD_NS`. The rebuilt layout is
   unchanged by this (digests equal, run r29).
-- The 1 GHz grade builds in `build/1ghz` with its own targets
-  (`make synth-1ghz place-1ghz early-1ghz cts-1ghz global-route-1ghz
-  timing-1ghz`), its design description `design_1ghz.json`, the locked
-  limits `signoff/shikra_iq_1ghz.limits.toml` and the configuration
+- The 1 GHz grade builds in `build/1ghz` from the mainline RTL, with its
+  design description `design_1ghz.json`, the locked limits
+  `signoff/shikra_iq_1ghz.limits.toml` and the configuration
   `signoff/shikra_iq_1ghz.toml`, which runs the same constraint files with
-  `CORE_PERIOD_NS = 1.0`. Its layout stops at global route so far.
+  `CORE_PERIOD_NS = 1.0`. Its stages are release 1.2's scripts with the
+  grade's switches (`mk/grade_1ghz.mk`): each mode's constraints in repair,
+  delay cells for hold repair only, the matched timer options, the open
+  extractor for the routed stages, and an ECO stage on the extracted
+  database (`flow/eco.tcl`), whose layout is signed off. The grade's layout
+  repeats the digests of `flow/grade_1ghz.digest` at 8 threads
+  (`make grade-1ghz-digest`).
+- `make signoff` builds and judges both grades side by side, each in its
+  own folder, and takes the two sign-off runs one after the other;
+  `make signoff-1.2` and `make signoff-1ghz` run one grade alone.
 - Release 1.1 builds from commit c55732c with the same `make signoff`.
 - The layout repeats release 1.1's exactly only at the thread count that
   built it (`TOOL_THREADS=8`, the default).
@@ -153,45 +169,47 @@ figures come from commit fb35ec8 and run r19.
 The grade runs release 1.2's RTL with the core clock at 1,000 ps, and keeps
 the fabric and test clocks, the uncertainties, the corners, the port budgets
 in picoseconds and every target. Rename's outputs and the scan inputs keep
-470.4 ps in func and capture. Three steps prepare it.
+470.4 ps in func and capture.
 
 1. **Testbench and checks at any period** (run r26). The testbench, the
    fault list, the unit tests and the own checks take the core period from
-   the grade's design description and print it. The BIST check had failed
-   six times at 1.0 ns because it took the last TAP capture that read done
-   clear as the end of the run; the *Interface* now states that a capture
-   more than two `tck` periods after the edge that sets done reads it set,
-   and the testbench checks exactly that. The twelve runs pass at core
-   periods of 1.3, 1.176, 1.1, 1.0 and 0.9 ns; the own checks that
-   simulate ran at 1.0 ns on release 1.2's netlist. The waits that assume a
-   range of periods are listed in the verification plan (section Core
-   periods).
-2. **The flow's timing against sign-off's** (run r27). On release 1.2's
-   routed database, `make timing-correlation` times 36 paths (the 20 worst
-   setup endpoints at SS, port setup, port hold at FF in func and shift)
-   within 0.8 ps of sign-off, using `flow/timing_setup.tcl` and sign-off's
-   parasitics, where the flow's own reading was 58 ps more pessimistic in
-   setup and 7 to 9 ps optimistic in port hold. The causes were the merged
-   constraints (test clock on functional registers under the crossing
-   bound), the flow's own extraction (9.6% more capacitance), the port
-   budgets' reference register chosen before parasitics, and inputs timed
-   as switching together.
-3. **Trial layout** (run r28, [runs/trial_1ghz.png](runs/trial_1ghz.png)).
-   Synthesis at 1,000 ps and release 1.2's floorplan, placement and clock
-   tree to global route; early sign-off of the placed trial passes lock,
-   placement, exceptions, constrained and sdc (SIGNOFF PARTIAL).
+   the grade's design description and print it. The testbench is locked as
+   it stood then. A unit test of the shared load select
+   (`tests/periphery`, in CI at both periods) covers the age order across
+   the two slices of a pair, which the testbench reaches only by chance
+   (the verification plan, section Mutants).
+2. **The flow's timing against sign-off's** (run r27, and run r30 on the
+   grade). On the grade's ECO database with its own SPEF,
+   `make timing-correlation-1ghz` lands 35 of 40 paths within 5 ps of
+   sign-off (register paths and port hold within 0.7 ps); the output ports
+   read 27.8 to 32.7 ps worse and one root gate enable 6.7 ps better, both
+   listed in `tb/pending`.
+3. **Closure** (run r30, [runs/r30_grade_1ghz.rst](runs/r30_grade_1ghz.rst)).
+   The trial (run r28, [runs/trial_1ghz.png](runs/trial_1ghz.png)) missed
+   by 88.2 ps at global route because its repair worked against the merged
+   flow constraints, which time `disp_valid` into the root gate enables
+   under the test clock's crossing bound (a path that no mode has), and
+   because electrical and setup repair sized broadcast buffers into delay
+   cells. With each mode's constraints and delay cells for hold repair only,
+   the same netlist and floorplan reach +6.7 ps at global route and +24.8 ps
+   on the open extractor's SPEF; no SLVT step, placement change or RTL
+   change was needed.
 
-| Path group | Sign-off at 1,176 ps (release 1.2) | Trial at 1,000 ps, global route | Lever |
+| Path group | Sign-off at 1,176 ps (release 1.2) | Trial at 1,000 ps, global route (r28) | Grade at 1,000 ps, ECO database (r30) |
 |---|---|---|---|
-| load select | +81.9 ps | -88.2 ps | SLVT on the path, delay cells kept out of setup repair |
-| wakeup loop | +87.9 ps | -65.7 ps | the same |
-| SRAM pins | +201.8 ps | -47.1 ps | sizing and SLVT, then the SRAM places |
-| G+8 return fan-out | +181.8 ps | -42.9 ps | SLVT and sizing on M5 to M7 |
-| dispatch valid into the root gate enables | +150.8 ps | -32.8 ps | the enable restructured so that `disp_valid` enters last |
-| dispatch history compare | +136.0 ps | +4.7 ps | none needed yet |
-| return capture | +304.4 ps | +92.7 ps | none for setup; hold and the clocks window |
-| issue outputs | +323.7 ps | +159.6 ps | none |
-| rest | +142.5 ps | +33.4 ps | none |
+| load select | +81.9 ps | -88.2 ps | +74.4 ps |
+| wakeup loop | +87.9 ps | -65.7 ps | +69.8 ps |
+| SRAM pins | +201.8 ps | -47.1 ps | +128.0 ps |
+| G+8 return fan-out | +181.8 ps | -42.9 ps | +92.4 ps |
+| dispatch valid into the root gate enables | +150.8 ps | -32.8 ps | +24.8 ps (sign-off +24.1 ps) |
+| dispatch history compare | +136.0 ps | +4.7 ps | +111.0 ps |
+| return capture | +304.4 ps | +92.7 ps | +83.0 ps |
+| issue outputs | +323.7 ps | +159.6 ps | +163.9 ps (sign-off +196.5 ps) |
+| rest | +142.5 ps | +33.4 ps | +78.5 ps |
+
+The grade's column is the flow's timing of the ECO database with the open
+extractor's SPEF (`make timing-eco-1ghz`), which sign-off's slack check
+matches within 0.7 ps except at the outputs.
 
 ## Open items
 
@@ -205,37 +223,39 @@ in picoseconds and every target. Rename's outputs and the scan inputs keep
   an alias) each fail the registers and decode runs and the unit test.
 - **The layout repeats release 1.1 only at 8 threads**; the base digests
   fail at another thread count.
-- **Port hold margin** is still thin: +3.7 ps at `lret_tag[7]` in shift at
-  FF and +4.2 ps in func at FF (runs r19 and r23), against +10.5 ps at scan inputs
-  and +16.2 ps at data pins inside the block. The capture registers now run
-  ahead of the mean, but the flow's hold repair works to 10 ps in its own
-  timing, which gives these paths about 6 ps more at FF than the sign-off
-  timing, so it no longer pads them. The integration notes say what the chip
-  must keep.
-- **Timing model guard band.** With the always-on gate moved up, the
-  writer's setup check at `disp_valid[1]` was 4.01 ps looser than the block
-  at SS. The models carry a 5 ps guard band on every setup and hold check
-  to cover it. Run r27 traced it to the setup check of the clock-gate
-  enable, which the layout tool's timer takes at the path's own slew and
-  sign-off's at the worst slew on the pin; no setting changes it.
-- **The 1 GHz grade is not built to sign-off.** At global route the trial
-  misses the core clock by 88.2 ps (run r28), with five path groups under
-  0; 27 port registers would lie outside the clocks check's 50 ps window,
-  and seven hold paths at FF are under 0 (worst -1.1 ps) in its functional
-  timing. Routing, closure, sign-off and views of the grade are the next
-  work. The flow still extracts with its own rules, 11 to 22 ps more
-  pessimistic than sign-off's, and its merged constraints time
-  `disp_valid` into the root gate enables under the test clock's crossing
-  bound, which at 1 GHz misses by 174 to 185 ps and draws the repair; both
-  need a change of the grade's flow. The port hold goal of 10 ps is not
-  met by release 1.2 (+3.7 ps).
+- **The 1 GHz grade is not signed off or released.** Run r30 passed every
+  check that judges the design, and failed only `record`, since the grade
+  has no row in `runs/signoff.csv` yet. A run with `--record`, the release
+  run of both grades and `make signoff` of both from a clean checkout are
+  the next work. `tb/pending` lists two items of the grade:
+  `timing-correlation-1ghz` (the output ports read 27.8 to 32.7 ps worse in
+  the flow than in sign-off, about 20 ps of it the derate of the reference
+  register's clock path, the rest not found, and one root gate enable
+  6.7 ps better, as in run r27) and `bench-sizes` (at 32 entries and
+  1.176 ns the locked testbench's BIST lone-load sweep fails its own check,
+  cause not found; 16 entries and 32 entries at 1.0 ns pass).
+- **Port hold margin of release 1.2** is thin: +3.7 ps at `lret_tag[7]` in
+  shift at FF and +4.2 ps in func at FF (runs r19 and r23), against the
+  10 ps goal that the 1 GHz grade meets (+17.3 ps in func, +18.8 ps in
+  shift, run r30). The integration notes say what the chip must keep.
+- **Timing model guard band.** The writer's setup check at a root gate
+  enable is looser than the block (4.01 ps at `disp_valid[1]` for release
+  1.2). The models of both grades carry a 5 ps guard band on every setup and
+  hold check to cover it. Run r27 traced it to the setup check of the
+  clock-gate enable, which the layout tool's timer takes at the path's own
+  slew and sign-off's at the worst slew on the pin; no setting changes it.
+- **Electrical repair of the grade** reads a set of constraints that times
+  no path in its ECO stage only; read at every stage it made the layout
+  3,800 cells larger, and why was not examined (run r30).
 - **The quadrant arrangement** is held by the SRAM positions, the pin map
   and the floorplan check, not by placement regions; quadrant fences were
   not tried. The clock controllers stand on the west edge, not at the
   centre, so `core_clk` reaches the root gates through them.
 - **Three mutants survive** (27 of 30, the bar is met), each argued in the
   verification plan; bit 28 of the REPLAY counter is now reached by a unit
-  test outside sign-off.
+  test outside sign-off. At 1.0 ns one control mutant survives too (19 of
+  20, the bar is met): the clear of one cross-order bit of the load select,
+  which the load select unit test catches.
 - **The utilization check** counts the design's own cells, taps and SRAMs
   against the 48% from which the outline was frozen; the spare cells
   (0.51 points more) are reported beside it.
@@ -250,42 +270,49 @@ in picoseconds and every target. Rename's outputs and the scan inputs keep
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, mutant and coverage checks of release 1.2 and
-the lock, design and bench checks of the 1 GHz grade, beside synthesis, the
-rebuild of release 1.1's layout with its digests, the ECO with its
-netlist-only and routed databases, `check-spares` and its bad cases, the
-floorplan and scan check, the early sign-off checks on the placed layout and
-the equivalence proof of the ECO netlist, and fails on any miss that
-`tb/pending` does not list. `tb/pending`, empty now, is the project's only
-list of open items. From a clean clone of
-9ea9edb under `/work`, with an empty home, it passed 14 of 14 steps in 19
-minutes 16 seconds while the layout and sign-off of run r29 shared the
-machine; the slowest lanes were the bench of both grades (716 s and 136 s)
-and the early run (1,073 s from its start after placement). A clean clone
-of 4b2470e, which adds the fault list's fix, records and this file, passed
-the same 14 steps in 18 minutes 7 seconds with the machine to itself.
+the lock, design and bench checks of the 1 GHz grade, the load select unit
+test at both periods, beside synthesis, the rebuild of release 1.1's layout
+with its digests, the ECO with its netlist-only and routed databases,
+`check-spares` and its bad cases, the floorplan and scan check, the early
+sign-off checks on the placed layout and the equivalence proof of the ECO
+netlist, and fails on any miss that `tb/pending` does not list.
+`tb/pending` is the project's only list of open items. From a clean clone
+of 49ece35 under `/work`, with an empty home, it passed 16 of 16 steps in
+20 minutes 45 seconds while the grade's sign-off run of r30 and a rebuild of
+its ECO stage shared the machine; the slowest lanes were the bench of both
+grades with the unit tests (730, 145, 69 and 69 s) and the early run
+(1,146 s from its start after placement).
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI steps above |
 | `python3 tb/run_bench.py --period 1.3 1.176 1.0` | every testbench run outside sign-off, at the given core periods (`--design` for a grade's description) |
 | `python3 tb/check_faults.py --period 1.0` | the planted faults, each of which a testbench run must catch |
-| `tests/periphery/run` | unit tests of the clocking, registers, BIST, SRAM wrapper and TAP |
+| `tests/periphery/run` | unit tests of the clocking, registers, BIST, SRAM wrapper, TAP and load select |
 | `make layout` | release 1.1's layout from its committed netlist, the ECO, and the GDS |
 | `make base-digest` | the rebuilt release 1.1 layout against its recorded digests |
 | `make eco-patch metal-eco` | the ECO's edits alone, and with the touched nets routed again |
 | `make equiv-eco` | the ECO netlist against the release 1.2 RTL |
 | `make eco-timing eco-wires eco-picture` | paths through the used spares, the ECO's wire lengths, and the picture of its areas |
 | `make check-handoff check-handoff-fail` | the LEF and pin map against release 1.1's, and a bad pin map |
-| `make signoff` | the whole flow, the whole sign-off run, then the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both grades: each one's whole flow, its whole sign-off run and the project's own checks, then the grade's abstract and pin map against release 1.2's (`SIGNOFF_FLAGS=--record` and `GRADE_1GHZ_SIGNOFF_FLAGS=--record` renew `runs/signoff.csv`) |
+| `make signoff-1.2` | release 1.2 alone |
+| `make signoff-1ghz` | the 1 GHz grade alone: its layout, views, sign-off run and own checks |
 | `make views check-views` | the hand-off views of the ECO database, and their read-back check |
 | `make timing-correlation timing-correlation-fail` | the flow's timing setup against sign-off's on a routed database, and a bad derate |
 | `make synth-1ghz place-1ghz early-1ghz` | the 1 GHz grade's synthesis, placement and early sign-off in `build/1ghz` |
-| `make cts-1ghz global-route-1ghz timing-1ghz picture-1ghz` | the grade's clock tree and global route, its path groups against release 1.2's sign-off, and its picture |
+| `make cts-1ghz global-route-1ghz timing-1ghz` | the grade's clock tree and global route, and its path groups against release 1.2's sign-off |
+| `make route-1ghz final-1ghz eco-1ghz gds-1ghz` | the grade's detailed route, fill, the open extractor's SPEF, the ECO stage and the GDS |
+| `make timing-eco-1ghz timing-correlation-1ghz` | the grade's path groups on its ECO database, and its timing against the grade's sign-off run |
+| `make views-1ghz check-views-1ghz check-handoff-1ghz` | the grade's hand-off views, their read-back check, and its abstract and pin map against release 1.2's |
+| `make own-checks-1ghz own-checks-1ghz-fail` | the own checks on the grade's ECO netlist and layout at 1.0 ns, and their bad cases |
+| `make grade-1ghz-digest layout-picture-1ghz` | the grade's layout against its recorded digests, and its picture |
 | `make pin-map` | writes the pin map `flow/pin_map.txt` from the placed layout (a committed input of the floorplan) |
 | `make clock-report` | nominal insertion delay and skew of each clock by root gate, and the port registers against the mean |
-| `make eco` | a timing-repair ECO stage on the routed database (not used by either release) |
+| `make eco` | release 1.2's flow with the timing-repair ECO stage on its routed database (not used by release 1.2; the grade's `eco-1ghz` runs it) |
 | `make check-floorplan check-floorplan-fail` | the floorplan, placement-plan and scan targets, and their bad cases |
-| `make own-checks own-checks-fail` | the project's own checks, and their bad cases (`CHECK_DESIGN=design_1ghz.json` for the grade's period) |
+| `make own-checks own-checks-fail` | the project's own checks on release 1.2, and their bad cases |
+| `make bench-sizes` | the testbench at 16 and 32 entries (`BENCH_DESIGN`, `BENCH_PERIODS` for other periods) |
 | `make model` | the Murphi models of the replay protocol (not in CI) |
 
 Required tools: the sign-off command `signoff`, which is the project's
