@@ -241,7 +241,9 @@ covers each case.
      - The job is sized from release 1.2's sign-off slack per endpoint,
        grouped by path kind, with a lever for each group under 176 ps. The
        SRAM places may move in the grade.
-     - path group table of the 1 GHz trial placement (run r28)
+     - path group table of the 1 GHz trial placement (run r28); every
+       group above 0 on the grade's ECO database, SRAM places unchanged
+       (run r30)
    * - G2
      - The load-return capture keeps 315 ps of setup at 1 GHz where it had
        491, its registers are clocked 19 to 32 ps ahead of the mean about
@@ -251,8 +253,9 @@ covers each case.
      - Capture behind the east pins with the clock near the mean, hold from
        delay cells on the data, and the G+8 fan-out counted in the loop's
        budget. The trial weighs this against the present capture.
-     - return paths of the 1 GHz trial (run r28); sign-off clocks and slack
-       of the grade, not yet run
+     - return paths of the 1 GHz trial (run r28); sign-off clocks (port
+       registers 39.2 ps from the mean, at most 50) and slack (return
+       capture +83.0 ps) of the grade (run r30)
    * - G3
      - The catch-all port entry gives 40% of the period, 400 ps at 1 GHz, to
        rename's outputs and, in func and capture, to the scan inputs, which
@@ -267,7 +270,8 @@ covers each case.
      - The requirement stays no negative slack. The 10 ps floor at the
        ports is a design goal of the grade, reported from sign-off's hold
        slack, and a miss is listed with its figure.
-     - sign-off hold slack of the grade, not yet run
+     - sign-off hold slack of the grade: ports +17.3 ps in func and
+       +18.8 ps in shift at FF (run r30)
    * - G5
      - The own checks ran at 850 MHz whatever the grade: the netlist and
        four-state testbenches, the activity script, the bench runner and

@@ -180,8 +180,24 @@ Views and checks
 ``make views-1ghz check-views-1ghz`` wrote and read back every view. The
 abstract equals release 1.2's (``diff -u`` of the two LEF files printed
 nothing), and the timing model lies at most 0.29 ps optimistic and 28.76 ps
-pessimistic against the block. The own checks on the ECO netlist and layout
-ran at 1.0 ns (``own-checks-1ghz``); their figures are in the README.
+pessimistic against the block. ``make own-checks-1ghz`` ran every own check
+on the ECO netlist and layout with the core period of ``design_1ghz.json``
+in its log, and all passed in 21 minutes:
+
+.. code-block:: text
+
+   PASS edge share: at most 1912 of 9566 scan flops (20.0%) clocked on one tck edge, limit 25%
+   PASS capture repeatability: 7 phases give the same 9568-bit response; 2244 bits changed by the capture
+   PASS unknown outputs (eco): 0 of 1550 samples of the control outputs unknown after reset (none)
+   PASS slvt share: 5589 of 77104 standard cells are SLVT (7.2%), limit 35%
+   PASS idle power: 0.942 mW idle against 33.380 mW at full load, standard cells only, 2.8%, limit 15%
+   PASS shift ir drop VSS: 5.53 mV at the shift power, 0.99% of 0.70 V at 1.25 times it, limit 3%
+   PASS tap idcode: read 0x20a51001 after reset and 0x20a51001 after the BIST run, expected 0x20A51001
+   PASS memory bist: done 1, pass 0xff, fail 0x00, expected done with all 8 SRAMs passing
+   bench run decode passed on the netlist in 12 s
+   PASS utilization: 48.33% of the core at the floorplan, target 48% within 0.5 points
+   own checks passed
+   PASS spares
 
 ``make bench-sizes BENCH_PERIODS="1.176 1.0"`` ran the locked testbench at 16
 and 32 entries at both periods. 16 entries passed 24 of 24. At 32 entries

@@ -88,7 +88,10 @@ grade's routed layout.
 
 ## Targets and results
 
-Release 1.2 figures come from run r23 (the whole sign-off from a clean
+The 1 GHz grade's figures come from run r30 on the grade's ECO database
+([runs/r30_grade_1ghz.rst](runs/r30_grade_1ghz.rst)): its sign-off run,
+whose record is not yet written, and its own checks at 1.0 ns. Release 1.2
+figures come from run r23 (the whole sign-off from a clean
 checkout of 2972f67, [runs/r23_clean_signoff.rst](runs/r23_clean_signoff.rst)),
 which run r24 on the release commit 505dac4 and run r29 on the mainline
 commit 9ea9edb repeated figure for figure
@@ -98,31 +101,31 @@ record r21 ([runs/r21_metal_eco.rst](runs/r21_metal_eco.rst)); the release
 run is r25 ([runs/r25_release.rst](runs/r25_release.rst)). Release 1.1
 figures come from commit fb35ec8 and run r19.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Source (1.2) |
-|---|---|---|---|---|
-| Dispatch per cycle, workload run | at least 3.9 | 4.000 | 4.000 | sign-off bench, run r23 |
-| Issue per cycle, workload run | at least 5.8 | 6.000 | 6.000 | sign-off bench, run r23 |
-| Setup at SS, 0.63 V, 100 C, with OCV | no negative slack | +81.9 ps worst over all modes and corners (func, SS); +764.8 ps or more through the ECO's spares | +81.9 ps | sign-off slack, run r23; `make eco-timing`, run r21 |
-| Hold at SS and FF | no negative slack | +3.7 ps worst over all modes and corners (shift, FF, `lret_tag[7]`); +40.7 ps or more through the spares | +3.7 ps | sign-off slack, run r23; `make eco-timing`, run r21 |
-| Setup and hold in every mode | no negative slack | 69 of 69 items pass (func, shift, capture at SS, TT and FF) | 69 of 69 | sign-off slack, run r23 |
-| Port registers from the mean clock arrival | within 5% of the period (58.8 ps, the sign-off clocks check) | 38.8 ps | 38.8 ps | sign-off clocks, run r23 |
-| Die area (outline frozen at RTL freeze) | 23,021 to 23,023 um2 | 23,022 um2 (166.212 by 138.510 um) | 23,022 um2 | sign-off goals, run r23 |
-| Static IR drop, functional peak | at most 2.4% at the power (3% at 1.25 times it) | VDD 0.87%, VSS 1.06% at 38.26 mW | the same | sign-off ir and power, run r23 |
-| Static IR drop, scan shift | at most 3% at 1.25 times the power | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | own shift IR check, run r23 |
-| Metal-only change | base layers, clock tree, pins and outline kept | 0 cells added, removed, resized or moved; 31 nets rerouted; M1 to M4 and V1 to V3 changed, V4 to V9 and M5 to M9 kept | not applicable | sign-off frozen, run r23 |
-| Power grid layers | M1 to M7 signals, M8 and M9 power | M8 and M9 unchanged from release 1.1 | only via stacks on M3 to M7 | sign-off frozen, run r23 |
-| SLVT share of cells | at most 35% | 4.1% (3,182 of 77,782 standard cells) | 4.1% | own SLVT check, run r23 |
-| Idle power against full load | at most 15% | 2.7% (0.778 mW idle against 28.508 mW at full load, standard cells and decap, typical corner) | 2.7% | own idle power check, run r23 |
-| Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%), 90 spare flops left out | 16 chains of 597 to 598 flops (0.17%) | own scan check, run r23 |
-| Scan flops clocked on one tck edge | at most 25% | 20.0% (1,912 of 9,566), 7,230 edges | 20.0% (1,912 of 9,566) | own scan check, run r23 |
-| Capture with the SRAMs blocked | defined response | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | own capture check, run r23 |
-| Memory BIST and TAP on the final netlist | pass | pass (IDCODE 0x20A5_1001 after reset and after the BIST run, bypass, all 8 SRAMs pass March C-) | pass (IDCODE 0x10A5_1001) | own BIST and TAP check, run r23 |
-| Decode errors on the final netlist | unlisted offsets answer ERROR | pass (the decode run on the ECO netlist); release 1.1's final netlist is rejected | not applicable (answers OKAY) | own decode check, run r23 |
-| DRC and LVS | no error beyond a stock block's | pass | pass | sign-off drc and lvs, run r23 |
-| Equivalence with the RTL | proved | sign-off equiv (against the resynthesized release 1.2 RTL) and rtl pass; the ECO netlist is proved equal to the release 1.2 RTL by the team's equivalence tool in CI | the same against release 1.1's RTL | run r23, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% (20 of 20) | 90.0% (27 of 30), 100% (20 of 20) | sign-off mutants, run r23 |
-| Coverage | 90% of lines and branches | lines 98.1% (465 of 474), branches 92.6% (212 of 229) | lines 98.1%, branches 92.6% | sign-off coverage, run r23 |
-| Placed cells | about 50,000 planned | 77,782 without decap, fill and taps, 990 spare cells among them, 14 of them used; 22,009 decap cells besides | 77,782, no spare used | sign-off placement, run r23 |
+| Target | Specification | Release 1.2 | 1 GHz grade (run r30, not signed off) | Release 1.1 | Source (1.2) |
+|---|---|---|---|---|---|
+| Dispatch per cycle, workload run | at least 3.9 | 4.000 | 4.000 | 4.000 | sign-off bench, run r23 |
+| Issue per cycle, workload run | at least 5.8 | 6.000 | 6.000 | 6.000 | sign-off bench, run r23 |
+| Setup at SS, 0.63 V, 100 C, with OCV | no negative slack | +81.9 ps worst over all modes and corners (func, SS); +764.8 ps or more through the ECO's spares | +24.1 ps (func, SS, `disp_valid[1]` to the shared root gate enable) | +81.9 ps | sign-off slack, run r23; `make eco-timing`, run r21 |
+| Hold at SS and FF | no negative slack | +3.7 ps worst over all modes and corners (shift, FF, `lret_tag[7]`); +40.7 ps or more through the spares | +12.9 ps (FF, the scan path into `g_alu[0].read_vector_q[5]`); ports +17.3 ps in func and +18.8 ps in shift at FF | +3.7 ps | sign-off slack, run r23; `make eco-timing`, run r21 |
+| Setup and hold in every mode | no negative slack | 69 of 69 items pass (func, shift, capture at SS, TT and FF) | 69 of 69 items pass | 69 of 69 | sign-off slack, run r23 |
+| Port registers from the mean clock arrival | within 5% of the period (58.8 ps, the sign-off clocks check) | 38.8 ps | 39.2 ps (at most 50, 5% of 1,000 ps) | 38.8 ps | sign-off clocks, run r23 |
+| Die area (outline frozen at RTL freeze) | 23,021 to 23,023 um2 | 23,022 um2 (166.212 by 138.510 um) | 23,022 um2, the same outline | 23,022 um2 | sign-off goals, run r23 |
+| Static IR drop, functional peak | at most 2.4% at the power (3% at 1.25 times it) | VDD 0.87%, VSS 1.06% at 38.26 mW | VDD 1.02%, VSS 1.26% at 44.86 mW | the same | sign-off ir and power, run r23 |
+| Static IR drop, scan shift | at most 3% at 1.25 times the power | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | VDD 0.86%, VSS 0.99% at 1.25 times 12.99 mW | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | own shift IR check, run r23 |
+| Metal-only change | base layers, clock tree, pins and outline kept | 0 cells added, removed, resized or moved; 31 nets rerouted; M1 to M4 and V1 to V3 changed, V4 to V9 and M5 to M9 kept | not applicable (all-layer layout) | not applicable | sign-off frozen, run r23 |
+| Power grid layers | M1 to M7 signals, M8 and M9 power | M8 and M9 unchanged from release 1.1 | M8 and M9 as release 1.2 (abstract equal) | only via stacks on M3 to M7 | sign-off frozen, run r23 |
+| SLVT share of cells | at most 35% | 4.1% (3,182 of 77,782 standard cells) | 7.2% (5,589 of 77,104 standard cells) | 4.1% | own SLVT check, run r23 |
+| Idle power against full load | at most 15% | 2.7% (0.778 mW idle against 28.508 mW at full load, standard cells and decap, typical corner) | 2.8% (0.942 mW idle against 33.380 mW, standard cells) | 2.7% | own idle power check, run r23 |
+| Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%), 90 spare flops left out | 16 chains of 597 to 598 flops (0.17%) | 16 chains of 597 to 598 flops (0.17%) | own scan check, run r23 |
+| Scan flops clocked on one tck edge | at most 25% | 20.0% (1,912 of 9,566), 7,230 edges | 20.0% (1,912 of 9,566), 7,230 edges | 20.0% (1,912 of 9,566) | own scan check, run r23 |
+| Capture with the SRAMs blocked | defined response | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases of 1,000 ps | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | own capture check, run r23 |
+| Memory BIST and TAP on the final netlist | pass | pass (IDCODE 0x20A5_1001 after reset and after the BIST run, bypass, all 8 SRAMs pass March C-) | pass (IDCODE 0x20A5_1001 after reset and after the BIST run, bypass, all 8 SRAMs pass March C-) | pass (IDCODE 0x10A5_1001) | own BIST and TAP check, run r23 |
+| Decode errors on the final netlist | unlisted offsets answer ERROR | pass (the decode run on the ECO netlist); release 1.1's final netlist is rejected | pass (the decode run on the ECO netlist at 1.0 ns) | not applicable (answers OKAY) | own decode check, run r23 |
+| DRC and LVS | no error beyond a stock block's | pass | pass | pass | sign-off drc and lvs, run r23 |
+| Equivalence with the RTL | proved | sign-off equiv (against the resynthesized release 1.2 RTL) and rtl pass; the ECO netlist is proved equal to the release 1.2 RTL by the team's equivalence tool in CI | sign-off equiv and rtl pass (final netlist against the mainline RTL) | the same against release 1.1's RTL | run r23, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% (20 of 20) | 90.0% (27 of 30), 95% (19 of 20) | 90.0% (27 of 30), 100% (20 of 20) | sign-off mutants, run r23 |
+| Coverage | 90% of lines and branches | lines 98.1% (465 of 474), branches 92.6% (212 of 229) | lines 98.1%, branches 92.6% | lines 98.1%, branches 92.6% | sign-off coverage, run r23 |
+| Placed cells | about 50,000 planned | 77,782 without decap, fill and taps, 990 spare cells among them, 14 of them used; 22,009 decap cells besides | 102,955 with 670 hold buffers of the ECO, without decap, fill and taps; 990 spare cells unused | 77,782, no spare used | sign-off placement, run r23 |
 
 ## Release 1.2
 
