@@ -346,9 +346,17 @@ GRADE_1GHZ_SPARE_DEFS := $(foreach stage,place cts route final eco,$(GRADE_1GHZ_
 check-spares-1ghz: $(GRADE_1GHZ_SIGNED).odb
 	$(GRADE_1GHZ_SPARES_CHECK) $(GRADE_1GHZ_SPARE_DEFS)
 
+# a spare moved and a spare joined to logic in copies of the ECO stage's DEF; release 1.2's third
+# case, a used spare that its ECO does not list, has no counterpart in a grade that uses none
+.PHONY: spares-1ghz-cases
 check-spares-1ghz-fail: $(GRADE_1GHZ_SIGNED).odb
-	$(MAKE) --no-print-directory check-spares-fail CHECKS_DIR=$(GRADE_1GHZ_CHECKS) SPARE_CASE_DEF=$(GRADE_1GHZ_SIGNED).def \
-	  CHECK_FLOORPLAN_DEF=$(GRADE_1GHZ_RESULTS)/floorplan.def SPARES_CHECK="$(GRADE_1GHZ_SPARES_CHECK)"
+	$(MAKE) --no-print-directory spares-1ghz-cases CHECKS_DIR=$(GRADE_1GHZ_CHECKS)
+
+spares-1ghz-cases:
+	$(call edit_case,checks_spares_moved,$(GRADE_1GHZ_SIGNED).def,$(CASES_DIR)/checks_spares_moved/eco.def)
+	$(call expect_failure,checks_spares_moved,$(GRADE_1GHZ_SPARES_CHECK) $(CASES_DIR)/checks_spares_moved/eco.def)
+	$(call edit_case,checks_spares_connected,$(GRADE_1GHZ_SIGNED).def,$(CASES_DIR)/checks_spares_connected/eco.def)
+	$(call expect_failure,checks_spares_connected,$(GRADE_1GHZ_SPARES_CHECK) $(CASES_DIR)/checks_spares_connected/eco.def)
 
 # the grade's layout, views and sign-off run, then its own checks; both always run
 .PHONY: signoff-1ghz

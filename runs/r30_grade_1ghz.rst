@@ -199,6 +199,14 @@ in its log, and all passed in 21 minutes:
    own checks passed
    PASS spares
 
+``make own-checks-1ghz-fail`` gave each check its bad input on the grade's
+netlist and layout, and every one was rejected for its reason. The spares'
+bad cases first failed without their expected line, because release 1.2's
+target passes the edited DEF as a stage after its ECO, which needs the ECO's
+list of used spares. The grade's own target (``check-spares-1ghz-fail``)
+passes it as a plain stage, and both of its cases, a spare moved and a spare
+joined to logic, were then rejected as expected.
+
 ``make bench-sizes BENCH_PERIODS="1.176 1.0"`` ran the locked testbench at 16
 and 32 entries at both periods. 16 entries passed 24 of 24. At 32 entries
 the bist run failed at 1.176 ns and passed at 1.0 ns (23 of 24):
@@ -213,6 +221,5 @@ Not run or not done
 
 - ``--record`` and the release run of the grade, and ``make signoff`` of both
   grades from a clean checkout.
-- The own checks' bad cases on the grade's netlist.
 - The cause of the rest of the output ports' difference, and of the 32-entry
   bist failure.
