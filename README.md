@@ -50,7 +50,8 @@ grade's routed layout.
 
 ## What builds which release
 
-- At this commit, `make signoff` builds release 1.2: it rebuilds release
+- At this commit, `make signoff-1.2` (and `make signoff`, beside the
+  grade) builds release 1.2: it rebuilds release
   1.1's layout from its committed synthesis netlist
   (`eco/release_1_1.synth.v`) with release 1.1's flow, checks it against
   the digests of release 1.1's netlist, placement and wiring
@@ -284,7 +285,9 @@ of 49ece35 under `/work`, with an empty home, it passed 16 of 16 steps in
 20 minutes 45 seconds while the grade's sign-off run of r30 and a rebuild of
 its ECO stage shared the machine; the slowest lanes were the bench of both
 grades with the unit tests (730, 145, 69 and 69 s) and the early run
-(1,146 s from its start after placement).
+(1,146 s from its start after placement). A clean clone of 4f72726, which
+adds `tb/pending`, records and documents, passed the same 16 steps in 20
+minutes 20 seconds beside the own checks' bad cases of the grade.
 
 | Command | What it does |
 |---|---|
