@@ -33,19 +33,22 @@ module iq_ahb_slave (
   } state_t;
 
   // core domain inputs
+  // not reset: after a fabric reset alone they keep reporting the core's
+  // state, so that a core that stays out of reset is never shown as in reset
+  // and a new request is raised only on an acknowledge sampled low
   logic core_ready_sync;
   logic ack_sync;
 
   iq_sync u_core_ready_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (core_ready),
     .q   (core_ready_sync)
   );
 
   iq_sync u_ack_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (snapshot_ack),
     .q   (ack_sync)
   );

@@ -122,6 +122,50 @@ module tb_registers;
     ack_previous <= snapshot_ack;
   end
 
+  // four-phase order at the slave's ports
+  // a request may rise only while the acknowledge is low and after the
+  // acknowledge of the previous request has returned low
+  bit ack_returned = 1'b1;
+  int order_violations = 0;
+
+  always @(negedge snapshot_ack or negedge snapshot_request) begin
+    if (!snapshot_ack && !snapshot_request) ack_returned = 1'b1;
+  end
+
+  always @(posedge snapshot_request) begin
+    if (snapshot_ack || !ack_returned) begin
+      order_violations++;
+      $display("  request raised at %0t with the acknowledge %s", $time,
+               snapshot_ack ? "high" : "not yet returned low");
+    end
+    ack_returned = 1'b0;
+  end
+
+  // core-domain synchronizers in the slave
+  // they take no reset, so through every fabric reset each output equals its
+  // input as sampled two fabric edges earlier
+  logic [1:0] ready_samples;
+  logic [1:0] ack_samples;
+  int         sampled_edges = 0;
+  int         sync_mismatches = 0;
+
+  always @(posedge fabric_clk) begin
+    ready_samples <= {ready_samples[0], cfg_ready};
+    ack_samples   <= {ack_samples[0], snapshot_ack};
+    sampled_edges <= sampled_edges + 1;
+  end
+
+  always @(negedge fabric_clk) begin
+    if (sampled_edges >= 2 && u_ahb_slave.core_ready_sync !== ready_samples[1]) begin
+      sync_mismatches++;
+      if (sync_mismatches <= 4) $display("  core status synchronizer differs from its input at %0t", $time);
+    end
+    if (sampled_edges >= 2 && u_ahb_slave.ack_sync !== ack_samples[1]) begin
+      sync_mismatches++;
+      if (sync_mismatches <= 4) $display("  acknowledge synchronizer differs from its input at %0t", $time);
+    end
+  end
+
   // one AHB transfer, driven and sampled at falling edges
   typedef struct {
     logic [31:0] rdata;
@@ -130,14 +174,14 @@ module tb_registers;
     bit          error_end;
   } result_t;
 
-  task automatic transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                          output result_t result);
-    @(negedge fabric_clk);
-    while (!hreadyout) @(negedge fabric_clk);
+  task automatic drive_address(input bit write, input logic [11:0] addr);
     hsel   = 1'b1;
     htrans = 2'b10;
     haddr  = addr;
     hwrite = write;
+  endtask
+
+  task automatic finish_transfer(input logic [31:0] wdata, output result_t result);
     @(negedge fabric_clk);
     hsel   = 1'b0;
     htrans = 2'b00;
@@ -151,6 +195,14 @@ module tb_registers;
     end
     result.error_end = hresp;
     result.rdata     = hrdata;
+  endtask
+
+  task automatic transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                          output result_t result);
+    @(negedge fabric_clk);
+    while (!hreadyout) @(negedge fabric_clk);
+    drive_address(write, addr);
+    finish_transfer(wdata, result);
   endtask
 
   task automatic write_word(input logic [11:0] addr, input logic [31:0] wdata, output result_t result);
@@ -258,6 +310,29 @@ module tb_registers;
     miss_applied = '0;
   endtask
 
+  // every cycle moves at least one counter, so counts taken at any earlier
+  // time differ from the counts at the stop
+  bit traffic_stop = 1'b0;
+
+  task automatic traffic_until_stop();
+    logic [7:0] valid;
+    forever begin
+      @(negedge core_clk);
+      if (traffic_stop) break;
+      valid = 8'($urandom());
+      if (valid == '0) valid = 8'hFF;
+      alu_valid    = valid[3:0];
+      load_valid   = valid[5:4];
+      miss_applied = valid[7:6];
+      for (int k = 0; k < 4; k++) expected[k] += int'(alu_valid[k]);
+      for (int j = 0; j < 2; j++) expected[4 + j] += int'(load_valid[j]);
+      expected[6] += int'(miss_applied[0]) + int'(miss_applied[1]);
+    end
+    alu_valid    = '0;
+    load_valid   = '0;
+    miss_applied = '0;
+  endtask
+
   task automatic clear_expected();
     for (int i = 0; i < 7; i++) expected[i] = 0;
   endtask
@@ -285,9 +360,40 @@ module tb_registers;
     while (!u_ahb_slave.core_ready_sync) @(posedge fabric_clk);
   endtask
 
+  // address slot for the given rising edge of fabric_clk after now
+  // the slot is the falling edge before that rising edge, or the present time
+  // when the first rising edge comes before any falling edge
+  task automatic wait_address_slot(input int edge_number);
+    #1;
+    if (edge_number == 1 && !fabric_clk) return;
+    repeat (edge_number - 1) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+  endtask
+
+  // fabric reset alone with the bus idle, then one access whose address phase
+  // is at the given rising edge after the release
+  task automatic fabric_reset_then_access(input bit write, input logic [11:0] addr, input int edge_number,
+                                          input int low_cycles, input int rise_ps, output bit taken,
+                                          output result_t result);
+    @(posedge fabric_clk);
+    #(rise_ps);
+    fabric_rst_n = 1'b0;
+    repeat (low_cycles) @(posedge fabric_clk);
+    #(rise_ps);
+    fabric_rst_n = 1'b1;
+    wait_address_slot(edge_number);
+    traffic_stop = 1'b1;
+    taken = hreadyout;
+    drive_address(write, addr);
+    finish_transfer(32'h0, result);
+  endtask
+
   result_t result;
   int      core_edges;
   int      snapshot_waits;
+
+  // release of fabric_rst_n, in ps after a rising edge of fabric_clk
+  localparam int RISE_PHASES [4] = '{300, 900, 1600, 2200};
 
   // next to the counters, and words whose low bits alias a counter
   localparam logic [11:0] OUTSIDE_COUNTERS [4] = '{12'h00C, 12'h02C, 12'h030, 12'h050};
@@ -665,6 +771,156 @@ module tb_registers;
     end
     check(!hresp && result.waits >= 1, $sformatf("fabric reset: first-cycle read held %0d cycles, OKAY", result.waits));
 
+    // fabric reset alone with the core running, access at E1, E2 or E3
+    for (int access = 0; access < 3; access++) begin
+      for (int edge_number = 1; edge_number <= 3; edge_number++) begin : fabric_reset_alone
+        automatic int          number = 3 * access + edge_number - 1;
+        automatic int          low_cycles = 2 + (number + number / 4) % 4;
+        automatic int          rise_ps = RISE_PHASES[number % 4];
+        automatic logic [11:0] counter = 12'h010 + 12'(4 * ((number + 2) % 7));
+        automatic logic [11:0] addr = access == 0 ? 12'h004 : access == 1 ? counter : 12'h008;
+        automatic logic [31:0] count_before;
+        automatic bit          taken;
+        automatic string       detail;
+
+        run_traffic(6);
+        take_snapshot(result);
+        read_word(counter, result);
+        count_before = result.rdata;
+
+        traffic_stop = 1'b0;
+        fork
+          traffic_until_stop();
+          fabric_reset_then_access(access == 2, addr, edge_number, low_cycles, rise_ps, taken, result);
+        join
+        detail = $sformatf("low %0d cycles, release %0d ps after a rising edge, %0d waits, data %08h, error %0b/%0b",
+                           low_cycles, rise_ps, result.waits, result.rdata, result.error_wait, result.error_end);
+
+        case (access)
+          0: begin
+            check(taken && result.rdata == 32'h1 && !result.error_wait && !result.error_end &&
+                  result.waits <= 3 - edge_number,
+                  $sformatf("fabric reset alone: STATUS read at E%0d returns 1, OKAY (%s)", edge_number, detail));
+          end
+          1: begin
+            check(taken && count_before != 32'h0 && result.rdata == 32'h0 && !result.error_wait && !result.error_end &&
+                  result.waits <= 3 - edge_number,
+                  $sformatf("fabric reset alone: counter %03h read at E%0d returns zero, OKAY (%s, %08h before)",
+                            counter, edge_number, detail, count_before));
+          end
+          default: begin
+            check(taken && !result.error_wait && !result.error_end && result.waits > 0,
+                  $sformatf("fabric reset alone: SNAPSHOT write at E%0d OKAY (%s)", edge_number, detail));
+            if (!result.error_end) note_snapshot();
+            check_counters($sformatf("fabric reset alone: counters after the SNAPSHOT write at E%0d match the write",
+                                     edge_number));
+          end
+        endcase
+      end
+    end
+
+    // fabric reset pulse after the acknowledge, new SNAPSHOT write at its end
+    begin : pulse_after_acknowledge
+      automatic logic [223:0] abandoned;
+      automatic bit           waiting;
+      automatic bit           differ = 1'b0;
+
+      run_traffic(6);
+      take_snapshot(result);
+      traffic_stop = 1'b0;
+      fork
+        traffic_until_stop();
+        begin
+          @(negedge fabric_clk);
+          drive_address(1'b1, 12'h008);
+          @(negedge fabric_clk);
+          hsel   = 1'b0;
+          htrans = 2'b00;
+          @(posedge snapshot_ack);
+          @(negedge fabric_clk);
+          abandoned = snapshot_held;
+
+          // 1400 ps low, across one rising edge and released between edges
+          #300;
+          waiting = !hreadyout;
+          fabric_rst_n = 1'b0;
+          #1400;
+          fabric_rst_n = 1'b1;
+          wait_address_slot(1);
+          traffic_stop = 1'b1;
+          drive_address(1'b1, 12'h008);
+          finish_transfer(32'h0, result);
+        end
+      join
+
+      check(waiting, "fabric reset pulse fell during the SNAPSHOT wait, after the acknowledge rose");
+      check(!result.error_wait && !result.error_end && result.waits > 0,
+            $sformatf("fabric reset pulse during SNAPSHOT wait: new SNAPSHOT write OKAY after %0d wait states",
+                      result.waits));
+      if (!result.error_end) note_snapshot();
+      for (int i = 0; i < 7; i++) begin
+        if (abandoned[32 * i +: 32] != 32'(snapshot_expected[i])) differ = 1'b1;
+      end
+      check(differ, "fabric reset pulse during SNAPSHOT wait: abandoned counts differ from the new write's");
+      check_counters("fabric reset pulse during SNAPSHOT wait: counters from the new write");
+    end
+
+    // core reset seen by accesses up to nine core periods after its release
+    // a long reset for the first edge, so that the status synchronizer has
+    // seen it, and a short one for the last edge inside the nine periods
+    for (int access = 0; access < 3; access++) begin
+      for (int late = 0; late < 2; late++) begin : core_reset_window
+        automatic logic [11:0] addr = access == 0 ? 12'h004 : access == 1 ? 12'h01C : 12'h008;
+        automatic string       slot = late ? "the last edge inside nine core periods" : "the first edge";
+        automatic string       detail;
+        automatic time         deadline;
+        automatic bit          in_window;
+
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        if (late) begin
+          repeat (1 + access) @(posedge core_clk);
+        end else begin
+          repeat (4) @(posedge fabric_clk);
+          @(posedge core_clk);
+        end
+        #100;
+        core_rst_n = 1'b1;
+        deadline = $time + time'(18 * CORE_HALF);
+
+        if (late) begin
+          @(negedge fabric_clk);
+          while ($time + time'(5 * FABRIC_HALF) <= deadline) @(negedge fabric_clk);
+        end else begin
+          wait_address_slot(1);
+        end
+        in_window = $time + time'(3 * FABRIC_HALF) <= deadline;
+        drive_address(access == 2, addr);
+        finish_transfer(32'h0, result);
+        detail = $sformatf("data %08h, %0d waits, error %0b/%0b", result.rdata, result.waits, result.error_wait,
+                           result.error_end);
+
+        case (access)
+          0: check(in_window && result.rdata == 32'h0 && okay_zero_wait(result),
+                   $sformatf("core reset: STATUS read at %s after core_rst_n rises returns 0 (%s)", slot, detail));
+          1: check(in_window && two_cycle_error(result),
+                   $sformatf("core reset: counter read at %s after core_rst_n rises gets ERROR (%s)", slot, detail));
+          default: check(in_window && two_cycle_error(result),
+                         $sformatf("core reset: SNAPSHOT write at %s after core_rst_n rises gets ERROR (%s)", slot,
+                                   detail));
+        endcase
+      end
+    end
+
+    clear_expected();
+    wait_core_ready();
+    run_traffic(10);
+    take_snapshot(result);
+    check(!result.error_end, "SNAPSHOT after the core resets: OKAY");
+    check_counters("after the core resets: counters match");
+
+    check(order_violations == 0, "snapshot request raised only after the acknowledge returned low");
+    check(sync_mismatches == 0, "core status and acknowledge synchronizers follow the core through every fabric reset");
     check(handshake_violations == 0, "no acknowledge of a request from before a core reset");
     $display("snapshot wait states (first run): %0d", snapshot_waits);
     $display("registers: %0d passed, %0d failed", passed, failed);
