@@ -1,19 +1,23 @@
 FLOW_DIR := build/flow
 RESULTS_DIR := $(FLOW_DIR)/results
 PLACED_NETLIST := $(RESULTS_DIR)/place.v
-ECO_NETLIST := $(RESULTS_DIR)/metal_eco_patch.v
+ECO_NETLIST := $(RESULTS_DIR)/metal_eco_1_3.v
+ECO_EQUIV_RENAMES := eco/release_1_3.renames
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
 
-# Release 1.2 is release 1.1's layout with a metal-only ECO on its spare cells. The layout starts
-# from release 1.1's synthesis netlist, committed, and synthesis of the current RTL serves the
-# equivalence proofs. The signed-off and handed-off layout is the ECO stage's.
+# Release 1.3 is release 1.2's layout with a metal-only ECO, and release 1.2 is release 1.1's
+# with one on its spare cells. The layout starts from release 1.1's synthesis netlist, committed,
+# and synthesis of the current RTL serves the equivalence proofs. The signed-off and handed-off
+# layout is the last ECO stage's.
 BASE_NETLIST := eco/release_1_1.synth.v
 BASE_DIGEST := eco/release_1_1.digest
 ECO_SCRIPT := flow/eco_release_1_2.tcl
-SIGNED := $(RESULTS_DIR)/metal_eco
+RELEASE_1_2 := $(RESULTS_DIR)/metal_eco
+ECO_1_3_SCRIPT := flow/eco_release_1_3.tcl
+SIGNED := $(RESULTS_DIR)/metal_eco_1_3
 
 REPORTS_DIR := $(FLOW_DIR)/reports
 LOG_DIR := $(FLOW_DIR)/logs
@@ -112,17 +116,17 @@ $(RESULTS_DIR)/final.odb: $(FLOW_DIR)/final.sha256
 $(FINAL_DEF) $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb
 
 # base-digest: the rebuilt layout against the digests recorded from the release 1.1 build
-.PHONY: base-digest eco-patch metal-eco eco-picture eco-wires eco-timing
+.PHONY: base-digest eco-patch metal-eco eco-picture eco-picture-1.3 eco-wires eco-timing
 base-digest: $(FINAL_DEF)
 	@set -o pipefail; python3 scripts/layout_digest.py $(FINAL_DEF) --expect $(BASE_DIGEST) | tee $(REPORTS_DIR)/base_digest.txt
 
 # the ECO's edits alone, and the edits with the touched nets routed again
 METAL_ECO_INPUTS := $(RESULTS_DIR)/final.odb $(BACKEND_COMMON) flow/metal_eco.tcl $(ECO_SCRIPT)
 
-# $(1): stage name, $(2): 1 to route
+# $(1): stage name, $(2): 1 to route, $(3): ECO script, $(4): database to edit, if not the final stage's
 define eco_stage
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
-	$(FLOW_ENV) ECO_STAGE=$(1) ECO_ROUTE=$(2) ECO_SCRIPT=$(ECO_SCRIPT) /usr/bin/time -f '$(1): %e s, %M kB' -o $(LOG_DIR)/$(1).time \
+	$(FLOW_ENV) ECO_STAGE=$(1) ECO_ROUTE=$(2) ECO_SCRIPT=$(3) $(if $(4),ECO_START=$(4)) /usr/bin/time -f '$(1): %e s, %M kB' -o $(LOG_DIR)/$(1).time \
 	  $(PNR) -exit -no_splash -threads $(TOOL_THREADS) -log $(LOG_DIR)/$(1).log flow/metal_eco.tcl > /dev/null 2>&1 \
 	  || { grep -E 'ERROR|Error' $(LOG_DIR)/$(1).log | tail -5; exit 1; }
 	@cat $(LOG_DIR)/$(1).time
@@ -134,7 +138,7 @@ $(FLOW_DIR)/metal_eco_patch.sha256: FORCE | $(RESULTS_DIR)/final.odb
 	$(call stamp,$@,$(PNR) -version,$(METAL_ECO_INPUTS))
 
 $(RESULTS_DIR)/metal_eco_patch.odb: $(FLOW_DIR)/metal_eco_patch.sha256
-	$(call eco_stage,metal_eco_patch,0)
+	$(call eco_stage,metal_eco_patch,0,$(ECO_SCRIPT))
 	@grep -E 'FLW-0138' $(LOG_DIR)/metal_eco_patch.log
 
 $(RESULTS_DIR)/metal_eco_patch.v $(RESULTS_DIR)/metal_eco_patch.def: $(RESULTS_DIR)/metal_eco_patch.odb
@@ -144,9 +148,21 @@ metal-eco: $(SIGNED).odb
 $(FLOW_DIR)/metal_eco.sha256: FORCE | $(RESULTS_DIR)/final.odb
 	$(call stamp,$@,$(PNR) -version,$(METAL_ECO_INPUTS))
 
-$(SIGNED).odb: $(FLOW_DIR)/metal_eco.sha256 | base-digest
-	$(call eco_stage,metal_eco,1)
+$(RELEASE_1_2).odb: $(FLOW_DIR)/metal_eco.sha256 | base-digest
+	$(call eco_stage,metal_eco,1,$(ECO_SCRIPT))
 	@cat $(REPORTS_DIR)/metal_eco_summary.txt
+
+$(RELEASE_1_2).def $(RELEASE_1_2).v $(RELEASE_1_2).spef: $(RELEASE_1_2).odb
+
+# release 1.3 on release 1.2's routed database
+METAL_ECO_1_3_INPUTS := $(RELEASE_1_2).odb $(BACKEND_COMMON) flow/metal_eco.tcl $(ECO_1_3_SCRIPT)
+
+$(FLOW_DIR)/metal_eco_1_3.sha256: FORCE | $(RELEASE_1_2).odb
+	$(call stamp,$@,$(PNR) -version,$(METAL_ECO_1_3_INPUTS))
+
+$(SIGNED).odb: $(FLOW_DIR)/metal_eco_1_3.sha256
+	$(call eco_stage,metal_eco_1_3,1,$(ECO_1_3_SCRIPT),$(RELEASE_1_2).odb)
+	@cat $(REPORTS_DIR)/metal_eco_1_3_summary.txt
 
 $(SIGNED).def $(SIGNED).v $(SIGNED).spef: $(SIGNED).odb
 
@@ -325,6 +341,21 @@ $(ECO_GDS): $(RESULTS_DIR)/eco.def scripts/gds_merge.py
 	  klayout -zz -r scripts/gds_merge.py > $(LOG_DIR)/eco_gds.log 2>&1 || { tail -5 $(LOG_DIR)/eco_gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/eco_gds.log
 
+# the release 1.3 ECO: the seven nets routed again around the AHB slave's synchronizers
+ECO_1_3_PICTURE_AREAS := ahb {7 108 30 127}
+
+eco-picture-1.3: runs/eco_area_1_3.png
+
+runs/eco_area_1_3.png: $(SIGNED).def scripts/eco_picture.tcl $(ECO_1_3_SCRIPT)
+	@mkdir -p runs $(LOG_DIR) $(REPORTS_DIR)/eco_picture_1_3
+	PICTURE_DEF=$(SIGNED).def ECO_NETS=$(REPORTS_DIR)/metal_eco_1_3_nets.txt ECO_SCRIPT=$(ECO_1_3_SCRIPT) \
+	  PICTURE_DIR=$(abspath $(REPORTS_DIR))/eco_picture_1_3 PICTURE_AREAS='$(ECO_1_3_PICTURE_AREAS)' QT_QPA_PLATFORM=offscreen \
+	  $(VIEW) -gui -exit -no_splash scripts/eco_picture.tcl > $(LOG_DIR)/eco_picture_1_3.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/eco_picture_1_3.log; exit 1; }
+	@grep 'eco picture:' $(LOG_DIR)/eco_picture_1_3.log
+	convert $(REPORTS_DIR)/eco_picture_1_3/eco_ahb.png -resize 700x -colors 64 $@
+	@test -s $@
+
 # floorplan picture for the README: cells by the root gate of their clock, srams and pin edges
 .PHONY: floorplan-picture
 floorplan-picture: runs/floorplan.png
@@ -354,9 +385,9 @@ ECO_PICTURE_AREAS := ahb {2 110 15 131} tap {6 22 15 31}
 
 eco-picture: runs/eco_area.png
 
-runs/eco_area.png: $(SIGNED).def scripts/eco_picture.tcl $(ECO_SCRIPT)
+runs/eco_area.png: $(RELEASE_1_2).def scripts/eco_picture.tcl $(ECO_SCRIPT)
 	@mkdir -p runs $(LOG_DIR) $(REPORTS_DIR)/eco_picture
-	PICTURE_DEF=$(SIGNED).def ECO_NETS=$(REPORTS_DIR)/metal_eco_nets.txt ECO_SCRIPT=$(ECO_SCRIPT) \
+	PICTURE_DEF=$(RELEASE_1_2).def ECO_NETS=$(REPORTS_DIR)/metal_eco_nets.txt ECO_SCRIPT=$(ECO_SCRIPT) \
 	  PICTURE_DIR=$(abspath $(REPORTS_DIR))/eco_picture PICTURE_AREAS='$(ECO_PICTURE_AREAS)' QT_QPA_PLATFORM=offscreen \
 	  $(VIEW) -gui -exit -no_splash scripts/eco_picture.tcl > $(LOG_DIR)/eco_picture.log 2>&1 \
 	  || { tail -5 $(LOG_DIR)/eco_picture.log; exit 1; }
@@ -379,20 +410,16 @@ early: $(PLACED_DEF) $(SRAM_LIBERTY)
 # full sign-off on the final layout, then the project's own checks on the same netlist and DEF
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.2
+.PHONY: signoff signoff-1.3
 
-# Both grades, side by side: the two layouts and each grade's own checks overlap, while the two
-# sign-off runs take turns, because each needs most of the machine's memory.
+# Sign-off runs take turns, because each needs most of the machine's memory.
 SIGNOFF_LOCK := build/signoff.lock
 
-signoff:
-	@mkdir -p build
-	@status=0; $(MAKE) --no-print-directory -j2 signoff-1.2 signoff-1ghz || status=1; \
-	$(MAKE) --no-print-directory check-handoff-1ghz || status=1; \
-	exit $$status
+# release 1.3: the whole sign-off run, then the project's own checks on the same layout; both always run
+signoff: signoff-1.3
 
-# release 1.2: the whole sign-off run, then the project's own checks on the same layout; both always run
-signoff-1.2: layout views $(SYNTH_NETLIST) $(SRAM_LIBERTY)
+signoff-1.3: layout views $(SYNTH_NETLIST) $(SRAM_LIBERTY)
+	@mkdir -p build
 	@status=0; flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CHECK_NETLIST=$(SIGNED).v CHECK_DEF=$(SIGNED).def CHECK_SPEF=$(SIGNED).spef || status=1; \
 	exit $$status

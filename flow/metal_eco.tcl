@@ -10,7 +10,12 @@ set reports $::env(REPORTS_DIR)
 set stage $::env(ECO_STAGE)
 set route [expr {$::env(ECO_ROUTE) eq "1"}]
 
-read_db $results/final.odb
+# the database that the ECO edits: release 1.1's final stage, or an earlier ECO's
+if {[info exists ::env(ECO_START)]} {
+  read_db $::env(ECO_START)
+} else {
+  read_db $results/final.odb
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -80,6 +85,19 @@ proc eco_cut {inst_name pin net_name} {
   $iterm disconnect
   $iterm connect [eco_net $net_name]
   utl::info FLW 134 "cut $inst_name/$pin from [$old getName] onto $net_name"
+}
+
+# one pin of a cell onto a net that exists already
+proc eco_join {inst_name pin net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 150 "eco_join names a net that the database lacks: $net_name"
+  }
+  set iterm [eco_pin $inst_name $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  utl::info FLW 151 "joined $inst_name/$pin from [$old getName] onto $net_name"
 }
 
 # A used spare's pins leave the group's tie net. The spares are marked untouchable for repair,

@@ -1,7 +1,7 @@
 # the flow's timing of a routed database against sign-off's, path by path
 CORRELATION_RESULTS ?= $(RESULTS_DIR)
 CORRELATION_SIGNOFF ?= build/signoff/shikra_iq
-CORRELATION_DB ?= $(CORRELATION_RESULTS)/metal_eco.odb
+CORRELATION_DB ?= $(CORRELATION_RESULTS)/metal_eco_1_3.odb
 CORRELATION_SPEF ?= $(CORRELATION_SIGNOFF)/parasitics
 CORRELATION_SPEF_SS ?= $(CORRELATION_SPEF)/SS.spef
 CORRELATION_SPEF_FF ?= $(CORRELATION_SPEF)/FF.spef

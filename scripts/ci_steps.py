@@ -13,7 +13,7 @@ CONFIG = "signoff/shikra_iq.toml"
 GRADE_CONFIG = "signoff/shikra_iq_1ghz.toml"
 PLACED_DEF = "build/flow/results/place.def"
 
-# three lanes sharing 15 cores: the benches of both grades with mutants and the load select unit test, the flow with its checks and proof, and the early run
+# three lanes sharing 15 cores: the benches of both grades with mutants and the load select and register unit tests, the flow with its checks and proof, and the early run
 # every make call stays in the flow lane, because two makes at once race on the same input stamps
 # The layout repeats release 1.1's exactly only at the thread count that built it, 8.
 FLOW_THREADS = 8
@@ -34,6 +34,12 @@ STEPS = [
     ("load-select-1ghz", "bench", [],
      ["env", "DESIGN=design_1ghz.json", f"THREADS={BENCH_THREADS}", "BUILD_DIR=build/ci/load_select_1ghz",
       "tests/periphery/run", "load_select"], 300),
+    ("registers", "bench", [],
+     ["env", "DESIGN=design.json", f"THREADS={BENCH_THREADS}", "BUILD_DIR=build/ci/registers",
+      "tests/periphery/run", "registers"], 300),
+    ("registers-1ghz", "bench", [],
+     ["env", "DESIGN=design_1ghz.json", f"THREADS={BENCH_THREADS}", "BUILD_DIR=build/ci/registers_1ghz",
+      "tests/periphery/run", "registers"], 300),
     ("synth", "flow", [], ["make", "synth", f"TOOL_THREADS={FLOW_THREADS}"], 1200),
     ("floorplan", "flow", [], ["make", "floorplan", f"TOOL_THREADS={FLOW_THREADS}"], 1200),
     ("place", "flow", ["floorplan"], ["make", "place", f"TOOL_THREADS={FLOW_THREADS}"], 1800),

@@ -11,16 +11,17 @@ flow = "build/flow"
 
 [files]
 synth = "build/synth/shikra_iq.synth.v"
-def = "$flow/results/metal_eco.def"
+def = "$flow/results/metal_eco_1_3.def"
 gds = "$flow/results/shikra_iq.gds"
 
-# release 1.2: a metal-only ECO on the spare cells of release 1.1, whose layout is rebuilt from
-# its committed synthesis netlist and checked against the digests recorded from its build
+# release 1.3: a metal-only ECO on release 1.2's layout, which is release 1.1's, rebuilt from its
+# committed synthesis netlist and checked against the digests recorded from its build, with a
+# metal-only ECO on its spare cells
 [frozen]
-start = "$flow/results/final.def"
+start = "$flow/results/metal_eco.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "release 1.2 changes only metal and via layers: unlisted AHB offsets answer ERROR and the IDCODE version becomes 2, on spare cells that release 1.1 placed"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 1.3 changes only metal and via layers: the AHB slave's synchronizers of the core status and the snapshot acknowledge leave the fabric reset, by moving four gate inputs of release 1.2 onto existing nets"
 
 # bump feed points, written by the floorplan stage
 [[rebuilt]]
