@@ -30,6 +30,22 @@ foreach port $removed {
 set ports [string trimright $ports " \n,"]
 set text [string replace $text {*}$header $ports]
 
+# register renames for the search
+# Synthesis tags each register's name with its kind ($_SDFF_PP0_ is a flop
+# with a synchronous reset to 0). A metal ECO that takes a register's reset
+# away keeps the name, and the tag then led the search astray until it ran
+# out of time, so EQUIV_RENAMES lists "old new" name pairs for the copy. A
+# name is only a hint to the search, and nothing in it is believed.
+if {[info exists ::env(EQUIV_RENAMES)] && $::env(EQUIV_RENAMES) ne ""} {
+  foreach line [split [read_file $::env(EQUIV_RENAMES)] "\n"] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+    lassign $line old new
+    regsub -all {[][\\.$()*+?{}^|]} "\\$old " {\\&} pattern
+    set count [regsub -all -- $pattern $text "\\\\$new " text]
+    if {$count != 1} { error "$netlist: $count instances named $old, expected one" }
+  }
+}
+
 # clock selects as boxes
 # The checker takes a library clock gate for an enable only where its clock
 # reaches it through buffers, inverters and gates, which the OR of each root's

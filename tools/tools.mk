@@ -51,14 +51,15 @@ synthesis_period = period=$$(awk 'BEGIN { printf "%d", $(2) * 1000 }'); grep -E 
   || { echo "synthesis did not apply the core period of $$period ps" >&2; exit 1; }
 
 # equivalence of a netlist with the RTL, in functional mode, without the scan outputs
-# $(1): folder under EQUIV_DIR, $(2): variable that names the netlist
+# $(1): folder under EQUIV_DIR, $(2): variable that names the netlist, $(3): register renames for the
+# netlist copy, if any
 EQUIV_DIR := $(SYNTH_DIR)
 CLOCK_SELECTS := u_core_clock_control.u_clock_or u_fabric_clock_control.u_clock_or
 
 define equivalence
 $(EQUIV_DIR)/$(1)/inputs.sha256: $(SYNTH_NETLIST) $($(2)) FORCE
 	@test -n "$$($(2))" || { echo "$(2) must name the netlist to prove" >&2; exit 1; }
-	$$(call stamp,$$@,$(EQUIV) --version,tools/equiv_job.tcl tools/equiv_job.yaml $$($(2)) $(SYNTH_NETLIST) $(RTL_FILES))
+	$$(call stamp,$$@,$(EQUIV) --version,tools/equiv_job.tcl tools/equiv_job.yaml $$($(2)) $(SYNTH_NETLIST) $(RTL_FILES) $(3))
 
 $(EQUIV_DIR)/$(1)/passed: $(EQUIV_DIR)/$(1)/inputs.sha256
 	@echo "equivalence of $$($(2)) with the RTL: $(EQUIV_DIR)/$(1)/run.log"
@@ -68,7 +69,7 @@ $(EQUIV_DIR)/$(1)/passed: $(EQUIV_DIR)/$(1)/inputs.sha256
 	  --findings $(EQUIV_DIR)/$(1)/in/findings.txt -o $(EQUIV_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
 	@cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/$(1)/in/hints
-	@tclsh tools/equiv_job.tcl $(EQUIV_DIR)/$(1) $$($(2)) "$(SCAN_OUTPUTS)" "$(CLOCK_SELECTS)" $(TOOL_THREADS) $(SS_LIBERTY)
+	@EQUIV_RENAMES=$(3) tclsh tools/equiv_job.tcl $(EQUIV_DIR)/$(1) $$($(2)) "$(SCAN_OUTPUTS)" "$(CLOCK_SELECTS)" $(TOOL_THREADS) $(SS_LIBERTY)
 	@cd $$$$(realpath $(EQUIV_DIR)/$(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$$$?; \
 	  tail -2 run.log; test $$$$status -eq 0 || { echo "$(1): $(EQUIV) exit $$$$status, $$$$(grep -o 'Verdict: [^;]*' run.log | tail -1)" >&2; exit 1; }
 	@touch $$@
@@ -82,6 +83,6 @@ equiv: $(EQUIV_DIR)/equiv/passed
 $(eval $(call equivalence,equiv_synth,SYNTH_NETLIST))
 equiv-synth: $(EQUIV_DIR)/equiv_synth/passed
 
-# release 1.1's layout netlist with the release 1.2 ECO on its spare cells, set by the flow
-$(eval $(call equivalence,equiv_eco,ECO_NETLIST))
+# the layout netlist of the last ECO, set by the flow, with the names of registers whose reset an ECO took away
+$(eval $(call equivalence,equiv_eco,ECO_NETLIST,$(ECO_EQUIV_RENAMES)))
 equiv-eco: $(EQUIV_DIR)/equiv_eco/passed
