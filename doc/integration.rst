@@ -4,8 +4,9 @@ Integration
 Shikra-IQ (top module ``shikra_iq``) is the integer issue queue of one core.
 It is delivered as one hard block in ASAP7, routed on M1 to M7 and supplied
 on M8 and M9, with three clocks, three asynchronous resets, an AHB-Lite
-register slave, sixteen scan chains and an IEEE 1149.1 TAP that runs memory
-BIST on its eight payload SRAMs. What is seen at the ports is defined in
+register slave, sixteen scan chains and a TAP that runs memory BIST on its
+eight payload SRAMs. The TAP has the IEEE 1149.1 controller and instruction
+register but no boundary-scan register (*Interface*, section TAP). What is seen at the ports is defined in
 *Interface*. This document gives what the chip around the block must provide
 and respect.
 
@@ -393,11 +394,10 @@ while its clock runs.
        no return arrives for a load issued before the reset, and send no
        return while the core is in reset.
      - The core leaves reset two ``core_clk`` cycles after the pin rises.
-       ``disp_ready`` stays low for at least four cycles after the release
-       and rises once the synchronized configuration has settled, and the
-       first transfer is the first cycle with ``disp_ready`` high. Counter
-       reads and SNAPSHOT writes return ERROR until STATUS.core_ready reads
-       1.
+       ``disp_ready`` rises once the synchronized configuration has settled,
+       and the first transfer is the first cycle with ``disp_ready`` high.
+       Counter reads and SNAPSHOT writes return ERROR until STATUS.core_ready
+       reads 1 (*Interface*, section Resets, gives both times).
    * - ``fabric_rst_n``
      - Keep ``fabric_clk`` running. The master must drive IDLE while the pin
        is low, and the slave answers OKAY with ``ahb_hreadyout`` high.
@@ -411,7 +411,7 @@ while its clock runs.
        progress ends and reports not done.
 
 After scan test both ``core_rst_n`` and ``fabric_rst_n`` must be applied,
-because every flop outside the TAP holds scan data.
+because every scan flop holds pattern data.
 
 Test interface
 --------------
@@ -431,8 +431,11 @@ Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Their lengths
 are 597 to 598 flops, and the chains pass through the scan flops'
 inverting outputs, so the parity of each chain is given by the netlist
 (``make check-views`` lists both). ``scan_out`` is zero in functional mode.
-The TAP, the shift phase register and the clock controllers' state are not
-on the chains.
+The TAP, the shift phase register, the clock controllers' state and the
+two-flop core and fabric reset synchronizers are not on the chains. The reset
+synchronizers are clocked in capture from state that no chain loads, so
+``core_rst_n`` and ``fabric_rst_n`` must stay high through shift and capture
+of a pattern, apart from the exit procedure below, which relies on them.
 
 Shift
 ~~~~~
@@ -587,13 +590,54 @@ SDC            in func and capture, the register at the mean ``tck``
                ``idcode_shift[22]`` in place of ``[24]``; shift is unchanged
 ============== ==========================================================
 
+Revision 1.3
+------------
+
+Release 1.3 is a metal-only revision of release 1.2. Its cells and their
+places, the clock tree, the pins and the outline are those of release 1.2,
+and no spare cell is used. After a fabric reset alone, release 1.2 showed the
+running core as in reset to the first accesses: STATUS.core_ready read 0, and
+counter reads and SNAPSHOT writes got ERROR, for address phases up to the
+third ``fabric_clk`` edge after ``fabric_rst_n`` rose. In release 1.3 the
+synchronizers of the core status and of the snapshot acknowledge take no
+reset, so such accesses complete as *Interface*, section Resets, describes.
+What a core reset does is unchanged.
+
+The change moves four gate inputs onto nets that exist already and routes
+the seven nets that they touch again. The masks that change are M1 to M5 and
+V1 to V4, and V5 to V9 and M6 to M9 are those of release 1.2. M5 and V4
+change because one of the rerouted nets had a short M5 segment in release
+1.2 that its new route does not keep.
+
+The IDCODE stays 0x20A5_1001, so releases 1.2 and 1.3 cannot be told apart
+through the TAP, and the chip must know from its own build which one it
+holds.
+
+============== ==========================================================
+View           Change from release 1.2
+============== ==========================================================
+GDS            M1 to M5 and V1 to V4
+LEF            none (compared line by line)
+Pin map        none
+Netlist        four gate inputs moved onto existing nets
+SPEF           the seven nets routed again, and the coupling near them
+Liberty        the minimum period of ``fabric_clk`` falls from 1,027 to
+               1,011 ps at SS and from 537 to 530 ps at FF; every other
+               arc moves by less than 1 ps
+SDC            in func and capture, the register at the mean ``fabric_clk``
+               arrival, to which the AHB inputs' delays refer, is
+               ``u_ahb_slave.read_count[80]`` in place of
+               ``u_ahb_slave.u_core_ready_sync.q``; shift is unchanged
+============== ==========================================================
+
 The 1 GHz grade
 ---------------
 
 The 1 GHz grade is release 1.2's function in a new all-layer layout with
 ``core_clk`` at 1,000 ps. It fits the same place in the chip as release 1.2
-and can replace it there. Its figures are those of run r30, which is not a
-sign-off yet (the grade's sign-off record is still to be written).
+and can replace it there. Its layout predates release 1.3's change to the
+AHB slave's synchronizers, and it is not signed off. Its figures are those of
+run r30.
 
 ========================== =========================================================
 Equal to release 1.2       How it was compared
@@ -613,18 +657,18 @@ fabric_clk, tck            2.5 ns and 5.0 ns
 The two grades are not told apart by the IDCODE, which is the same. The chip
 must know from its own build which grade it holds.
 
-================================ ======================= =======================
-Figure                           Release 1.2             1 GHz grade
-================================ ======================= =======================
-``core_clk`` period              1,176 ps                1,000 ps
-Power at the functional peak     38.26 mW                44.86 mW
-Static IR drop at that peak      VDD 0.87%, VSS 1.06%    VDD 1.02%, VSS 1.26%
-Worst port hold at FF, func      +4.2 ps                 +17.3 ps (``tms``)
-Worst port hold at FF, shift     +3.7 ps (``lret_tag[7]``) +18.8 ps (``lret_tag[2]``)
-Port registers from the mean     38.8 ps (at most 58.8)  39.2 ps (at most 50)
-Timing model against the block   within +0.36/-23.78 ps  within +0.29/-28.76 ps
-SLVT share of the cells          4.1%                    7.2%
-================================ ======================= =======================
+================================ =========================== ===========================
+Figure                           Release 1.2                 1 GHz grade
+================================ =========================== ===========================
+``core_clk`` period              1,176 ps                    1,000 ps
+Power at the functional peak     38.26 mW                    44.86 mW
+Static IR drop at that peak      VDD 0.87%, VSS 1.06%        VDD 1.02%, VSS 1.26%
+Worst port hold at FF, func      +4.2 ps                     +17.3 ps (``tms``)
+Worst port hold at FF, shift     +3.7 ps (``lret_tag[7]``)   +18.8 ps (``lret_tag[2]``)
+Port registers from the mean     38.8 ps (at most 58.8)      39.2 ps (at most 50)
+Timing model against the block   within +0.36/-23.78 ps      within +0.29/-28.76 ps
+SLVT share of the cells          4.1%                        7.2%
+================================ =========================== ===========================
 
 The power counts each SRAM at 1.412 mW, its 1.2 mW scaled with the clock.
 The timing models of the grade are written and checked as release 1.2's

@@ -15,7 +15,9 @@ Ports
 Vectors of one field for several lanes or ports are packed lane-major: field
 ``f`` of width ``w`` for lane ``k`` is ``f[w*k +: w]``. Every input except the
 clocks and asynchronous resets is sampled on the rising edge of its clock, and
-every output changes only after a rising edge of its clock.
+every output changes only after a rising edge of its clock, except
+``ahb_hreadyout`` and ``ahb_hresp``, which go high and OKAY as
+``fabric_rst_n`` falls.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,15 +138,18 @@ following hold at the end of P-1:
 
 * every slice, enabled or not, has at least one free entry left after the
   macro-ops already captured for it are counted;
-* the core is out of reset and the synchronized configuration has settled
-  (``disp_ready`` stays low for at least four cycles after ``core_rst_n``
-  is released);
+* the core is out of reset and the synchronized configuration has settled;
 * no memory BIST run is requested or running.
 
 It may be low at other times as well, for example while an entry freed in P-1
 is not yet counted. A slice has ``ENTRIES`` entries (16). The bench may rely on
-this: with every slice holding at most ``ENTRIES - 3`` live entries, and no
-reset or BIST, ``disp_ready`` is high.
+this: with every slice holding at most ``ENTRIES - 3`` entries in P-1,
+counting the entries freed at the end of P-1 and the macro-op captured for it
+in P-1, and no reset or BIST, ``disp_ready`` is high in P.
+
+With the queue empty and no BIST, ``disp_ready`` rises on the eleventh rising
+edge of ``core_clk`` after ``core_rst_n`` rises: two edges release the core's
+reset and eight more settle the configuration.
 
 Kinds and their micro-ops:
 
@@ -193,7 +198,7 @@ A micro-op selected in G broadcasts in G+1 (ALU-class) or G+4 (a load or a
 load half, speculatively). A broadcast in cycle B wakes every source with that
 tag in every slice, and a micro-op that this makes fully ready can be selected
 in B. So a chain of dependent ALU operations issues one per cycle on one port,
-and an ALU operation that uses a load issues three cycles after the load.
+and an ALU operation that uses a load issues four cycles after the load.
 
 Each slice's ALU select grants the oldest ready ALU-class micro-op of the slice
 (ALU, compare-and-branch, op half). Each pair's load select grants the oldest
@@ -295,7 +300,8 @@ read of it returns zero, and a write of it changes no register.
 =========== ======= ==== ========== =============================================================
 Name        Offset  Acc  Reset      Fields
 =========== ======= ==== ========== =============================================================
-CTRL        0x000   RW   0x000000F1 bit 0 ``fusion_en``, bits 7:4 ``slice_en[3:0]``
+CTRL        0x000   RW   0x000000F1 bit 0 ``fusion_en``, bits 7:4 ``slice_en[3:0]``; other bits
+                                    read zero, and writes to them are ignored
 STATUS      0x004   RO   0          bit 0 ``core_ready``: the core domain is out of reset
 SNAPSHOT    0x008   WO   --         a write of any value takes a counter snapshot
 ISSUE_ALU0  0x010   RO   0          micro-ops issued on ALU port 0, at the last snapshot
@@ -309,7 +315,9 @@ REPLAY      0x028   RO   0          miss messages applied, at the last snapshot
 
 ``fusion_en`` and ``slice_en`` cross to the core through a synchronizer for
 each bit and drive ``disp_fusion_en`` and ``disp_slice_en`` from the core
-domain, about three core cycles after the write. The queue itself handles every
+domain, about three core cycles after the write. During a core reset,
+``disp_fusion_en`` and ``disp_slice_en`` show CTRL's reset value, and they
+equal CTRL again before ``disp_ready`` rises. The queue itself handles every
 kind and every slice whatever their values: a macro-op that arrives in a
 disabled slice is accepted, and the slice drains its live entries normally.
 
@@ -326,7 +334,12 @@ meanwhile, for about three ``core_clk`` cycles of request synchronizer and
 copy and two ``fabric_clk`` cycles of acknowledge synchronizer, which is 4 or
 5 fabric cycles at either speed grade. Reads of the counter registers
 return the values of the last completed snapshot. Handshake signals return to
-low in four-phase order, and a new snapshot waits until both are low.
+low in four-phase order, and a new snapshot waits until both are low. A
+SNAPSHOT write that arrives before the previous handshake has returned to low
+first waits for the acknowledge to fall, for about three ``core_clk`` cycles
+of request synchronizer and release and two ``fabric_clk`` cycles of
+acknowledge synchronizer, so its wait states are 6 to 8 fabric cycles at
+either speed grade.
 
 Response rules:
 
@@ -373,10 +386,19 @@ trst_n         TAP in Test-Logic-Reset, instruction IDCODE       a BIST run in p
 No port accepts a transfer while the logic behind it is in reset. The core is
 held in reset for two ``core_clk`` cycles after ``core_rst_n`` rises, so
 ``disp_ready`` is low then. STATUS.core_ready comes from the core through a
-two-flop synchronizer on ``fabric_clk``. A core reset of any length keeps the
-core's status low for at least nine ``core_clk`` periods, which is more than
-two ``fabric_clk`` periods for any core period above 0.56 ns, so the fabric
-domain sees every core reset. During ``fabric_rst_n`` low ``ahb_hreadyout`` is
+two-flop synchronizer on ``fabric_clk``, which ``fabric_rst_n`` does not
+clear, so a fabric reset alone never shows the core as in reset. A core reset
+of any length keeps the core's status low for at least nine ``core_clk``
+periods from the first rising edge of ``core_clk`` after ``core_rst_n``
+falls, which is more than two ``fabric_clk`` periods for any core period
+above 0.56 ns, so the fabric domain sees every core reset. After
+``core_rst_n`` rises, the core's status rises on the tenth rising edge of
+``core_clk``, after the release and eight settling cycles, and the
+synchronizer passes it within two ``fabric_clk`` periods. STATUS.core_ready
+therefore reads 1, and counter reads and SNAPSHOT writes answer OKAY, at most
+ten ``core_clk`` periods and two ``fabric_clk`` periods after ``core_rst_n``
+rises. In silicon, a status that changes within the setup window of the first
+synchronizer flop can take one ``fabric_clk`` period more. During ``fabric_rst_n`` low ``ahb_hreadyout`` is
 high and ``ahb_hresp`` is OKAY, and the master is expected to drive IDLE. The
 slave's internal reset lasts two fabric cycles after ``fabric_rst_n`` rises.
 An address phase in that time is captured, and its data phase is held with
@@ -389,7 +411,11 @@ Test
 TAP
 ~~~
 
-IEEE 1149.1 TAP with a 4-bit instruction register (capture value 0001).
+The TAP has the IEEE 1149.1 controller and a 4-bit instruction register
+(capture value 0001), and it departs from the standard in two ways. It has
+no boundary-scan register, because EXTEST and SAMPLE/PRELOAD belong to the
+chip's boundary scan. ``tdo`` is driven 0 instead of high impedance outside
+Shift-IR and Shift-DR.
 
 =========== ====== ======================================================================
 Instruction Code   Data register
@@ -401,8 +427,8 @@ BYPASS      1111   1 bit; every code not listed also selects BYPASS
 
 The IDCODE value is 0x20A5_1001: version 2 in bits 31:28, part number 0x0A51
 in bits 27:12, a manufacturer field of zero in bits 11:1 that chip integration
-replaces, and bit 0 set. Release 1.1 returns version 1 (0x10A5_1001), so a
-tester and software can tell the two metal revisions apart.
+replaces, and bit 0 set. Release 1.1 returns version 1 (0x10A5_1001), and
+releases 1.2 and 1.3 both return version 2.
 
 BIST_STATUS, captured in Capture-DR, bit 0 first out of ``tdo``:
 
@@ -420,13 +446,26 @@ synchronizer, and ``disp_ready`` is low from the fourth rising edge of
 ``core_clk`` after that falling edge. The core waits for the queue to drain,
 runs March C- on all eight SRAMs in parallel, and sets done. ``disp_ready``
 rises on the same ``core_clk`` edge as done. The drain lasts at least 8
-cycles and ends in the first cycle after them in which the queue is empty,
-with every micro-op past its port and no wakeup or miss pending, so a request
-made while entries wait for a refill waits for the refill. A run then owns
-the SRAMs for 321 core cycles. Leaving the BIST instruction, or ``trst_n``,
-ends a run in progress and clears done. A core reset also ends a run, and the
-run starts again after the reset if BIST is still the current instruction.
-SRAM copy 0 of slice s is the ALU copy, copy 1 the load copy.
+cycles and ends in the first cycle after them in which all of the following
+hold:
+
+* no entry is in use;
+* no micro-op is between select and its port;
+* no speculative wakeup is in a delay line;
+* no hit, miss or refill is captured;
+* no broadcast-history record is valid.
+
+A request made while entries wait for a refill therefore waits for the
+refill, and a refill that arrives during the drain lengthens it by the
+history's six cycles. A run then owns the SRAMs for 321 core cycles.
+
+Leaving the BIST instruction, Test-Logic-Reset or ``trst_n`` ends a run in
+progress and clears done. ``disp_ready`` is then no longer held low from the
+fourth rising edge of ``core_clk`` after the ``tck`` edge, or the ``trst_n``
+assertion, that ends the run. A core reset also ends a run. A core reset
+while BIST is the current instruction starts a new run after the reset,
+whether or not the last run had finished. SRAM copy 0 of slice s is the ALU
+copy, copy 1 the load copy.
 
 The done bit reaches BIST_STATUS through a two-flop synchronizer on ``tck``, and
 pass and fail are captured only while the synchronized done is set. A capture
@@ -439,8 +478,12 @@ first synchronizer flop can take one ``tck`` period more.
 Scan
 ~~~~
 
-Every flop except the TAP with its registers, the shift phase register and the
-clock controllers' own state is on one of sixteen scan chains. With
+Every flop except the TAP with its registers, the shift phase register, the
+clock controllers' own state and the two-flop core and fabric reset
+synchronizers is on one of sixteen scan chains. The reset synchronizers are
+clocked in capture from state that no chain loads, so ``core_rst_n`` and
+``fabric_rst_n`` must stay high through shift and capture of a pattern,
+apart from the exit procedure, which relies on them. With
 ``test_mode`` and ``scan_en`` high, the core and fabric roots switch to
 ``tck``, and one of six clock groups is clocked on each rising edge of
 ``tck``, in the order slice 0, slice 1, slice 2, slice 3, shared datapath,

@@ -542,9 +542,9 @@ Resets
 ``core_rst_n``, ``fabric_rst_n`` and ``trst_n`` are asynchronous active-low
 inputs. The TAP controller is reset by ``trst_n`` directly, as IEEE 1149.1
 requires. The other two are synchronized, each in its domain, and their
-internal resets are released two clock cycles after the input rises. All
-flops outside the TAP use a synchronous reset, because the ASAP7 scan flops
-have no reset pin. The clocks keep running during reset, because the root
+internal resets are released two clock cycles after the input rises. The
+flops outside the TAP and the reset synchronizers use a synchronous reset, or
+none, because the ASAP7 scan flops have no reset pin. The clocks keep running during reset, because the root
 gates are all open while the core reset is asserted.
 
 .. list-table::
@@ -626,7 +626,13 @@ Clock-domain crossings
      - held registers, qualified by the synchronized done
 
 A side of the snapshot handshake that leaves reset starts no transfer until
-the other side's handshake signal is low. Rename stops steering into a slice
+the other side's handshake signal is low. The synchronizers of the snapshot
+request, the snapshot acknowledge and the core reset status take no reset,
+because a reset of the receiving domain alone would make them report the
+sending domain falsely: a fabric reset would show the core as in reset, and
+an acknowledge reset to low could start a new request on an acknowledge that
+is still high. The configuration synchronizers take the core reset and give
+CTRL's reset values while it lasts. Rename stops steering into a slice
 once it sees the slice disabled. A macro-op that still arrives is accepted,
 the slice drains its live entries normally, and its root gate closes when it
 is empty.
@@ -635,7 +641,8 @@ Test
 ----
 
 All flops are scan flops except the TAP with its registers, the phase
-register and the clock controllers' state. The scan flops form sixteen
+register, the clock controllers' state and the two-flop core and fabric reset
+synchronizers. The scan flops form sixteen
 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), balanced within 2% in
 length and stitched by location after global placement. ``scan_en`` is
 buffered as a tree.
@@ -1139,7 +1146,9 @@ Targets
      - March C- on all eight SRAMs, passing in simulation of the final
        netlist
    * - TAP
-     - IEEE 1149.1, passing in simulation of the final netlist
+     - IEEE 1149.1 controller and instruction register, without a
+       boundary-scan register (*Interface*, section TAP), passing in
+       simulation of the final netlist
    * - throughput
      - at least 3.9 macro-ops dispatched and 5.8 micro-ops issued per cycle
        in the workload run

@@ -101,9 +101,11 @@ Checks
      - Counting entries freed by the rules of the *Interface*, no slice holds
        more than ``ENTRIES`` macro-ops after an allocation.
    * - room
-     - ``disp_ready`` is high whenever every slice held at most
-       ``ENTRIES - 3`` live entries in the previous cycle, counting an entry
-       as freed two cycles late. The rule is waived during a core reset, for
+     - ``disp_ready`` is high in P whenever every slice held at most
+       ``ENTRIES - 3`` entries in P-1, counting the entries freed at the end
+       of P-1 and the macro-op captured for it in P-1. The bench counts an
+       entry as freed two cycles late, so it checks the rule only where it
+       holds with that margin. The rule is waived during a core reset, for
        24 cycles after its release and while a BIST run is requested.
    * - resets
      - In core reset ``disp_ready`` is low and the issue ports are idle, and
@@ -513,6 +515,48 @@ of release 1.2. On the netlist of the metal change the decode run passed in
 the own checks of run r24 and in those of run r26 (at 1.176 and 1.0 ns), and
 the sign-off gatesim check passed in run r25.
 
+Fabric reset and the core-domain synchronizers of release 1.3
+--------------------------------------------------------------
+
+Release 1.3 leaves the AHB slave's synchronizers of the core status and of
+the snapshot acknowledge out of the fabric reset. The registers unit test in
+``tests/periphery`` keeps the core running through nine fabric resets alone,
+each 2 to 5 fabric cycles long and released 300 to 2,200 ps after a rising
+edge, and presents a STATUS read, a counter read or a SNAPSHOT write with its
+address phase at the first, second or third rising edge of ``fabric_clk``
+after ``fabric_rst_n`` rises. STATUS must read 1, a counter read zero with
+OKAY, and a SNAPSHOT write must complete OKAY with the counts of the moment
+of the write, while core traffic runs until the address phase so that older
+counts differ. A fabric reset of 1,400 ps that falls during a SNAPSHOT wait
+after the acknowledge rose is followed by a new SNAPSHOT write, which must
+complete OKAY with new counts. Accesses at the first fabric edge after a core
+reset, and at the last one inside nine core periods of its release, must
+still see the core in reset. Two monitors check the four-phase order at the
+slave's ports, and that each synchronizer's output equals its input as
+sampled two fabric edges earlier, through every reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Design
+     - Run
+     - Result
+   * - RTL of release 1.3
+     - ``tests/periphery/run registers``, at 1.176 and 1.0 ns
+     - 88 checks pass at each period
+   * - both synchronizers reset by the fabric reset (release 1.2)
+     - the expected failure ``registers_sync_fabric_reset``
+     - 15 checks fail at each period: every access at E1, E2 and E3, the
+       SNAPSHOT after the short reset (ERROR after 2 wait states) and the
+       synchronizer monitor
+   * - the acknowledge synchronizer alone reset by the fabric reset
+     - the expected failure ``registers_ack_sync_reset``
+     - only the synchronizer monitor fails, at each period
+
+The ECO netlist of release 1.3 is proved equal to the mainline RTL (``make
+equiv-eco``), and the ECO netlist of release 1.2 is not (run r31).
+
 Known misses and limits
 -----------------------
 
@@ -551,6 +595,22 @@ The following are not checked by this testbench.
   load select unit test in ``tests/periphery`` drives every entry pair in
   both orders, in a shared allocation cycle and after a reallocation on
   either side, in the RTL only.
+* The testbench passed release 1.2 (run r23), which shows the running core
+  as in reset to accesses within three fabric edges of a fabric reset
+  alone, so no run of it checks such an access. The registers unit test
+  does, in the RTL only.
+* With the acknowledge synchronizer alone cleared by the fabric reset, no
+  check at the ports fails at either core period. The fabric side cannot
+  raise a new request before the fourth fabric edge after the release, and
+  the core drops its acknowledge within about three core cycles of the
+  request falling, so the reset value agrees with the real acknowledge in
+  simulation. Only the unit test's synchronizer monitor catches it.
+* A fabric reset pulse that spans no rising edge of ``fabric_clk`` is not
+  tested and its effect is not specified. The address-phase flag is cleared
+  only by a rising edge that samples the pin low, so a data phase in flight
+  survives such a pulse. ``ahb_hreadyout`` is then low at the first edge,
+  and a SNAPSHOT write in flight is run again after the internal reset. A
+  probe of 700 ps showed this.
 * Bench case 13 of the *Replay Model* (a woken consumer held off its port
   through the shadow by older ready ALU operations) has no directed
   sequence. Only the shadow sequences and random traffic reach it.

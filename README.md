@@ -7,7 +7,8 @@ ports, with speculative load wakeup, replay on a miss and partial issue of
 fused load-ops. The block is one flat level, `shikra_iq`, in ASAP7 at
 850 MHz (1,176 ps), with eight `fakeregfile_32x46` payload SRAMs, an AHB-Lite
 register slave on a 400 MHz fabric clock, March C- memory BIST, sixteen scan
-chains and an IEEE 1149.1 TAP.
+chains and a TAP with the IEEE 1149.1 controller and instruction register (no
+boundary-scan register).
 
 ![floorplan: the slices in four quadrants, the SRAMs on the side edges, cells coloured by slice and shared unit, pins by edge](runs/floorplan.png)
 
