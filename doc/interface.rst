@@ -149,7 +149,11 @@ in P-1, and no reset or BIST, ``disp_ready`` is high in P.
 
 With the queue empty and no BIST, ``disp_ready`` rises on the eleventh rising
 edge of ``core_clk`` after ``core_rst_n`` rises: two edges release the core's
-reset and eight more settle the configuration.
+reset, eight more settle the configuration, and one registers
+``disp_ready``. A release within the setup window of the reset
+synchronizer's first flop adds one edge. In RTL simulation it rises on the
+tenth edge, because the kit's flop model in the reset synchronizer takes its
+new value within the edge that releases it.
 
 Kinds and their micro-ops:
 

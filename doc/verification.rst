@@ -555,7 +555,9 @@ sampled two fabric edges earlier, through every reset.
      - only the synchronizer monitor fails, at each period
 
 The ECO netlist of release 1.3 is proved equal to the mainline RTL (``make
-equiv-eco``), and the ECO netlist of release 1.2 is not (run r31).
+equiv-eco``). The same job on the ECO netlist of release 1.2 ends without an
+answer (INCONCLUSIVE at the end of its 900 s budget, with no difference
+trace), so ``make equiv-eco`` fails on it (run r31).
 
 Known misses and limits
 -----------------------

@@ -159,6 +159,7 @@ module tb_top;
   logic [63:0] data_out;
   int          polls;
   logic        unused;
+  int          ready_edge;
 
   initial begin
     // resets with tck parked
@@ -168,9 +169,18 @@ module tb_top;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     trst_n = 1'b1;
-    repeat (3) @(posedge core_clk);
-    check(!disp_ready, "disp_ready low just after core reset");
-    repeat (20) @(posedge core_clk);
+
+    // the pins rise with core_clk low, so the next rising edge is the first.
+    // the reset synchronizer is a kit flop, whose model updates within the
+    // edge that releases it, so the settle count starts one edge earlier
+    // here than with a clock-to-output delay (edge 11)
+    ready_edge = 0;
+    for (int count = 1; count <= 30 && ready_edge == 0; count++) begin
+      @(posedge core_clk);
+      @(negedge core_clk);
+      if (disp_ready) ready_edge = count;
+    end
+    check(ready_edge == 10, $sformatf("disp_ready rises on core_clk edge %0d after core_rst_n", ready_edge));
     check(disp_ready, "disp_ready high once the configuration has settled");
     check(!$isunknown({disp_ready, disp_fusion_en, disp_slice_en, hreadyout, hresp, tdo, scan_out}),
           "no unknown control output after reset");
