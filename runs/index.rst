@@ -319,3 +319,23 @@ fill.
      - 0
      - 102,955
      - 16,549.2
+   * - :doc:`r31_metal_eco_1_3`
+     - 16 entries (9e681ac, release 1.3 ECO on release 1.2's database)
+     - four gate inputs moved, 7 nets rerouted, frozen 16 of 16 against release 1.2, ECO netlist proved equal to the RTL
+     - flow +23.7
+     - 0
+     - flow +26.0 / +10.8
+     - 0
+     - 0
+     - 102,214
+     - 16,274.5
+   * - :doc:`r32_clean_signoff`
+     - 16 entries (9e681ac, clean checkout)
+     - release 1.3: whole sign-off SIGNOFF PASS with frozen (30 passed, record written), every own check passed
+     - sign-off +81.9
+     - 0
+     - sign-off +3.7
+     - 0
+     - 0
+     - 77,782
+     - 10,666.4

@@ -11,6 +11,6 @@ shikra_iq,max_delays_ns,8.676
 shikra_iq,period_ns,1.176
 shikra_iq,power_mw,38.2612
 shikra_iq,setup_slack_ns,0.081949
-shikra_iq,synth_cells,65527
+shikra_iq,synth_cells,65575
 shikra_iq,timed_endpoints,60107
-shikra_iq,wire_length_um,697384
+shikra_iq,wire_length_um,697383

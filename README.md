@@ -12,61 +12,59 @@ boundary-scan register).
 
 ![floorplan: the slices in four quadrants, the SRAMs on the side edges, cells coloured by slice and shared unit, pins by edge](runs/floorplan.png)
 
-The picture shows the placed design (166.2 by 138.5 um), which releases 1.1
-and 1.2 share: the slices in the four quadrants that placement finds, each
-with its two SRAMs on the side edge of its quadrant, the dispatch registers
-and history along the north edge and the issue registers along the south
-edge. The routed layout of release 1.2 is in [runs/layout.png](runs/layout.png), and the
-areas of the release 1.2 ECO in [runs/eco_area.png](runs/eco_area.png).
+The picture shows the placed design (166.2 by 138.5 um), which releases
+1.1, 1.2 and 1.3 share: the slices in the four quadrants that placement
+finds, each with its two SRAMs on the side edge of its quadrant, the dispatch
+registers and history along the north edge and the issue registers along the
+south edge. The routed layout of release 1.3 is in
+[runs/layout.png](runs/layout.png), the areas of the release 1.2 ECO in
+[runs/eco_area.png](runs/eco_area.png) and the nets of the release 1.3 ECO in
+[runs/eco_area_1_3.png](runs/eco_area_1_3.png).
 
-**Release 1.2 is commit 505dac4, and the design is signed off.** It is
-release 1.1 with a metal-only ECO on 14 of its spare cells: unlisted AHB
-offsets answer ERROR, and the IDCODE is 0x20A5_1001 (version 2).
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout ended `SIGNOFF
-PASS shikra_iq: 30 passed` with the frozen check applied, and every own
-check passed (run r23 on 2972f67, and run r24 on 505dac4 with the same
-figures); `signoff run signoff/shikra_iq.toml --release` on 505dac4 ended
-`SIGNOFF PASS shikra_iq: 31 passed; not applicable: antenna, levels,
-faults` with nothing listed (run r25). Release 1.1 is commit
-c55732c and stays signed off and buildable from it (runs r19 and r20);
-release 1.0 is commit 3dbaa72.
+**Release 1.3 passes sign-off, and its release run is next.** It is release
+1.2 with a metal-only ECO that moves four gate inputs onto existing nets, so
+that the AHB slave's synchronizers of the core status and of the snapshot
+acknowledge take no reset. A fabric reset alone then no longer shows the
+running core as in reset to the first accesses after it. `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 9e681ac ended `SIGNOFF PASS
+shikra_iq: 30 passed` with the frozen check against release 1.2 applied,
+and every own check passed (run r32).
 
-Since release 1.2 the mainline sources hold its function, and the next
-release, a 1 GHz speed grade of it (core clock 1,000 ps, the same outline,
-pin map and power grid), is being built. At the mainline (commit 9ea9edb),
-`make signoff` from a clean checkout again ended `SIGNOFF PASS shikra_iq:
-31 passed` with the frozen check applied, every figure equal to run r23's
-record, and every own check passing (run r29).
+Release 1.2 is commit 505dac4 and stays signed off (runs r23 to r25).
+Release 1.1 is commit c55732c (runs r19 and r20), and release 1.0 is commit
+3dbaa72.
 
-**The 1 GHz grade meets 1,000 ps but is not signed off yet.** Its layout,
-built with the flow of commit 49ece35, went through the whole sign-off run
-of `signoff/shikra_iq_1ghz.toml`: 29 checks passed, with setup at SS +24.1 ps
-and hold at FF +12.9 ps, and the run ended `SIGNOFF FAIL` only on `record`,
-because `runs/signoff.csv` holds no row for the grade until a run with
-`--record` writes one (run r30). Its release run and `make signoff` of both
-grades from a clean checkout have not been run. The picture shows the
-grade's routed layout.
+**The 1 GHz grade is not signed off, and its work is deferred.** Its layout
+(run r30, built with the flow of commit 49ece35 from release 1.2's RTL)
+predates release 1.3's change to the AHB slave, so it would show the same
+fault after a fabric reset. That layout passed 29 checks of the whole
+sign-off run of `signoff/shikra_iq_1ghz.toml`, with setup at SS +24.1 ps and
+hold at FF +12.9 ps, and failed only `record`, because `runs/signoff.csv`
+holds no row for the grade. The picture shows it.
 
 ![1 GHz grade: the routed layout, M2 to M7, SRAMs on the side edges](runs/layout_1ghz.png)
 
 ## What builds which release
 
-- At this commit, `make signoff-1.2` (and `make signoff`, beside the
-  grade) builds release 1.2: it rebuilds release
+- At this commit, `make signoff` builds release 1.3. It rebuilds release
   1.1's layout from its committed synthesis netlist
-  (`eco/release_1_1.synth.v`) with release 1.1's flow, checks it against
+  (`eco/release_1_1.synth.v`) with release 1.1's flow and checks it against
   the digests of release 1.1's netlist, placement and wiring
-  (`eco/release_1_1.digest`), applies the ECO (`flow/eco_release_1_2.tcl`,
-  on release 1.1's net and cell names) and routes the touched nets again,
-  then writes the GDS and views of the ECO database and signs it off with
-  `signoff/shikra_iq.toml`, whose `[frozen]` table keeps everything but M1
-  to M4 and V1 to V3.
+  (`eco/release_1_1.digest`). It applies the release 1.2 ECO
+  (`flow/eco_release_1_2.tcl`, on release 1.1's net and cell names) and
+  then the release 1.3 ECO (`flow/eco_release_1_3.tcl`) on release 1.2's
+  routed database, each routing the nets that it touched again. It writes
+  the GDS and views of the release 1.3 database and signs it off with
+  `signoff/shikra_iq.toml`, whose `[frozen]` table starts from release
+  1.2's ECO DEF and keeps everything but M1 to M5 and V1 to V4.
 - `rtl/`, `tb/`, `model/`, the periphery tests and the own checks hold
-  release 1.2's function. The change from release 1.1 was folded in from
-  `eco/release_1_2.patch`, which stays as its record. Release 1.1's layout
-  needs none of the sources that it changes, since it starts from the
-  committed netlist. Synthesis of the mainline RTL serves the equivalence
-  proofs and sign-off's RTL checks.
+  release 1.3's function. The change from release 1.1 to 1.2 was folded in
+  from `eco/release_1_2.patch`, which stays as its record. The layout needs
+  none of the sources, since it starts from the committed netlist.
+  Synthesis of the mainline RTL serves the equivalence proofs and
+  sign-off's RTL checks.
+- Release 1.2 builds from commit 505dac4, and release 1.1 from commit
+  c55732c, each with its own `make signoff`.
 - The constraints take the core period from `constraints/period.sdc`:
   1,176 ps, unless a grade gives `CORE_PERIOD_NS`. The rebuilt layout is
   unchanged by this (digests equal, run r29).
@@ -78,56 +76,84 @@ grade's routed layout.
   grade's switches (`mk/grade_1ghz.mk`): each mode's constraints in repair,
   delay cells for hold repair only, the matched timer options, the open
   extractor for the routed stages, and an ECO stage on the extracted
-  database (`flow/eco.tcl`), whose layout is signed off. The grade's layout
-  repeats the digests of `flow/grade_1ghz.digest` at 8 threads
-  (`make grade-1ghz-digest`).
-- `make signoff` builds and judges both grades side by side, each in its
-  own folder, and takes the two sign-off runs one after the other;
-  `make signoff-1.2` and `make signoff-1ghz` run one grade alone.
-- Release 1.1 builds from commit c55732c with the same `make signoff`.
+  database (`flow/eco.tcl`), whose layout is judged. The digests in
+  `flow/grade_1ghz.digest` are those of run r30's layout, built from
+  release 1.2's RTL, so a rebuild at this commit, from release 1.3's RTL,
+  no longer matches them (`make grade-1ghz-digest`).
+- `make signoff-1ghz` builds and judges the grade alone, in its own folder.
 - The layout repeats release 1.1's exactly only at the thread count that
   built it (`TOOL_THREADS=8`, the default).
 
 ## Targets and results
 
-The 1 GHz grade's figures come from run r30 on the grade's ECO database
-([runs/r30_grade_1ghz.rst](runs/r30_grade_1ghz.rst)): its sign-off run,
-whose record is not yet written, and its own checks at 1.0 ns. Release 1.2
-figures come from run r23 (the whole sign-off from a clean
-checkout of 2972f67, [runs/r23_clean_signoff.rst](runs/r23_clean_signoff.rst)),
-which run r24 on the release commit 505dac4 and run r29 on the mainline
-commit 9ea9edb repeated figure for figure
-([runs/r24_clean_signoff.rst](runs/r24_clean_signoff.rst),
-[runs/r29_clean_signoff.rst](runs/r29_clean_signoff.rst)), and the ECO
-record r21 ([runs/r21_metal_eco.rst](runs/r21_metal_eco.rst)); the release
-run is r25 ([runs/r25_release.rst](runs/r25_release.rst)). Release 1.1
-figures come from commit fb35ec8 and run r19.
+Release 1.3 figures come from run r32, the whole sign-off from a clean
+checkout of 9e681ac ([runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst)),
+and the ECO record r31 ([runs/r31_metal_eco_1_3.rst](runs/r31_metal_eco_1_3.rst)).
+Release 1.2 figures come from run r23 ([runs/r23_clean_signoff.rst](runs/r23_clean_signoff.rst))
+and the ECO record r21 ([runs/r21_metal_eco.rst](runs/r21_metal_eco.rst)). The
+1 GHz grade's figures come from run r30 on the grade's ECO database
+([runs/r30_grade_1ghz.rst](runs/r30_grade_1ghz.rst)), built from release
+1.2's RTL, whose sign-off record was never written. Release 1.1's figures
+are in the README of commit c55732c.
 
-| Target | Specification | Release 1.2 | 1 GHz grade (run r30, not signed off) | Release 1.1 | Source (1.2) |
+| Target | Specification | Release 1.3 | Release 1.2 | 1 GHz grade (run r30, release 1.2's RTL, not signed off) | Source (1.3) |
 |---|---|---|---|---|---|
-| Dispatch per cycle, workload run | at least 3.9 | 4.000 | 4.000 | 4.000 | sign-off bench, run r23 |
-| Issue per cycle, workload run | at least 5.8 | 6.000 | 6.000 | 6.000 | sign-off bench, run r23 |
-| Setup at SS, 0.63 V, 100 C, with OCV | no negative slack | +81.9 ps worst over all modes and corners (func, SS); +764.8 ps or more through the ECO's spares | +24.1 ps (func, SS, `disp_valid[1]` to the shared root gate enable) | +81.9 ps | sign-off slack, run r23; `make eco-timing`, run r21 |
-| Hold at SS and FF | no negative slack | +3.7 ps worst over all modes and corners (shift, FF, `lret_tag[7]`); +40.7 ps or more through the spares | +12.9 ps (FF, the scan path into `g_alu[0].read_vector_q[5]`); ports +17.3 ps in func and +18.8 ps in shift at FF | +3.7 ps | sign-off slack, run r23; `make eco-timing`, run r21 |
-| Setup and hold in every mode | no negative slack | 69 of 69 items pass (func, shift, capture at SS, TT and FF) | 69 of 69 items pass | 69 of 69 | sign-off slack, run r23 |
-| Port registers from the mean clock arrival | within 5% of the period (58.8 ps, the sign-off clocks check) | 38.8 ps | 39.2 ps (at most 50, 5% of 1,000 ps) | 38.8 ps | sign-off clocks, run r23 |
-| Die area (outline frozen at RTL freeze) | 23,021 to 23,023 um2 | 23,022 um2 (166.212 by 138.510 um) | 23,022 um2, the same outline | 23,022 um2 | sign-off goals, run r23 |
-| Static IR drop, functional peak | at most 2.4% at the power (3% at 1.25 times it) | VDD 0.87%, VSS 1.06% at 38.26 mW | VDD 1.02%, VSS 1.26% at 44.86 mW | the same | sign-off ir and power, run r23 |
-| Static IR drop, scan shift | at most 3% at 1.25 times the power | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | VDD 0.86%, VSS 0.99% at 1.25 times 12.99 mW | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | own shift IR check, run r23 |
-| Metal-only change | base layers, clock tree, pins and outline kept | 0 cells added, removed, resized or moved; 31 nets rerouted; M1 to M4 and V1 to V3 changed, V4 to V9 and M5 to M9 kept | not applicable (all-layer layout) | not applicable | sign-off frozen, run r23 |
-| Power grid layers | M1 to M7 signals, M8 and M9 power | M8 and M9 unchanged from release 1.1 | M8 and M9 as release 1.2 (abstract equal) | only via stacks on M3 to M7 | sign-off frozen, run r23 |
-| SLVT share of cells | at most 35% | 4.1% (3,182 of 77,782 standard cells) | 7.2% (5,589 of 77,104 standard cells) | 4.1% | own SLVT check, run r23 |
-| Idle power against full load | at most 15% | 2.7% (0.778 mW idle against 28.508 mW at full load, standard cells and decap, typical corner) | 2.8% (0.942 mW idle against 33.380 mW, standard cells) | 2.7% | own idle power check, run r23 |
-| Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%), 90 spare flops left out | 16 chains of 597 to 598 flops (0.17%) | 16 chains of 597 to 598 flops (0.17%) | own scan check, run r23 |
-| Scan flops clocked on one tck edge | at most 25% | 20.0% (1,912 of 9,566), 7,230 edges | 20.0% (1,912 of 9,566), 7,230 edges | 20.0% (1,912 of 9,566) | own scan check, run r23 |
-| Capture with the SRAMs blocked | defined response | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases of 1,000 ps | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | own capture check, run r23 |
-| Memory BIST and TAP on the final netlist | pass | pass (IDCODE 0x20A5_1001 after reset and after the BIST run, bypass, all 8 SRAMs pass March C-) | pass (IDCODE 0x20A5_1001 after reset and after the BIST run, bypass, all 8 SRAMs pass March C-) | pass (IDCODE 0x10A5_1001) | own BIST and TAP check, run r23 |
-| Decode errors on the final netlist | unlisted offsets answer ERROR | pass (the decode run on the ECO netlist); release 1.1's final netlist is rejected | pass (the decode run on the ECO netlist at 1.0 ns) | not applicable (answers OKAY) | own decode check, run r23 |
-| DRC and LVS | no error beyond a stock block's | pass | pass | pass | sign-off drc and lvs, run r23 |
-| Equivalence with the RTL | proved | sign-off equiv (against the resynthesized release 1.2 RTL) and rtl pass; the ECO netlist is proved equal to the release 1.2 RTL by the team's equivalence tool in CI | sign-off equiv and rtl pass (final netlist against the mainline RTL) | the same against release 1.1's RTL | run r23, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% (20 of 20) | 90.0% (27 of 30), 95% (19 of 20) | 90.0% (27 of 30), 100% (20 of 20) | sign-off mutants, run r23 |
-| Coverage | 90% of lines and branches | lines 98.1% (465 of 474), branches 92.6% (212 of 229) | lines 98.1%, branches 92.6% | lines 98.1%, branches 92.6% | sign-off coverage, run r23 |
-| Placed cells | about 50,000 planned | 77,782 without decap, fill and taps, 990 spare cells among them, 14 of them used; 22,009 decap cells besides | 102,955 with 670 hold buffers of the ECO, without decap, fill and taps; 990 spare cells unused | 77,782, no spare used | sign-off placement, run r23 |
+| Dispatch per cycle, workload run | at least 3.9 | 4.000 | 4.000 | 4.000 | sign-off bench, run r32 |
+| Issue per cycle, workload run | at least 5.8 | 6.000 | 6.000 | 6.000 | sign-off bench, run r32 |
+| Setup at SS, 0.63 V, 100 C, with OCV | no negative slack | +81.9 ps worst over all modes and corners (func and capture, SS); +551.6 ps or more through the release 1.3 ECO's nets (flow timing) | +81.9 ps worst over all modes and corners (func, SS); +764.8 ps or more through the ECO's spares | +24.1 ps (func, SS, `disp_valid[1]` to the shared root gate enable) | sign-off slack, run r32; ECO stage, run r31 |
+| Hold at SS and FF | no negative slack | +3.7 ps worst over all modes and corners (shift, FF, `lret_tag[7]`); +26.5 ps or more through the release 1.3 ECO's nets (flow timing) | +3.7 ps worst over all modes and corners (shift, FF, `lret_tag[7]`); +40.7 ps or more through the spares | +12.9 ps (FF, the scan path into `g_alu[0].read_vector_q[5]`); ports +17.3 ps in func and +18.8 ps in shift at FF | sign-off slack, run r32; ECO stage, run r31 |
+| Setup and hold in every mode | no negative slack | 69 of 69 items pass (func, shift, capture at SS, TT and FF) | 69 of 69 items pass (func, shift, capture at SS, TT and FF) | 69 of 69 items pass | sign-off slack, run r32 |
+| Port registers from the mean clock arrival | within 5% of the period (58.8 ps, the sign-off clocks check) | 38.8 ps | 38.8 ps | 39.2 ps (at most 50, 5% of 1,000 ps) | sign-off clocks, run r32 |
+| Die area (outline frozen at RTL freeze) | 23,021 to 23,023 um2 | 23,022 um2 (166.212 by 138.510 um) | 23,022 um2 (166.212 by 138.510 um) | 23,022 um2, the same outline | sign-off goals, run r32 |
+| Static IR drop, functional peak | at most 2.4% at the power (3% at 1.25 times it) | VDD 0.87%, VSS 1.06% at 38.26 mW | VDD 0.87%, VSS 1.06% at 38.26 mW | VDD 1.02%, VSS 1.26% at 44.86 mW | sign-off ir and power, run r32 |
+| Static IR drop, scan shift | at most 3% at 1.25 times the power | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | VDD 0.74%, VSS 0.85% at 1.25 times 11.26 mW | VDD 0.86%, VSS 0.99% at 1.25 times 12.99 mW | own shift IR check, run r32 |
+| Metal-only change | base layers, clock tree, pins and outline kept | against release 1.2: 0 cells added, removed, resized or moved; 7 nets rerouted; M1 to M5 and V1 to V4 changed, V5 to V9 and M6 to M9 kept | 0 cells added, removed, resized or moved; 31 nets rerouted; M1 to M4 and V1 to V3 changed, V4 to V9 and M5 to M9 kept | not applicable (all-layer layout) | sign-off frozen, run r32 |
+| Power grid layers | M1 to M7 signals, M8 and M9 power | M8 and M9 unchanged from release 1.1 | M8 and M9 unchanged from release 1.1 | M8 and M9 as release 1.2 (abstract equal) | sign-off frozen, run r32 |
+| SLVT share of cells | at most 35% | 4.1% (3,182 of 77,782 standard cells) | 4.1% (3,182 of 77,782 standard cells) | 7.2% (5,589 of 77,104 standard cells) | own SLVT check, run r32 |
+| Idle power against full load | at most 15% | 2.7% (0.778 mW idle against 28.508 mW at full load, standard cells only, typical corner) | 2.7% (0.778 mW idle against 28.508 mW at full load, standard cells and decap, typical corner) | 2.8% (0.942 mW idle against 33.380 mW, standard cells) | own idle power check, run r32 |
+| Scan chains | 16, within 2% | 16 chains of 597 to 598 flops (0.17%), 90 spare flops left out | 16 chains of 597 to 598 flops (0.17%), 90 spare flops left out | 16 chains of 597 to 598 flops (0.17%) | own scan check, run r32 |
+| Scan flops clocked on one tck edge | at most 25% | 20.0% (1,912 of 9,566), 7,230 edges | 20.0% (1,912 of 9,566), 7,230 edges | 20.0% (1,912 of 9,566), 7,230 edges | own scan check, run r32 |
+| Capture with the SRAMs blocked | defined response | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases | no SRAM collision, no unknown bit in 9,568 bits at 7 clock phases of 1,000 ps | own capture check, run r32 |
+| Memory BIST and TAP on the final netlist | pass | pass (IDCODE 0x20A5_1001 after reset and after the BIST run, bypass, all 8 SRAMs pass March C-) | pass (IDCODE 0x20A5_1001 after reset and after the BIST run, bypass, all 8 SRAMs pass March C-) | pass (IDCODE 0x20A5_1001 after reset and after the BIST run, bypass, all 8 SRAMs pass March C-) | own BIST and TAP check, run r32 |
+| Decode errors on the final netlist | unlisted offsets answer ERROR | pass (the decode run on the release 1.3 netlist) | pass (the decode run on the ECO netlist); release 1.1's final netlist is rejected | pass (the decode run on the ECO netlist at 1.0 ns) | own decode check, run r32 |
+| DRC and LVS | no error beyond a stock block's | pass | pass | pass | sign-off drc and lvs, run r32 |
+| Equivalence with the RTL | proved | sign-off equiv and rtl pass; the release 1.3 ECO netlist is proved equal to the mainline RTL by the team's equivalence tool in CI | sign-off equiv (against the resynthesized release 1.2 RTL) and rtl pass; the ECO netlist is proved equal to the release 1.2 RTL by the team's equivalence tool in CI | sign-off equiv and rtl pass (final netlist against the mainline RTL) | run r32, run r31, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 100% (20 of 20) | 90.0% (27 of 30), 100% (20 of 20) | 90.0% (27 of 30), 95% (19 of 20) | sign-off mutants, run r32 |
+| Coverage | 90% of lines and branches | lines 98.1% (465 of 474), branches 92.6% (212 of 229) | lines 98.1% (465 of 474), branches 92.6% (212 of 229) | lines 98.1%, branches 92.6% | sign-off coverage, run r32 |
+| Placed cells | about 50,000 planned | 77,782 without decap, fill and taps, 990 spare cells among them, 14 of them used (by release 1.2); 22,009 decap cells besides | 77,782 without decap, fill and taps, 990 spare cells among them, 14 of them used; 22,009 decap cells besides | 102,955 with 670 hold buffers of the ECO, without decap, fill and taps; 990 spare cells unused | sign-off placement, run r32 |
+
+## Release 1.3
+
+1. **The functional change.** After a fabric reset alone, with the core
+   running, release 1.2 showed the core as in reset to accesses with their
+   address phase at the first, second or third `fabric_clk` edge after
+   `fabric_rst_n` rose: STATUS read 0, and counter reads and SNAPSHOT
+   writes answered ERROR. The AHB slave's synchronizers of the core status
+   and of the snapshot acknowledge took the fabric reset. In release 1.3
+   they take no reset, and a core reset behaves as before. The registers
+   unit test (in CI at both core periods) presents each of the three
+   accesses at each of the three edges after its own fabric reset, and
+   checks a short fabric reset during a SNAPSHOT wait, accesses within nine
+   core periods of a core reset's release and both synchronizers through
+   every reset; 88 checks pass, and 15 fail with release 1.2's
+   synchronizers. The documents state the rule once (*Interface*, section
+   Resets; *Specification*, section Clock-domain crossings).
+2. **The ECO** (run r31, [runs/r31_metal_eco_1_3.rst](runs/r31_metal_eco_1_3.rst)).
+   On release 1.2's routed database, four gate inputs move onto nets that
+   exist already: each synchronizer's reset gate reads its data twice. No
+   cell is added, removed, moved or resized and no spare is used; seven nets
+   are routed again on M2 to M4 with 0 router violations. The ECO netlist
+   is proved equal to the mainline RTL (`make equiv-eco`).
+3. **Masks.** M1 to M5 and V1 to V4 change against release 1.2, and V5 to
+   V9, M6 to M9 and every base layer stay. M5 and V4 change because one
+   rerouted net, the fabric reset's inverted branch, had a 3.7 um M5 jog in
+   release 1.2 that its new route does not keep.
+4. **Hand-off.** The LEF and pin map equal release 1.1's (`make
+   check-handoff`). Against release 1.2's views, the Liberty models differ
+   in the minimum period of `fabric_clk` (1,026.65 to 1,011.38 ps at SS)
+   and by under 1 ps elsewhere, and the func and capture SDC name another
+   register at the mean `fabric_clk` arrival; the integration notes list
+   the changes (section Revision 1.3). The IDCODE stays 0x20A5_1001.
 
 ## Release 1.2
 
@@ -218,28 +244,47 @@ matches within 0.7 ps except at the outputs.
 
 ## Open items
 
-- **Release 1.2 masks.** Seven masks change (M1 to M4, V1 to V3). M4 and
-  V3 could have been kept only by leaving the wires of the touched release
-  1.1 nets in place, which the ECO's procedure (remove the touched nets'
-  wires, route them again) does not do.
+- **Masks of the metal changes.** Release 1.3 changes nine masks against
+  release 1.2 (M1 to M5, V1 to V4), and release 1.2 changed seven against
+  release 1.1 (M1 to M4, V1 to V3). The upper ones (M5 and V4 in 1.3, M4
+  and V3 in 1.2) could have been kept only by editing the wires of the
+  touched nets in place, which the ECO's procedure (remove the touched
+  nets' wires, route them again) does not do.
+- **Releases 1.2 and 1.3 share the IDCODE** (0x20A5_1001), so the TAP does
+  not tell them apart.
+- **The acknowledge half of the release 1.3 change** is seen only by the
+  registers unit test's synchronizer monitor: with the acknowledge
+  synchronizer alone reset, no check at the ports fails at either core
+  period, because the core drops its acknowledge before the fabric side
+  can raise a new request in simulation. The proof of the ECO netlist
+  covers it.
+- **A fabric reset pulse that spans no `fabric_clk` edge** is neither
+  specified nor tested. A probe of 700 ps showed that the data phase in
+  flight survives it and a SNAPSHOT write in flight runs again after the
+  internal reset (the verification plan, section Known misses and limits).
+- **The proof of the release 1.3 ECO netlist** needs two register renames
+  in its copy of the netlist (`eco/release_1_3.renames`), without which it
+  ended INCONCLUSIVE; on release 1.2's netlist it also ends INCONCLUSIVE,
+  without a difference trace (run r31).
 - **The new decode lines were not drawn by the mutant check**, whose draw
   follows the RTL text; hand-made faults of the slave (word 3 listed, a
   one-cycle ERROR, read data from the low address bits, CTRL written through
   an alias) each fail the registers and decode runs and the unit test.
 - **The layout repeats release 1.1 only at 8 threads**; the base digests
   fail at another thread count.
-- **The 1 GHz grade is not signed off or released.** Run r30 passed every
-  check that judges the design, and failed only `record`, since the grade
-  has no row in `runs/signoff.csv` yet. A run with `--record`, the release
-  run of both grades and `make signoff` of both from a clean checkout are
-  the next work. `tb/pending` lists two items of the grade:
+- **The 1 GHz grade is not signed off or released, and its work is
+  deferred.** Its layout (run r30) predates release 1.3's change. Run r30
+  passed every check that judges the design, and failed only `record`,
+  since the grade has no row in `runs/signoff.csv`. A layout from release
+  1.3's RTL, a run with `--record` and the release run are the next work.
+  `tb/pending` lists two items:
   `timing-correlation-1ghz` (the output ports read 27.8 to 32.7 ps worse in
   the flow than in sign-off, about 20 ps of it the derate of the reference
   register's clock path, the rest not found, and one root gate enable
   6.7 ps better, as in run r27) and `bench-sizes` (at 32 entries and
   1.176 ns the locked testbench's BIST lone-load sweep fails its own check,
   cause not found; 16 entries and 32 entries at 1.0 ns pass).
-- **Port hold margin of release 1.2** is thin: +3.7 ps at `lret_tag[7]` in
+- **Port hold margin of releases 1.2 and 1.3** is thin: +3.7 ps at `lret_tag[7]` in
   shift at FF and +4.2 ps in func at FF (runs r19 and r23), against the
   10 ps goal that the 1 GHz grade meets (+17.3 ps in func, +18.8 ps in
   shift, run r30). The integration notes say what the chip must keep.
@@ -274,21 +319,16 @@ matches within 0.7 ps except at the outputs.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, mutant and coverage checks of release 1.2 and
-the lock, design and bench checks of the 1 GHz grade, the load select unit
-test at both periods, beside synthesis, the rebuild of release 1.1's layout
-with its digests, the ECO with its netlist-only and routed databases,
-`check-spares` and its bad cases, the floorplan and scan check, the early
-sign-off checks on the placed layout and the equivalence proof of the ECO
-netlist, and fails on any miss that `tb/pending` does not list.
-`tb/pending` is the project's only list of open items. From a clean clone
-of 49ece35 under `/work`, with an empty home, it passed 16 of 16 steps in
-20 minutes 45 seconds while the grade's sign-off run of r30 and a rebuild of
-its ECO stage shared the machine; the slowest lanes were the bench of both
-grades with the unit tests (730, 145, 69 and 69 s) and the early run
-(1,146 s from its start after placement). A clean clone of 4f72726, which
-adds `tb/pending`, records and documents, passed the same 16 steps in 20
-minutes 20 seconds beside the own checks' bad cases of the grade.
+command's lock, design, bench, mutant and coverage checks of release 1.3 and
+the lock, design and bench checks of the 1 GHz grade's period, the load
+select and registers unit tests at both periods, beside synthesis, the
+rebuild of release 1.1's layout with its digests, both ECOs with the
+netlist-only and routed databases, `check-spares` and its bad cases, the
+floorplan and scan check, the early sign-off checks on the placed layout and
+the equivalence proof of the release 1.3 ECO netlist, and fails on any miss
+that `tb/pending` does not list. `tb/pending` is the project's only list of
+open items. CI passed on the landing of 7e5aa1a in 1,185 s; release 1.3
+adds the registers unit test at both periods as two steps.
 
 | Command | What it does |
 |---|---|
@@ -296,16 +336,16 @@ minutes 20 seconds beside the own checks' bad cases of the grade.
 | `python3 tb/run_bench.py --period 1.3 1.176 1.0` | every testbench run outside sign-off, at the given core periods (`--design` for a grade's description) |
 | `python3 tb/check_faults.py --period 1.0` | the planted faults, each of which a testbench run must catch |
 | `tests/periphery/run` | unit tests of the clocking, registers, BIST, SRAM wrapper, TAP and load select |
-| `make layout` | release 1.1's layout from its committed netlist, the ECO, and the GDS |
+| `make layout` | release 1.1's layout from its committed netlist, the release 1.2 and 1.3 ECOs, and the GDS |
 | `make base-digest` | the rebuilt release 1.1 layout against its recorded digests |
-| `make eco-patch metal-eco` | the ECO's edits alone, and with the touched nets routed again |
-| `make equiv-eco` | the ECO netlist against the release 1.2 RTL |
-| `make eco-timing eco-wires eco-picture` | paths through the used spares, the ECO's wire lengths, and the picture of its areas |
+| `make eco-patch metal-eco` | the release 1.2 ECO's edits alone, and both ECOs with the touched nets routed again |
+| `make equiv-eco` | the release 1.3 ECO netlist against the mainline RTL |
+| `make eco-timing eco-wires eco-picture` | paths through the spares that release 1.2 uses, that ECO's wire lengths, and the picture of its areas |
+| `make eco-picture-1.3` | the picture of the nets that the release 1.3 ECO routed again |
 | `make check-handoff check-handoff-fail` | the LEF and pin map against release 1.1's, and a bad pin map |
-| `make signoff` | both grades: each one's whole flow, its whole sign-off run and the project's own checks, then the grade's abstract and pin map against release 1.2's (`SIGNOFF_FLAGS=--record` and `GRADE_1GHZ_SIGNOFF_FLAGS=--record` renew `runs/signoff.csv`) |
-| `make signoff-1.2` | release 1.2 alone |
+| `make signoff` | release 1.3: its whole flow, the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews its row of `runs/signoff.csv`) |
 | `make signoff-1ghz` | the 1 GHz grade alone: its layout, views, sign-off run and own checks |
-| `make views check-views` | the hand-off views of the ECO database, and their read-back check |
+| `make views check-views` | the hand-off views of the release 1.3 database, and their read-back check |
 | `make timing-correlation timing-correlation-fail` | the flow's timing setup against sign-off's on a routed database, and a bad derate |
 | `make synth-1ghz place-1ghz early-1ghz` | the 1 GHz grade's synthesis, placement and early sign-off in `build/1ghz` |
 | `make cts-1ghz global-route-1ghz timing-1ghz` | the grade's clock tree and global route, and its path groups against release 1.2's sign-off |
@@ -318,7 +358,7 @@ minutes 20 seconds beside the own checks' bad cases of the grade.
 | `make clock-report` | nominal insertion delay and skew of each clock by root gate, and the port registers against the mean |
 | `make eco` | release 1.2's flow with the timing-repair ECO stage on its routed database (not used by release 1.2; the grade's `eco-1ghz` runs it) |
 | `make check-floorplan check-floorplan-fail` | the floorplan, placement-plan and scan targets, and their bad cases |
-| `make own-checks own-checks-fail` | the project's own checks on release 1.2, and their bad cases |
+| `make own-checks own-checks-fail` | the project's own checks on release 1.3, and their bad cases |
 | `make bench-sizes` | the testbench at 16 and 32 entries (`BENCH_DESIGN`, `BENCH_PERIODS` for other periods) |
 | `make model` | the Murphi models of the replay protocol (not in CI) |
 
