@@ -339,3 +339,13 @@ fill.
      - 0
      - 77,782
      - 10,666.4
+   * - :doc:`r33_release`
+     - 16 entries (a49bd63, build of r32)
+     - release 1.3: signoff --release, SIGNOFF PASS (31 passed, record compared), nothing pending
+     - sign-off +81.9
+     - 0
+     - sign-off +3.7
+     - 0
+     - 0
+     - 77,782
+     - 10,666.4

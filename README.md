@@ -21,14 +21,17 @@ south edge. The routed layout of release 1.3 is in
 [runs/eco_area.png](runs/eco_area.png) and the nets of the release 1.3 ECO in
 [runs/eco_area_1_3.png](runs/eco_area_1_3.png).
 
-**Release 1.3 passes sign-off, and its release run is next.** It is release
+**Release 1.3 is commit a49bd63, and the design is signed off.** It is release
 1.2 with a metal-only ECO that moves four gate inputs onto existing nets, so
 that the AHB slave's synchronizers of the core status and of the snapshot
 acknowledge take no reset. A fabric reset alone then no longer shows the
 running core as in reset to the first accesses after it. `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of 9e681ac ended `SIGNOFF PASS
 shikra_iq: 30 passed` with the frozen check against release 1.2 applied,
-and every own check passed (run r32).
+and every own check passed (run r32); `signoff run signoff/shikra_iq.toml
+--release` on a49bd63 ended `SIGNOFF PASS shikra_iq: 31 passed; not
+applicable: antenna, levels, faults` with nothing listed (run r33). Later
+commits are records and the README.
 
 Release 1.2 is commit 505dac4 and stays signed off (runs r23 to r25).
 Release 1.1 is commit c55732c (runs r19 and r20), and release 1.0 is commit
@@ -88,7 +91,8 @@ holds no row for the grade. The picture shows it.
 
 Release 1.3 figures come from run r32, the whole sign-off from a clean
 checkout of 9e681ac ([runs/r32_clean_signoff.rst](runs/r32_clean_signoff.rst)),
-and the ECO record r31 ([runs/r31_metal_eco_1_3.rst](runs/r31_metal_eco_1_3.rst)).
+and the ECO record r31 ([runs/r31_metal_eco_1_3.rst](runs/r31_metal_eco_1_3.rst));
+the release run is r33 ([runs/r33_release.rst](runs/r33_release.rst)).
 Release 1.2 figures come from run r23 ([runs/r23_clean_signoff.rst](runs/r23_clean_signoff.rst))
 and the ECO record r21 ([runs/r21_metal_eco.rst](runs/r21_metal_eco.rst)). The
 1 GHz grade's figures come from run r30 on the grade's ECO database
