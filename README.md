@@ -30,8 +30,7 @@ SIGNOFF_FLAGS=--record` from a clean checkout of 9e681ac ended `SIGNOFF PASS
 shikra_iq: 30 passed` with the frozen check against release 1.2 applied,
 and every own check passed (run r32); `signoff run signoff/shikra_iq.toml
 --release` on a49bd63 ended `SIGNOFF PASS shikra_iq: 31 passed; not
-applicable: antenna, levels, faults` with nothing listed (run r33). Later
-commits are records and the README.
+applicable: antenna, levels, faults` with nothing listed (run r33). Later commits are records, the tools page and the README.
 
 Release 1.2 is commit 505dac4 and stays signed off (runs r23 to r25).
 Release 1.1 is commit c55732c (runs r19 and r20), and release 1.0 is commit
@@ -331,8 +330,10 @@ netlist-only and routed databases, `check-spares` and its bad cases, the
 floorplan and scan check, the early sign-off checks on the placed layout and
 the equivalence proof of the release 1.3 ECO netlist, and fails on any miss
 that `tb/pending` does not list. `tb/pending` is the project's only list of
-open items. CI passed on the landing of 7e5aa1a in 1,185 s; release 1.3
-adds the registers unit test at both periods as two steps.
+open items. From a clean clone of the release commit a49bd63 under
+`/work`, with an empty home, it passed 18 of 18 steps in 577 s (9 min 37 s);
+the slowest lanes were the early run (469 s) and the bench of both periods
+with the unit tests (370, 81, 26, 27, 35 and 34 s).
 
 | Command | What it does |
 |---|---|
