@@ -30,7 +30,8 @@ SIGNOFF_FLAGS=--record` from a clean checkout of 9e681ac ended `SIGNOFF PASS
 shikra_iq: 30 passed` with the frozen check against release 1.2 applied,
 and every own check passed (run r32); `signoff run signoff/shikra_iq.toml
 --release` on a49bd63 ended `SIGNOFF PASS shikra_iq: 31 passed; not
-applicable: antenna, levels, faults` with nothing listed (run r33). Later commits are records, the tools page and the README.
+applicable: antenna, levels, faults` with nothing listed (run r33). Later
+commits are records, the tools page and the README.
 
 Release 1.2 is commit 505dac4 and stays signed off (runs r23 to r25).
 Release 1.1 is commit c55732c (runs r19 and r20), and release 1.0 is commit
