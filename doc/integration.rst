@@ -399,8 +399,9 @@ while its clock runs.
        Counter reads and SNAPSHOT writes return ERROR until STATUS.core_ready
        reads 1 (*Interface*, section Resets, gives both times).
    * - ``fabric_rst_n``
-     - Keep ``fabric_clk`` running. The master must drive IDLE while the pin
-       is low, and the slave answers OKAY with ``ahb_hreadyout`` high.
+     - Keep ``fabric_clk`` running, and hold the pin low across at least one
+       rising edge of ``fabric_clk``. The master must drive IDLE while the
+       pin is low, and the slave answers OKAY with ``ahb_hreadyout`` high.
      - The slave's internal reset lasts two ``fabric_clk`` cycles after the
        pin rises. An address phase in that time is captured and its data
        phase is held with ``ahb_hreadyout`` low until the reset has ended,

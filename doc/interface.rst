@@ -340,10 +340,12 @@ copy and two ``fabric_clk`` cycles of acknowledge synchronizer, which is 4 or
 return the values of the last completed snapshot. Handshake signals return to
 low in four-phase order, and a new snapshot waits until both are low. A
 SNAPSHOT write that arrives before the previous handshake has returned to low
-first waits for the acknowledge to fall, for about three ``core_clk`` cycles
-of request synchronizer and release and two ``fabric_clk`` cycles of
-acknowledge synchronizer, so its wait states are 6 to 8 fabric cycles at
-either speed grade.
+waits for the acknowledge to fall, which takes about three ``core_clk``
+cycles of request synchronizer and release and two ``fabric_clk`` cycles of
+acknowledge synchronizer counted from the previous SNAPSHOT's completion,
+and then for its own handshake. It completes 7 or 8 fabric cycles after the
+previous SNAPSHOT completed, at either speed grade, and after no fewer than
+4 wait states.
 
 Response rules:
 
@@ -402,9 +404,12 @@ synchronizer passes it within two ``fabric_clk`` periods. STATUS.core_ready
 therefore reads 1, and counter reads and SNAPSHOT writes answer OKAY, at most
 ten ``core_clk`` periods and two ``fabric_clk`` periods after ``core_rst_n``
 rises. In silicon, a status that changes within the setup window of the first
-synchronizer flop can take one ``fabric_clk`` period more. During ``fabric_rst_n`` low ``ahb_hreadyout`` is
-high and ``ahb_hresp`` is OKAY, and the master is expected to drive IDLE. The
-slave's internal reset lasts two fabric cycles after ``fabric_rst_n`` rises.
+synchronizer flop can take one ``fabric_clk`` period more.
+
+``fabric_rst_n`` must stay low across at least one rising edge of
+``fabric_clk``. During ``fabric_rst_n`` low ``ahb_hreadyout`` is high and
+``ahb_hresp`` is OKAY, and the master is expected to drive IDLE. The slave's
+internal reset lasts two fabric cycles after ``fabric_rst_n`` rises.
 An address phase in that time is captured, and its data phase is held with
 ``ahb_hreadyout`` low until the internal reset has ended, then completes
 normally. A write in the first cycle after the reset thus takes effect.

@@ -608,11 +608,7 @@ The following are not checked by this testbench.
   request falling, so the reset value agrees with the real acknowledge in
   simulation. Only the unit test's synchronizer monitor catches it.
 * A fabric reset pulse that spans no rising edge of ``fabric_clk`` is not
-  tested and its effect is not specified. The address-phase flag is cleared
-  only by a rising edge that samples the pin low, so a data phase in flight
-  survives such a pulse. ``ahb_hreadyout`` is then low at the first edge,
-  and a SNAPSHOT write in flight is run again after the internal reset. A
-  probe of 700 ps showed this.
+  allowed (*Interface*, section Resets), and no check flags one.
 * Bench case 13 of the *Replay Model* (a woken consumer held off its port
   through the shadow by older ready ALU operations) has no directed
   sequence. Only the shadow sequences and random traffic reach it.

@@ -262,10 +262,8 @@ matches within 0.7 ps except at the outputs.
   period, because the core drops its acknowledge before the fabric side
   can raise a new request in simulation. The proof of the ECO netlist
   covers it.
-- **A fabric reset pulse that spans no `fabric_clk` edge** is neither
-  specified nor tested. A probe of 700 ps showed that the data phase in
-  flight survives it and a SNAPSHOT write in flight runs again after the
-  internal reset (the verification plan, section Known misses and limits).
+- **A fabric reset pulse that spans no `fabric_clk` edge** is not allowed
+  (the Interface, section Resets), and no check flags one.
 - **The proof of the release 1.3 ECO netlist** needs two register renames
   in its copy of the netlist (`eco/release_1_3.renames`), without which it
   ended INCONCLUSIVE; on release 1.2's netlist it also ends INCONCLUSIVE,
