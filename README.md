@@ -31,7 +31,8 @@ shikra_iq: 30 passed` with the frozen check against release 1.2 applied,
 and every own check passed (run r32); `signoff run signoff/shikra_iq.toml
 --release` on a49bd63 ended `SIGNOFF PASS shikra_iq: 31 passed; not
 applicable: antenna, levels, faults` with nothing listed (run r33). Later
-commits are records, the tools page and the README.
+commits are records, the tools page, the README and documents (the
+snapshot wait bound and the minimum fabric reset width in the Interface).
 
 Release 1.2 is commit 505dac4 and stays signed off (runs r23 to r25).
 Release 1.1 is commit c55732c (runs r19 and r20), and release 1.0 is commit
